@@ -1,0 +1,342 @@
+Pollux-PFE interface
+====================
+
+This document specifies what you see at the ports and registers of ``pollux_pfe``. It is exact to the
+cycle, so that a model written from it predicts every output in every cycle. Internal names that appear
+here (F1, the candidate entry, the replay engine) are defined in the design plan and are used only to
+state the timing.
+
+Conventions
+-----------
+
+A *cycle* is one period of the named clock. Cycle ``n`` ends at the rising edge that the design samples
+as edge ``n+1``. A transfer on a valid/ready link happens in cycle ``n`` when both signals are high in
+that cycle. A register "at edge ``n+1``" takes its new value there and shows it in cycle ``n+1``.
+
+Every output is defined in every cycle. A data output is zero in every cycle in which its valid is low,
+and a valid or ready output is low while the logic behind it is in reset.
+
+``N`` stands for the parameter ``FT_ENTRIES`` (24 to 48, 32 as built) and ``W`` for the width of an
+entry index, ``$clog2(N)``.
+
+Ports
+-----
+
+Clocks, resets and scan (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ======== ==========================================================
+Port           Dir   Width    Description
+============== ===== ======== ==========================================================
+``clk_core``   in    1        Core clock, 1.1 GHz (909 ps). 100 MHz in scan shift.
+``clk_reg``    in    1        Register-port clock, 250 MHz, asynchronous to ``clk_core``.
+``rst_core_n`` in    1        Core reset, active low, asynchronous assertion.
+``rst_reg_n``  in    1        Register-port reset, active low, asynchronous assertion.
+``scan_en``    in    1        Scan shift enable. Held at 0 in functional mode.
+``scan_mode``  in    1        Test mode: bypasses the reset synchronizers. Held at 0 in functional mode.
+``scan_in``    in    8        Scan chain inputs. Chains 0 to 6 are on ``clk_core``, chain 7 on ``clk_reg``.
+``scan_out``   out   8        Scan chain outputs. Each chain inverts (its flip-flops have an inverting output).
+============== ===== ======== ==========================================================
+
+Fault intake (north edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =======================================
+Port           Dir   Width Description
+============== ===== ===== =======================================
+``flt_valid``  in    1     A fault record is offered.
+``flt_ready``  out   1     The block takes a record in this cycle.
+``flt_data``   in    192   The fault record.
+============== ===== ===== =======================================
+
+================ =========== ============================================================
+Field            Bits        Meaning
+================ =========== ============================================================
+``va``           63:0        Faulting virtual address.
+``mkey``         95:64       Memory key.
+``qpn``          119:96      Queue pair number, copied into the descriptor.
+``psn``          143:120     PSN of the faulting packet.
+``slot``         151:144     Flow slot of the faulting flow (requester and responder flows of one QP use different slots).
+``dir``          152         0: requester flow (resumed through ``sch_``), 1: responder flow (resumed through ``rsp_``).
+reserved         191:153     Ignored.
+================ =========== ============================================================
+
+The page tag of a record is ``{mkey[31:8], va[51:12]}``, 64 bits.
+
+Receive stream (west edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4-Stream slave: ``rx_tvalid``, ``rx_tready``, ``rx_tdata[255:0]``, ``rx_tkeep[31:0]``, ``rx_tlast``,
+``rx_tuser[31:0]``. ``rx_tuser[7:0]`` is the flow slot and ``rx_tuser[31:8]`` the PSN; both are read on
+the first beat of a packet only.
+
+A packet has 2 to 128 beats (64 to 4,096 bytes). Every beat but the last has all 32 bytes valid, and the
+last has bytes 0 to ``k-1`` valid, ``1 <= k <= 32``. Other ``tkeep`` patterns are not supported.
+
+A one-beat transfer that starts a packet and has ``rx_tkeep`` all zero is an *end-of-diversion marker*
+for slot ``rx_tuser[7:0]``, whatever ``rx_tlast`` says. It stores nothing. The receive pipeline sends it
+once it has stopped diverting that slot's packets to the block, after the slot's resume request.
+
+Replay stream (west edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =============================================================
+Port           Dir   Width Description
+============== ===== ===== =============================================================
+``rpl_req``    out   1     A packet is ready to replay.
+``rpl_gnt``    in    1     The receive pipeline grants the packet. Only read while ``rpl_req`` is high.
+``rpl_tvalid`` out   1     AXI4-Stream master valid.
+``rpl_tready`` in    1     AXI4-Stream master ready.
+``rpl_tdata``  out   256   Beat data, as received.
+``rpl_tkeep``  out   32    All ones, except on the last beat, where it is as received.
+``rpl_tlast``  out   1     Last beat of the packet.
+``rpl_tuser``  out   32    ``[7:0]`` slot on every beat; ``[31:8]`` the packet's PSN on its first beat and zero on the others.
+============== ===== ===== =============================================================
+
+Scheduler and responder links (east edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sch_valid``, ``sch_ready``, ``sch_data[63:0]`` carry retransmit requests for requester flows, and
+``rsp_valid``, ``rsp_ready``, ``rsp_data[63:0]`` RNR NAK requests for responder flows. Both use the
+*resume request* format:
+
+=========== ========= ==============================================
+Field       Bits      Meaning
+=========== ========= ==============================================
+``slot``    7:0       Flow slot.
+``psn``     31:8      PSN of the record that put the slot on the fault's list.
+``index``   37:32     Fault-table entry (upper bits zero).
+``gen``     47:40     Generation of the entry.
+zero        63:48, 39:38
+=========== ========= ==============================================
+
+Event-ring writes (north edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4 write master with one 256-bit beat per write: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[63:0]``,
+``axi_awlen[7:0]`` (0), ``axi_awsize[2:0]`` (5), ``axi_awburst[1:0]`` (1, INCR), ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[255:0]``, ``axi_wstrb[31:0]`` (all ones), ``axi_wlast`` (1), ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``. The constant values shown are driven while the channel's valid is
+high and are zero otherwise.
+
+Each write carries one 32-byte fault descriptor:
+
+=========== ========= ==============================================
+Field       Bits      Meaning
+=========== ========= ==============================================
+``va``      63:0      From the record that allocated the entry.
+``mkey``    95:64
+``qpn``     119:96
+``psn``     143:120
+``slot``    151:144
+``dir``     152
+``index``   165:160   Fault-table entry.
+``gen``     175:168   Generation of the entry. The pair (index, gen) is the fault id.
+``valid``   255       Always 1.
+zero        all other bits
+=========== ========= ==============================================
+
+Doorbell (north edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``db_valid``, ``db_ready``, ``db_data[63:0]``. The driver acknowledges fault (``db_data[7:0]`` = index,
+``db_data[15:8]`` = gen). Bits 63:16 are ignored. ``db_ready`` is high in every cycle out of reset.
+
+Register port (south edge, ``clk_reg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ============================================================
+Port           Dir   Width Description
+============== ===== ===== ============================================================
+``reg_req``    in    1     Access request, held high until ``reg_ack`` is seen.
+``reg_ack``    out   1     High from the completion of the access until ``reg_req`` is seen low.
+``reg_we``     in    1     1 for a write. Held with ``reg_req``.
+``reg_addr``   in    8     Byte address; bits 1:0 are ignored. Held with ``reg_req``.
+``reg_wdata``  in    32    Write data. Held with ``reg_req``.
+``reg_rdata``  out   32    Read data, valid while ``reg_ack`` is high (zero for a write and while ``reg_ack`` is low).
+============== ===== ===== ============================================================
+
+Registers
+---------
+
+The registers live in the ``clk_core`` domain. Addresses not listed read as zero and ignore writes.
+
+======== ================= ====== ===============================================================
+Address  Name              Access Description (reset value 0 throughout)
+======== ================= ====== ===============================================================
+0x00     ``RING_BASE_LO``  RW     Ring base address, bits 31:0. Bits 4:0 are read as zero.
+0x04     ``RING_BASE_HI``  RW     Ring base address, bits 63:32.
+0x08     ``RING_SIZE``     RW     Bits 4:0: log2 of the ring's entries (0 to 16; larger values act as 16).
+0x0C     ``CREDIT``        RW     Read: ring credits. Write: adds ``wdata[15:0]`` to the credits, which saturate at 65,535.
+0x10     ``PRODUCER``      RO     Descriptors written and responded to, modulo 2^32.
+0x14     ``STATUS``        RO     Bits 5:0 free fault entries, bits 15:8 free cells, bits 22:16 queued descriptors.
+0x18     ``FAULTS``        RO     Entries allocated.
+0x1C     ``COALESCED``     RO     Records that hit an open entry.
+0x20     ``STALE_ACKS``    RO     Doorbells that named no open entry of that generation.
+0x24     ``JOINS_SKIPPED`` RO     Joins for a slot that was already on a fault's list.
+0x28     ``RESUMED``       RO     Resume requests sent on ``sch_`` and ``rsp_``.
+0x2C     ``REPLAYED``      RO     Packets replayed (counted at the transfer of the last beat).
+0x30     ``AXI_ERRORS``    RO     Write responses other than OKAY.
+0x34     ``STRAY_MARKERS`` RO     End-of-diversion markers for a slot that was not resumed.
+======== ================= ====== ===============================================================
+
+The counters are 32 bits wide and wrap. A read returns the value in the ``clk_core`` cycle in which the
+access is performed; a write takes effect at the end of that cycle. The ring address of descriptor
+number ``p`` (the value of ``PRODUCER`` when it is issued) is
+``{RING_BASE_HI, RING_BASE_LO} | ((p mod 2^RING_SIZE) * 32)``, so the base must be aligned to the ring's
+size in bytes.
+
+Behaviour
+---------
+
+Fault intake and coalescing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has ``N`` entries. An entry is *free*, *open* (allocated and not yet acknowledged) or *closed*
+(acknowledged, waiting for its resume walk). Each has an 8-bit generation, zero after reset.
+
+* ``flt_ready`` is high in cycle ``n`` when the core is out of reset, at least two entries are free, and
+  at most 61 descriptors are queued.
+* A record taken in cycle ``n`` is registered (F0) and compared in cycle ``n+1`` (F1) with the tags of all
+  open entries. A *hit* joins that entry. A *miss* allocates the candidate entry at edge ``n+2``: it becomes
+  open with the record's tag, its generation is incremented, its QP list is empty and ``FAULTS`` counts it.
+  A record in F1 therefore sees every entry that the record before it allocated, so back-to-back records
+  on one page coalesce. A hit counts in ``COALESCED``.
+* In cycle ``n+2`` (F2) a miss writes its descriptor into the descriptor queue, and every record, hit or
+  miss, sends a *join* (slot, entry, generation, PSN, direction) that is carried out in cycle ``n+3`` (F3).
+* Allocation is round-robin. After reset the candidate is entry 0. In every cycle the next candidate is
+  computed from the entries free in that cycle: after an allocation it is the first free entry after the
+  allocated one, in increasing index order with wrap-around, the allocated one excluded. Without an
+  allocation the candidate stays, or, if there was none, it is the first free entry after the old
+  candidate's index (that index searched last).
+
+Joins and the QP lists
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot (0 to 255) is *listed* when it is on a fault's list, *resumed* after its resume request until
+its hold ends, and holds a list of received packets. A join in F3:
+
+* for a listed slot, does nothing but count in ``JOINS_SKIPPED``. A slot stays on the first fault that it
+  joined, with that record's PSN, until its resume request;
+* otherwise puts the slot at the head of the entry's list, with the record's PSN and direction, and makes
+  it listed and not resumed. Packets already held for the slot stay held.
+
+Packets that arrive for a slot that is neither listed nor resumed are held; the slot waits for its join.
+
+Acknowledgement and resume walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A doorbell taken in cycle ``n`` is checked in cycle ``n+1``. If it names an open entry of that generation,
+the entry is closed at edge ``n+2`` and no record matches it from cycle ``n+2`` on; a later record on the
+page allocates a new fault. Any other doorbell (a free or closed entry, another generation, an index of
+``N`` or more) counts in ``STALE_ACKS`` and does nothing else.
+
+The resume walk takes one closed entry at a time, the one of lowest index, in a cycle in which no join for
+that entry is in F2 or F3. For each slot on its list, from the head, it:
+
+#. reads the slot's word (waiting for a cycle in which F3 does not write the QP-state memory). At that edge
+   the slot stops being listed and becomes resumed;
+#. one cycle later has the word, and one cycle after that loads the resume request into the ``sch_`` or
+   ``rsp_`` output register by the slot's direction, in the first cycle in which that register is empty or
+   is transferring. ``RESUMED`` counts it;
+#. goes on with the next slot in the cycle after the load.
+
+When the list ends (at once for an empty list), the entry becomes free at the next edge. The walk never
+waits for replay.
+
+Hold buffer and replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 128 cells of eight beats. Every packet starts a new cell and takes
+``ceil(beats / 8)`` cells. ``rx_tready`` is high in cycle ``n`` when the core is out of reset and either
+the next beat fits in the current cell or a candidate free cell exists. Cells are allocated round-robin in
+the same way as fault entries (candidate 0 after reset). A cell freed in cycle ``n`` can be a candidate
+from cycle ``n+2``.
+
+A packet joins its slot's list when its last beat has been written, two cycles after that beat is taken.
+A slot's packets are replayed when the slot is resumed and its list is not empty (the slot is
+*eligible*). The replay engine serves one packet at a time:
+
+#. When idle it takes the registered round-robin choice among the eligible slots, if that slot is still
+   eligible. The choice starts after the slot last served (slot 0 first after reset).
+#. It reads the packet's first beat into a holding register, then raises ``rpl_req`` once the previous
+   packet's last beat has been transferred and nothing of it is left in the block.
+#. A grant is taken in a cycle in which ``rpl_req`` and ``rpl_gnt`` are both high; ``rpl_req`` falls at the
+   next edge. The first beat is presented in the second cycle after the grant cycle (a replay latency of
+   2 cycles, whatever the receive stream does), and the following beats follow in order, one per cycle
+   unless a receive write takes the memory pair that holds the next beat.
+#. When the engine reaches the last cell of the packet, the packet leaves the slot's list, and each cell is
+   freed as its last beat is read.
+
+A slot stays resumed while its packets arrive. An end-of-diversion marker for a resumed slot ends the
+hold once the slot's list is empty: the slot is then neither listed nor resumed. A marker for any other
+slot counts in ``STRAY_MARKERS``. A join for a resumed slot makes it listed again; a packet whose replay
+has started is still sent, and the rest wait for the new fault's walk.
+
+Event writer
+~~~~~~~~~~~~
+
+The writer has one write outstanding at a time. When it is idle, a descriptor is queued, the credits are
+not zero and F2 does not write the queue in that cycle, it reads the oldest descriptor and takes one
+credit. Two cycles later ``axi_awvalid`` and ``axi_wvalid`` rise together, with the address of descriptor
+``PRODUCER``. Each stays high until its own transfer. ``axi_bready`` is high from the cycle after both
+transfers until the response. At the response ``PRODUCER`` increments (and ``AXI_ERRORS`` if ``bresp`` is
+not OKAY), and the writer is idle in the next cycle.
+
+Register access
+~~~~~~~~~~~~~~~
+
+An access starts in a ``clk_reg`` cycle in which ``reg_req`` is high, ``reg_ack`` is low, the previous
+access has finished and the port is out of reset. The request is passed to ``clk_core`` by a toggle through a
+two-stage synchronizer and compared with a third register, performed in the ``clk_core`` cycle after the
+change is seen, and answered by a toggle back through a two-stage synchronizer in ``clk_reg``. ``reg_ack``
+rises at the ``clk_reg`` edge after that change is seen, stays high while ``reg_req`` is high, and falls at
+the edge after ``reg_req`` is seen low. Address, write flag, write data and read data are held stable in
+their registers while the toggles travel. The round trip takes about four ``clk_reg`` cycles.
+
+Where requests meet
+-------------------
+
+========================================================= ==============================================================
+Case                                                      Outcome
+========================================================= ==============================================================
+Two records on one page in consecutive cycles             The second hits the entry that the first allocated.
+A record on a page in the cycle its entry is acknowledged The record hits (F1 is before the close); its join lands before the walk reads the list.
+A record on a page after its acknowledgement             A miss: a new entry and a new descriptor.
+Two records of one slot on different pages                The slot stays on the first page's list; the second join is skipped.
+A record and a packet of one slot in the same cycle       Independent: the packet is held; the join lists the slot.
+A packet for a resumed slot                               Queued for replay behind the slot's earlier packets.
+A packet linked in the cycle its slot's list empties      It becomes the head of the list.
+A join for a slot during its replay                       The packet in progress is finished; the rest wait for the new fault.
+A doorbell repeated, or for a reused entry                Stale: counted, no effect.
+Two doorbells for one entry in consecutive cycles         The first closes it; the second is stale.
+A receive write and a replay read on one memory pair      The write wins; the read waits.
+A descriptor write and the writer's read in one cycle     The write wins; the read waits a cycle.
+A register write to the ring base during a write          It applies to descriptors issued afterwards.
+Resume requests of several entries                        One walk at a time, lowest closed entry first.
+Eligible slots for replay                                 Round-robin by packet.
+========================================================= ==============================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock.
+While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_req``, ``rpl_tvalid``,
+``sch_valid``, ``rsp_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, from the moment
+``rst_core_n`` falls, and the data outputs are zero. The core leaves reset two ``clk_core`` edges after
+``rst_core_n`` rises; in the first cycle after that, ``flt_ready``, ``rx_tready`` and ``db_ready`` are high.
+
+=================== =================== =================================================================
+Reset               Minimum length      Effect
+=================== =================== =================================================================
+``rst_core_n``      4 ``clk_core`` cycles Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: an access in flight waits and is performed after the core leaves reset, and ``reg_ack`` is not affected.
+``rst_reg_n``       4 ``clk_reg`` cycles  Resets the register port and both halves of its handshake. An access in flight is abandoned, and no access starts or is performed until the reset ends. The core registers keep their values.
+both                the longer of the two Everything above.
+=================== =================== =================================================================
+
+The register reset reaches the core half of the handshake through a two-stage synchronizer in
+``clk_core``, which stops request detection within three ``clk_core`` cycles. The register half clears its
+toggles only after its own two-stage synchronizer, at least two ``clk_reg`` edges after the assertion, so
+the core never takes the cleared toggle for a request. This order holds because a ``clk_reg`` period is longer
+than three ``clk_core`` periods in functional mode. In scan mode the synchronizers are bypassed and the
+handshake is not used.

@@ -1,0 +1,215 @@
+Pollux-PFE design plan
+======================
+
+Pollux-PFE is the on-demand-paging page-fault queue and resume engine of one 200 Gb/s port of an RDMA NIC.
+When address translation misses on an unpinned page, the block records the fault, writes a descriptor to
+the host's event ring, holds the packets of the faulting flows, and once the driver acknowledges the fault
+it asks the transmit scheduler or the responder to resume each flow and replays the held packets in order.
+It is built in ASAP7 at 1.1 GHz with about 50,000 instances and ten SRAM macros, and is signed off as one
+flat level, ``pollux_pfe``.
+
+This plan is the specification of the design's inside. What you see at the ports and registers is
+specified in the interface document (*Pollux-PFE interface*), whose cycle rules this plan implements.
+
+Units
+-----
+
+=================== ======================== ==================================================================
+Unit                Module                   Job
+=================== ======================== ==================================================================
+fault intake        ``pfe_fault_table``      F0 to F2: registers a record, compares its page tag with every open entry, allocates on a miss, sends joins and descriptors; holds the table and its allocation candidate
+descriptor queue    ``pfe_desc_queue``       64-entry FIFO of descriptors in the 64x256 SRAM, and the AXI event writer with ring credits
+QP state            ``pfe_qp_state``         F3 joins and the resume walk on the 256x64 SRAM; listed, resumed and ended flags per slot
+resume              ``pfe_resume``           doorbell check, walk control, ``sch_`` and ``rsp_`` output registers
+rx intake           ``pfe_rx_intake``        R0 and R1: takes beats, allocates cells, writes cell metadata, links packets to slot lists
+hold buffer         ``pfe_hold_buffer``      four lockstep pairs of 256x128 SRAMs (``pfe_hold_pair``), write and read ports, pair select
+replay              ``pfe_replay``           slot choice, first-beat holding register, beat reads, output FIFO, ``rpl_`` port
+register block      ``pfe_reg_block``        core registers and counters, core half of the register handshake
+register port       ``pfe_reg_port``         ``clk_reg`` half of the register handshake
+helpers             ``pfe_round_robin``,     first-set search after a position; SRAM, clock-gate and synchronizer wrappers
+                    wrappers
+=================== ======================== ==================================================================
+
+The instance names of the memories are fixed for the floorplan: ``u_hold/u_pair0`` to ``u_pair3``, each
+with ``u_low`` and ``u_high``; ``u_qps/u_ram``; ``u_desc/u_ram``. Inside each wrapper the macro is
+``u_macro``.
+
+Fault intake
+------------
+
+F0 registers the record (``flt_data`` and a valid bit) at the edge of the transfer. F1 compares the tag
+with all ``N`` entries, qualified by each entry's open bit, and ORs the matches into a hit. A miss writes
+the candidate entry at the end of F1: valid, open, tag, generation plus one and an empty list head. The
+next record in F1 compares against the new entry without a bypass.
+
+The candidate is a registered index with a valid bit. Every cycle a search over the free-entry vector of
+that cycle finds the first free entry after the candidate's index, in increasing order with wrap-around.
+The candidate itself is masked out of the search while it is valid, and searched last while it is not.
+The next candidate is that result after an allocation, or when the candidate is not valid; otherwise the
+candidate stays. Only the final 2:1 select depends on the hit, so F1 carries the compare, the hit OR, the
+select and the write enables, about 600 ps at 48 entries against the 909 ps period. This replaces the
+two-choice scheme of the first plan, which could hand the same entry to two back-to-back misses when an
+entry was freed during a burst (second review, case 2).
+
+F2 encodes the hit vector (or takes the allocated index), reads the entry's generation, writes a miss's
+descriptor into the queue and passes the join to F3. ``flt_ready`` is computed from registers only: the
+free-entry count and the queued-descriptor count. Two free entries are required because the record in F1
+may take one.
+
+The entry's list head (slot and valid bit) lives in flip-flops beside the tag and is written only by F3.
+
+QP state and the resume walk
+----------------------------
+
+The 256x64 SRAM holds one word per slot, written only by F3 joins and read only by the walk:
+
+========== ======== =======================================
+Field      Bits     Meaning
+========== ======== =======================================
+index      5:0      Fault-table entry
+gen        15:8     Generation
+next       23:16    Next slot on the entry's list
+next valid 24
+dir        25       0 requester, 1 responder
+psn        55:32    PSN of the joining record
+========== ======== =======================================
+
+The per-slot flags (listed, resumed, ended) are flip-flops, so a join decides in one cycle whether it
+links: a join for a listed slot is skipped, and any other writes the whole word, so no field is ever read
+back and written from a stale copy. A join therefore costs one memory write, and the walk one read per
+slot. Joins take priority over the walk.
+
+Port demand, per event, at one record per cycle (the intake's limit) and at line rate:
+
+================================= ======================= ===========================================
+Event                             Memory accesses         Rate
+================================= ======================= ===========================================
+record of a slot not yet listed   1 write                 at most 1 per cycle
+record of a listed slot           none                    at most 1 per cycle
+resume of one slot (walk)         1 read                  1 per 3 cycles while a walk runs
+packet received or replayed       none                    up to 1 beat per cycle
+================================= ======================= ===========================================
+
+The port is busy at most one cycle per record, so F3 never waits and needs no queue behind it. The walk
+reads in the cycles that joins leave free; a burst of 16 records from new slots delays a walk by 16 cycles
+and never slows intake. The receive path never touches this memory, since each slot's list head and tail
+are flip-flops in the rx intake.
+
+The walk takes the lowest closed entry once no join for it is in F2 or F3, so every join that hit the
+entry before it closed is on the list when the head is read. Per slot it spends one cycle reading, one
+with the data on the SRAM output (registered at its end), and one or more loading the resume request.
+It marks the slot resumed when it issues the read. It frees the entry at the load of the last request.
+Because the walk only sets resumed flags and hands requests to ``sch_`` and ``rsp_``, an entry's release
+never depends on replay progress (second review, case 6).
+
+Rx intake and the hold buffer
+-----------------------------
+
+R0 is the cycle after a beat is taken. At the take, the intake chooses the beat's cell (the current cell,
+or the candidate cell when the packet starts or the current cell is full) and registers the beat, its cell
+and its index within the packet. In R0 the beat is written to memory pair ``(cell + beat) mod 4`` at word
+``{cell, beat[2]}``, and the cell's metadata row is updated:
+
+========== ===== ====================================================
+Field      Bits  Written
+========== ===== ====================================================
+next       7     when the packet continues into a new cell
+count      3     every beat: its index within the cell
+eop        1     every beat: its ``tlast``
+bytes      5     every beat: number of ``tkeep`` bits set, minus one
+psn        24    first beat of a packet
+========== ===== ====================================================
+
+R1 is the cycle after the last beat's R0. It links the packet (first and last cell) to its slot: an empty
+list gets a new head, a non-empty one gets the old tail's next pointer. If replay removes the slot's last
+packet in the same cycle, the new packet becomes the head. A marker is handled in R1 as well.
+
+Each lockstep pair shares address, enable and write enable; the low macro holds ``tdata[127:0]`` and the
+high macro ``tdata[255:128]``, so a pair acts as a 256x256 memory with the port timing of one macro.
+Consecutive beats of a packet fall into different pairs, and a write always takes its pair.
+
+Replay
+------
+
+The engine holds one slot at a time. In the cycle after it takes a slot it tries to read the head cell's
+first beat; the read waits while R0 writes that pair. The beat is registered into the holding register two
+cycles after its read is issued. ``rpl_req`` is registered; it rises at the edge after a cycle in which the
+holding register is full, no beat of the previous packet is in the output FIFO and no read is in flight.
+
+The output FIFO holds three beats; its head drives the ``rpl_`` outputs. After the grant is registered,
+the holding register enters the FIFO (shown in the second cycle after the grant cycle), and the remaining
+beats are read in order, one per cycle when their pair is free and the FIFO's entries plus the reads in
+flight number fewer than three. Each read enters the FIFO two cycles after it is issued. The engine moves
+to a cell's next pointer after issuing that cell's last read, and frees the cell at the same edge. When it
+issues the packet's last read it updates the slot: the head becomes the last cell's next pointer, or the
+list becomes empty if the last cell is the tail. It is then idle again.
+
+Because the first beat waits in the holding register, write conflicts on the first pair cannot delay it:
+the replay latency is 2 cycles in every case. Without the holding register, three consecutive writes to one
+pair (the end of a 9-beat packet followed by the start of the next) would have made it 6 (second review,
+case 5). Later beats may have gaps; the stream rules allow them.
+
+The choice of the next slot is a round-robin search over the 256 eligibility bits, registered every cycle
+and checked against the current flags when the engine takes it.
+
+Event writer
+------------
+
+The queue is a FIFO with read and write pointers over the 64x256 SRAM. F2's writes take the port; the
+writer reads in a cycle without a write, registers the SRAM output into the ``axi_wdata`` register at the
+edge after the read data appears, and raises both valids there. One write is outstanding at a time, which
+is ample: a new fault needs one descriptor, and the table holds at most ``N`` faults.
+
+Register block and handshake
+----------------------------
+
+The register port in ``clk_reg`` registers the request's address, write flag and data, and flips its
+request toggle. The core half synchronizes the toggle in two stages, compares it with a third register,
+performs the access in the next cycle, registers the read data and flips the acknowledge toggle. The
+register half synchronizes that toggle in two stages, detects the change, and raises ``reg_ack`` with
+the read data. Address, data and read data cross as held data, qualified by the synchronized toggles.
+
+Clocks and resets
+-----------------
+
+=========== ========== ===================================================================
+Clock       Period     Domain
+=========== ========== ===================================================================
+clk_core    909 ps     everything but the register port half
+clk_reg     4.0 ns     ``pfe_reg_port`` and its synchronizers
+=========== ========== ===================================================================
+
+Each reset has an asynchronously asserting synchronizer in its own domain (``pfe_reset_sync``), bypassed
+in scan mode. All other flip-flops use synchronous resets from it, because ASAP7 scan flip-flops have no
+asynchronous reset. Ready and valid outputs are ANDed with the synchronizer's output, which falls at
+once, so no transfer is offered or taken at the edge that enters reset. Data outputs are ANDed with their
+valid.
+
+The register reset also enters ``clk_core`` through a plain two-stage synchronizer that resets the core
+half of the handshake, and the register half is reset by a second plain two-stage synchronizer in
+``clk_reg`` rather than by the asynchronously asserting one. The core half therefore stops detecting
+requests before the register half clears its toggle (second review, case 4). The core reset does not
+reach the register half at all: the core half keeps its toggles through a core reset, so an access in
+flight is performed after the core leaves reset instead of being acknowledged unperformed or repeated
+(first review, R5). This departs from the first plan, in which either reset cleared both halves.
+
+Clock gates with a test enable from ``scan_en`` are instantiated only through ``pfe_clock_gate``, on
+register rows written as a whole (fault-table entries, cell metadata rows, slot rows). Scan flip-flops
+are inserted after synthesis: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``.
+
+Memories
+--------
+
+=================== ==================== ===== ==============
+Role                Macro                Count Size (um)
+=================== ==================== ===== ==============
+hold buffer         ``fakeram_256x128``  8     16.72 x 84.0
+QP state            ``fakeram_256x64``   1     16.72 x 42.0
+descriptor queue    ``fakeram7_64x256``  1     33.25 x 46.8
+=================== ==================== ===== ==============
+
+The withdrawn ``fakeram7_256x256`` shape is never instantiated. The flow works from a run-time copy of the
+platform that leaves its views out, and a project check fails if the name appears in a netlist, DEF, LEF
+list or GDS. The macros have a typical timing view only, so figures that rest on them are estimates and
+sign-off derates them by 10%. Each has a behavioural model of its own in the testbench folder, in which a
+write replaces the word and leaves the read output unchanged.
