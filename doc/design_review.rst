@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, each time by readers who had only the requirements and the plan.
+Each row gives a failing case that they worked through, its severity, the fix that the specification now
+carries, and the test or run that covers it. Runs are named by their plusargs (``+test=NAME``) in the
+testbench; the models are those described in *Pollux-PFE protocol models*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back misses on two pages take the same fault-table entry, because the free search still shows the
+       first one free.
+     - high
+     - One registered candidate; the search that computes the next one masks the current candidate, and only the
+       final select depends on the hit (plan, *Fault intake*). Intake stalls below two free entries.
+     - ``coalesce``; pipeline model
+   * - R2
+     - A stale copy of a QP-state word is written back over a join, or a freed head cell is written back after replay.
+     - high
+     - The memory holds only what joins write whole; list heads, tails and flags are flip-flops updated in one
+       place, with a stated outcome when a link and a removal meet (plan, *QP state and the resume walk*).
+     - ``qp_order``; pipeline model
+   * - R3
+     - The QP-state port is oversubscribed by rx and joins, so intake falls below one beat or record per cycle.
+     - high
+     - The receive path never uses the memory; a join costs one write and joins take priority. The demand table in
+       the plan counts it.
+     - ``workload`` (both intake figures), ``join_burst``
+   * - R4
+     - A slot that joins during the resume walk is never resumed and its packets are held for ever.
+     - high
+     - An acknowledgement closes the entry to new matches; the walk starts only when no join for the entry is in
+       F2 or F3; the entry is freed at the end of its list.
+     - ``ack_race``; protocol model
+   * - R5
+     - One domain's reset leaves the register handshake out of step, so a write is acknowledged unperformed or
+       repeated.
+     - high
+     - The register reset clears both halves, reaching the core through a synchronizer; the core reset leaves the
+       handshake alone, so an access in flight completes after it.
+     - ``reg_reset``
+   * - R6
+     - Read-write conflicts on a memory pair break intake or the replay bound.
+     - high
+     - Writes always win; the first beat is read ahead into a holding register, so the replay latency is 2.
+     - ``pair_conflict``; every run prints the latency
+   * - R7
+     - An output accepts or offers a transfer at the edge that enters reset.
+     - medium
+     - Ready and valid outputs are ANDed with the asynchronously asserting reset synchronizer.
+     - ``reset_phase``
+   * - R8
+     - A repeated acknowledgement is taken for a later fault on a reused entry.
+     - low
+     - Round-robin allocation and an 8-bit generation in the fault id; stale doorbells are counted and dropped.
+     - ``stale_ack``
+   * - R9
+     - A capacity adjustment on M7 leaves the top no free track across the block.
+     - medium
+     - Routing obstructions on every third M7 track over the full height, kept in the abstract; a check counts
+       the tracks free from edge to edge.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A slot listed on page A faults on page B; the join overwrites its single next pointer, so A's walk stops early
+       and the rest of A's slots are never resumed.
+     - high
+     - A listed slot is never relinked: the join is skipped and counted, the slot keeps its first fault and PSN, and
+       a retry that faults again joins after its resume.
+     - ``qp_order``; pipeline model
+   * - 2
+     - With an entry freed during a burst, the two-choice allocation hands one entry to two back-to-back misses.
+     - high
+     - The single masked candidate of R1 replaces the two-choice scheme.
+     - ``coalesce``
+   * - 3
+     - A packet that arrives after a slot's last replay opens a hold that no fault will ever release.
+     - high
+     - A resumed slot stays resumed and replays late packets until the receive pipeline's end-of-diversion marker.
+     - ``late_packet``; protocol model
+   * - 4
+     - A reset of one domain reaches the other's handshake registers unsynchronized, so a request is seen that
+       nobody made.
+     - high
+     - The register reset enters ``clk_core`` through a two-stage synchronizer that stops request detection before
+       the register half, reset through its own two-stage synchronizer, clears its toggle.
+     - ``reg_reset``
+   * - 5
+     - Three writes in a row to one pair push the replay latency to 6.
+     - high
+     - The first beat waits in a holding register before ``rpl_req`` rises.
+     - ``pair_conflict``
+   * - 6
+     - With the table nearly full, the walk waits on a replay FIFO that waits on the receive pipeline, which waits
+       on fault intake, which waits for the entry that the walk would free.
+     - high
+     - Replay eligibility is a resumed flag per slot served round-robin; the walk never waits for replay.
+     - ``full_table``; protocol model
