@@ -1,0 +1,126 @@
+// QP-state memory, joins and walk reads
+
+module pfe_qp_state
+  import pfe_pkg::*;
+#(
+  parameter int FT_ENTRIES = 32,
+  localparam int INDEX_BITS = entry_index_bits(FT_ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // join from F2
+  input  logic                  join_valid,
+  input  logic [7:0]            join_slot,
+  input  logic [INDEX_BITS-1:0] join_index,
+  input  logic [7:0]            join_gen,
+  input  logic [23:0]           join_psn,
+  input  logic                  join_dir,
+
+  // list head of the F3 entry, and its update
+  input  logic [7:0]            join_head_slot,
+  input  logic                  join_head_valid,
+  output logic                  link_valid,
+  output logic [7:0]            link_slot,
+
+  // slot flags
+  output logic [7:0]            query_slot,
+  input  logic                  query_listed,
+  output logic                  resume_valid,
+  output logic [7:0]            resume_slot,
+
+  // walk reads
+  input  logic                  walk_read,
+  input  logic [7:0]            walk_slot,
+  output logic                  walk_granted,
+  output logic [7:0]            walk_next,
+  output logic                  walk_next_valid,
+  output logic                  walk_dir,
+  output logic [23:0]           walk_psn,
+  output logic [INDEX_FIELD_BITS-1:0] walk_index,
+  output logic [7:0]            walk_gen,
+
+  // events
+  output logic                  join_skipped_event
+);
+
+  // F3 register
+  logic                  f3_valid;
+  logic [7:0]            f3_slot;
+  logic [INDEX_BITS-1:0] f3_index;
+  logic [7:0]            f3_gen;
+  logic [23:0]           f3_psn;
+  logic                  f3_dir;
+
+  qp_word_t    join_word;
+  qp_word_t    read_word;
+
+  logic        ram_enable;
+  logic [7:0]  ram_address;
+  logic [63:0] ram_read_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      f3_valid <= 1'b0;
+    end else begin
+      f3_valid <= join_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f3_slot <= join_slot;
+    f3_index <= join_index;
+    f3_gen <= join_gen;
+    f3_psn <= join_psn;
+    f3_dir <= join_dir;
+  end
+
+  // Link unless the slot is already listed
+  assign query_slot = f3_slot;
+  assign link_valid = f3_valid & ~query_listed;
+  assign link_slot = f3_slot;
+  assign join_skipped_event = f3_valid & query_listed;
+
+  // Put the slot in front of the entry's list
+  always_comb begin
+    join_word = '0;
+    join_word.index = INDEX_FIELD_BITS'(f3_index);
+    join_word.gen = f3_gen;
+    join_word.next = join_head_slot;
+    join_word.next_valid = join_head_valid;
+    join_word.dir = f3_dir;
+    join_word.psn = f3_psn;
+  end
+
+  // Joins take the port first
+  assign walk_granted = walk_read & ~link_valid;
+  assign resume_valid = walk_granted;
+  assign resume_slot = walk_slot;
+
+  assign ram_enable = link_valid | walk_granted;
+  assign ram_address = link_valid ? f3_slot : walk_slot;
+
+  pfe_sram_256x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (link_valid),
+    .address    (ram_address),
+    .write_data (join_word),
+    .read_data  (ram_read_data)
+  );
+
+  // Register the read word
+  // Only the walk reads this memory, and a write leaves the read output alone, so the
+  // register can load every cycle and still hold the last word read.
+  assign read_word = qp_word_t'(ram_read_data);
+
+  always_ff @(posedge clk) begin
+    walk_next <= read_word.next;
+    walk_next_valid <= read_word.next_valid;
+    walk_dir <= read_word.dir;
+    walk_psn <= read_word.psn;
+    walk_index <= read_word.index;
+    walk_gen <= read_word.gen;
+  end
+
+endmodule
