@@ -1,0 +1,91 @@
+# Functional mode
+
+source /opt/signoff/sdc.tcl
+
+set core_period 909
+set reg_period 4000
+
+# clk_core
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_reg
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+
+# Uncertainty
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan held off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so they take a wider derate. Their setup and hold
+# checks both grow by it, since a smaller hold check would help.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
+
+# Set one interface's input and output budget against the mean clock arrival
+proc set_port_budget {clock budget pattern} {
+  set edge [at_mean_arrival $clock]
+  if {![llength [get_ports $pattern]]} {
+    error "no port matches $pattern"
+  }
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$edge -max $budget $inputs
+    set_input_delay {*}$edge -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$edge -max $budget $outputs
+    set_output_delay {*}$edge -min 0 $outputs
+  }
+}
+
+# clk_core interfaces
+set_port_budget clk_core 320 flt_*
+set_port_budget clk_core 365 rx_*
+set_port_budget clk_core 365 rpl_*
+set_port_budget clk_core 410 sch_*
+set_port_budget clk_core 410 rsp_*
+set_port_budget clk_core 455 axi_*
+set_port_budget clk_core 455 db_*
+
+# clk_reg interface
+set_port_budget clk_reg 2000 reg_*
+
+# Bound the register-port handshake between the asynchronous clocks to one core period.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# The resets assert asynchronously and are released through a synchronizer, so they get the crossing bound.
+# A zero delay on each reset's own clock gives the synchronizers' data pins, which the reset also feeds, a launch.
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports rst_reg_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# The resets also gate the register-port outputs, whose 2.0 ns budget is longer than a core period.
+# Those paths get one clk_reg period instead, so that the bound leaves them time after the budget.
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rst_core_n rst_reg_n}] -to [get_ports reg_* -filter "direction == output"]
+
+# Scan data carries no functional path in this mode, where scan_en holds every scan multiplexer on
+# its data input. The ports take a zero delay on their chain's clock and are bounded like asynchronous inputs.
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports {scan_in[7]}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

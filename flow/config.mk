@@ -1,0 +1,59 @@
+# Pollux-PFE layout settings
+
+# Design
+export PLATFORM          = asap7
+export DESIGN_NAME       = pollux_pfe
+export DESIGN_NICKNAME   = pollux_pfe
+export PROJECT_ROOT     ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_BUILD       ?= $(PROJECT_ROOT)/build/flow
+
+# Run-time platform copy without the withdrawn SRAM shape
+export PLATFORM_DIR      = $(FLOW_BUILD)/platform/asap7
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pollux_pfe.v
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Libraries: slow corner, LVT cells
+export CORNER            = WC
+export ASAP7_USE_VT      = LVT
+export SRAM_NAMES        = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Floorplan
+export CORE_UTILIZATION  = 48
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN       = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS    = $(PROJECT_ROOT)/flow/pins.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export HOLD_CHANNEL_UM   = 18
+
+# Taps
+export TAPCELL_TCL       = $(PROJECT_ROOT)/flow/tapcell.tcl
+
+# Power grid and the M7 keep-out for the top's buses
+export PDN_TCL           = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL      = $(PROJECT_ROOT)/flow/m7_keepout.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# Placement
+export PLACE_DENSITY     = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL   = $(PROJECT_ROOT)/flow/place_repair.tcl
+export SCAN_CHAINS       = 8
+
+# Clock tree: timing repair runs in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(PROJECT_ROOT)/flow/cts.tcl

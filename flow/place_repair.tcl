@@ -1,0 +1,3 @@
+# Setup repair on placement estimates
+
+repair_timing_helper -setup

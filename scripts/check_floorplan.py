@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed design."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+from def_reader import Def, Lef
+
+SIDES = {
+    "rx_": "west", "rpl_": "west",
+    "flt_": "north", "db_": "north", "axi_": "north",
+    "sch_": "east", "rsp_": "east",
+    "reg_": "south", "clk_": "south", "rst_": "south", "scan_": "south",
+}
+TARGETS = {"CORE_UTILIZATION": 48.0, "CORE_ASPECT_RATIO": 1.6, "SCAN_CHAINS": 8}
+CHANNEL_UM = 18.0
+HOLD_COLUMNS = 4
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        print(("  ok    " if condition else "  FAIL  ") + message)
+        if not condition:
+            self.failures.append(message)
+
+
+def check_settings(check, settings):
+    print("Flow settings")
+    for name, value in TARGETS.items():
+        given = settings.get(name)
+        check.expect(given is not None and float(given) == value, "%s = %s (target %s)" % (name, given, value))
+    check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "MAX_ROUTING_LAYER = %s (target M7)" % settings.get("MAX_ROUTING_LAYER"))
+    low = settings.get("MIN_ROUTING_LAYER", "M1")
+    check.expect(re.fullmatch(r"M[1-7]", low) is not None, "MIN_ROUTING_LAYER = %s, within M1 to M7" % low)
+
+
+def core_box(design):
+    if not design.rows:
+        raise ValueError("the DEF has no rows")
+    x0 = min(row[1] for row in design.rows)
+    y0 = min(row[2] for row in design.rows)
+    x1 = max(row[1] + row[3] * row[5] for row in design.rows)
+    y1 = max(row[2] + row[4] * max(row[6], 1) for row in design.rows)
+    return x0, y0, x1, y1
+
+
+def check_outline(check, design, lef, netlist, settings):
+    print("Outline")
+    dbu = float(design.dbu)
+    x0, y0, x1, y1 = core_box(design)
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    # Rows stop short of SRAMs on the core's edge, so the core is the rows and SRAMs together
+    for master, x, y, orient, status in design.components.values():
+        if master in lef.block and x is not None:
+            w, h = lef.size[master]
+            width = max(width, (x / dbu + w) - x0 / dbu)
+            height = max(height, (y / dbu + h) - y0 / dbu)
+    ratio = height / width
+    check.expect(abs(ratio - TARGETS["CORE_ASPECT_RATIO"]) <= 0.016, "core %.2f x %.2f um, aspect ratio %.3f" % (width, height, ratio))
+
+    with open(netlist) as stream:
+        text = stream.read()
+    area = 0.0
+    missing = set()
+    for master in re.findall(r"^\s*([A-Za-z_][\w]*)\s+(?:#\(.*?\)\s*)?\\?\S+\s*\(", text, re.M):
+        if master in ("module", "input", "output", "wire", "assign", "inout", "reg"):
+            continue
+        if master in lef.size:
+            w, h = lef.size[master]
+            area += w * h
+        else:
+            missing.add(master)
+    check.expect(not missing, "every synthesized cell has a LEF size%s" % (": missing " + " ".join(sorted(missing)[:5]) if missing else ""))
+    utilization = 100.0 * area / (width * height)
+    check.expect(abs(utilization - TARGETS["CORE_UTILIZATION"]) <= 1.0,
+                 "starting utilization %.2f%% of the core (%.0f um2 of synthesized cells and SRAMs)" % (utilization, area))
+
+    placed = 0.0
+    for master, x, y, orient, status in design.components.values():
+        if master in lef.size and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            w, h = lef.size[master]
+            placed += w * h
+    print("  info  placed utilization %.2f%% with scan flops, buffers and repair" % (100.0 * placed / (width * height)))
+
+
+def check_macros(check, design, lef, settings):
+    print("SRAMs")
+    dbu = float(design.dbu)
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0)) * dbu
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0)) * dbu
+    macros = {}
+    for name, (master, x, y, orient, status) in design.components.items():
+        if master in lef.block:
+            w, h = lef.size[master]
+            macros[name] = (master, x, y, x + round(w * dbu), y + round(h * dbu), orient, status)
+    check.expect(len(macros) == 10, "%d SRAMs placed (10 expected)" % len(macros))
+
+    for name, (master, x0, y0, x1, y1, orient, status) in sorted(macros.items()):
+        check.expect(orient == "N" and status in ("FIXED", "COVER"), "%s fixed at R0 (%s %s)" % (name, status, orient))
+        signal = [pin for pin in lef.pins[master].values() if pin["use"] not in ("POWER", "GROUND")]
+        west = all(rect[0] <= 0.05 for pin in signal for rect in pin["rects"])
+        check.expect(west, "%s has every signal pin on its west edge" % name)
+
+    # Keep-outs: no placed cell inside an SRAM or its halo
+    intruders = []
+    for name, (master, x, y, orient, status) in design.components.items():
+        if master in lef.block or x is None or master not in lef.size:
+            continue
+        w, h = lef.size[master]
+        cx1, cy1 = x + round(w * dbu), y + round(h * dbu)
+        for macro, (_, mx0, my0, mx1, my1, _, _) in macros.items():
+            if x < mx1 + halo_x and cx1 > mx0 - halo_x and y < my1 + halo_y and cy1 > my0 - halo_y:
+                intruders.append("%s in %s" % (name, macro))
+    check.expect(not intruders, "no cell within an SRAM's keep-out of %.1f x %.1f um%s" % (
+        halo_x / dbu, halo_y / dbu, (": " + ", ".join(intruders[:5])) if intruders else ""))
+
+    # Hold buffer: four columns from the south-west corner, low below high, each behind its channel
+    x0, y0, x1, y1 = core_box(design)
+    columns = {}
+    for name, box in macros.items():
+        match = re.search(r"u_hold[./]u_pair(\d+)[./]u_(low|high)[./]u_macro$", name)
+        if match:
+            columns.setdefault(int(match.group(1)), {})[match.group(2)] = box
+    check.expect(len(columns) == HOLD_COLUMNS and all(len(pair) == 2 for pair in columns.values()),
+                 "hold buffer has %d pairs of low and high SRAMs" % len(columns))
+    previous_east = x0
+    for pair in sorted(columns):
+        low, high = columns[pair].get("low"), columns[pair].get("high")
+        if not low or not high:
+            continue
+        stacked = low[1] == high[1] and low[4] == high[2] and low[2] - y0 <= 2 * dbu
+        check.expect(stacked, "pair %d: low SRAM on the south edge, high SRAM on top of it" % pair)
+        channel = (low[1] - previous_east) / dbu
+        check.expect(channel >= CHANNEL_UM - 0.5, "pair %d: %.2f um channel to its west" % (pair, channel))
+        previous_east = low[3]
+
+
+def check_pins(check, design):
+    print("Pin sides")
+    x0, y0, x1, y1 = design.die
+    wrong = []
+    counts = {}
+    supplies = []
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            supplies.append(name)
+            continue
+        prefix = next((p for p in SIDES if name.startswith(p)), None)
+        if prefix is None or pin["at"] is None or pin["rect"] is None:
+            wrong.append("%s (no side or unplaced)" % name)
+            continue
+        px, py = pin["at"]
+        left, bottom, right, top = px + pin["rect"][0], py + pin["rect"][1], px + pin["rect"][2], py + pin["rect"][3]
+        touches = [side for side, edge in (("west", left <= x0), ("east", right >= x1), ("south", bottom <= y0), ("north", top >= y1)) if edge]
+        side = touches[0] if len(touches) == 1 else None
+        counts[SIDES[prefix]] = counts.get(SIDES[prefix], 0) + 1
+        if side != SIDES[prefix]:
+            wrong.append("%s on %s" % (name, side))
+    check.expect(len(counts) == 4 and not wrong, "%d signal pins on their sides %s%s" % (
+        sum(counts.values()), counts, (": " + ", ".join(wrong[:5])) if wrong else ""))
+    check.expect(sorted(supplies) == ["VDD", "VSS"], "supply pins %s" % " ".join(sorted(supplies)))
+
+
+def check_layers(check, design):
+    print("Routing layers")
+    high = [(net, layer) for net, layers in design.net_wires.items() for layer in layers if layer in ("M8", "M9", "Pad")]
+    check.expect(not high, "no signal wire above M7%s" % (": " + str(high[:3]) if high else ""))
+    pins = [name for name, pin in design.pins.items()
+            if pin["use"] not in ("POWER", "GROUND") and pin["layer"] not in ("M1", "M2", "M3", "M4", "M5", "M6", "M7")]
+    check.expect(not pins, "every signal pin on M1 to M7%s" % (": " + ", ".join(pins[:3]) if pins else ""))
+    supply_layers = sorted({shape[1] for shape in design.special_shapes if shape[1] in ("M8", "M9")})
+    check.expect(supply_layers == ["M8", "M9"], "supply mesh on M8 and M9")
+
+
+def check_m7(check, design):
+    print("M7 tracks for the top")
+    tracks = [t for t in design.tracks if t[0] == "M7" and t[1] == "X"]
+    check.expect(len(tracks) == 1, "one set of vertical M7 tracks")
+    if not tracks:
+        return
+    _, _, start, count, step = tracks[0]
+    half = 16
+    xs = [start + index * step for index in range(count)]
+    die_x0, die_y0, die_x1, die_y1 = design.die
+
+    # Metal of the block on M7: supply shapes and signal wires
+    shapes = []
+    for net, layer, width, x0, y0, x1, y1, kind in design.special_shapes:
+        if layer != "M7":
+            continue
+        if kind == "RECT":
+            shapes.append((min(x0, x1), max(x0, x1)))
+        else:
+            shapes.append((min(x0, x1) - width // 2, max(x0, x1) + width // 2))
+    for net, layers in design.net_wires.items():
+        if "M7" in layers:
+            shapes.append((die_x0, die_x1))
+    shapes.sort()
+
+    blocked = [(x0, x1) for layer, x0, y0, x1, y1 in design.blockages if layer == "M7" and y0 <= die_y0 and y1 >= die_y1]
+    free = 0
+    reserved = 0
+    bare = []
+    for index, x in enumerate(xs):
+        used = any(low < x + half and high > x - half for low, high in shapes)
+        if not used:
+            free += 1
+        if index % 3 == 0:
+            covered = any(low <= x - half and high >= x + half for low, high in blocked)
+            reserved += covered
+            if not covered or used:
+                bare.append(x)
+    check.expect(not bare, "every third M7 track obstructed over the full height and clear of supply metal (%d of %d)%s" % (
+        reserved, (count + 2) // 3, (": x = " + " ".join(str(x) for x in bare[:5])) if bare else ""))
+    check.expect(3 * free >= count, "%d of %d M7 tracks free from edge to edge (at least a third)" % (free, count))
+
+
+def check_chains(check, design, lef):
+    print("Scan chains")
+    loads = {}
+    drivers = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                direction = design.pins.get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            master = design.components.get(inst, ("?",))[0]
+            if lef.direction.get((master, pin)) == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, terms in design.nets.items():
+        for term in terms:
+            net_of[term] = net
+
+    def through_buffers(net):
+        """Scan inputs and output ports that a net reaches through buffers and inverters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                master = design.components.get(inst, ("",))[0]
+                if inst == "PIN" or pin == "SI":
+                    found.append((inst, pin))
+                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                    out = net_of.get((inst, "Y"))
+                    if out:
+                        queue.append(out)
+        return found
+
+    def clock_port(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None or net not in drivers:
+                return None
+            source, pin = drivers[net]
+            if source == "PIN":
+                return pin
+            master = design.components[source][0]
+            net = net_of.get((source, "CLK" if master.startswith("ICG") else "A"))
+        return None
+
+    scan_flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    check.expect(len(scan_flops) > 0, "%d scan flops" % len(scan_flops))
+    visited = set()
+    chain_ok = True
+    for index in range(TARGETS["SCAN_CHAINS"]):
+        net = net_of.get(("PIN", "scan_in[%d]" % index))
+        if net is None:
+            check.expect(False, "scan_in[%d] drives a chain" % index)
+            chain_ok = False
+            continue
+        members, domains, end = [], set(), None
+        for _ in range(len(scan_flops) + 1):
+            nexts = through_buffers(net)
+            flops = [inst for inst, pin in nexts if pin == "SI"]
+            ports = [pin for inst, pin in nexts if inst == "PIN" and pin.startswith("scan_out")]
+            if len(flops) + len(ports) != 1:
+                end = "branches to %s" % (nexts[:4],)
+                break
+            if ports:
+                end = ports[0]
+                break
+            flop = flops[0]
+            if flop in visited:
+                end = "loops at %s" % flop
+                break
+            visited.add(flop)
+            members.append(flop)
+            domains.add(clock_port(flop))
+            net = net_of.get((flop, "QN"))
+        expected = "clk_reg" if index == TARGETS["SCAN_CHAINS"] - 1 else "clk_core"
+        good = end == "scan_out[%d]" % index and domains == {expected} and members and "first_stage" not in members[-1]
+        chain_ok &= bool(good)
+        check.expect(good, "chain %d: %d flops on %s, scan_in[%d] to %s%s" % (
+            index, len(members), ",".join(sorted(str(d) for d in domains)), index, end,
+            ", ends on a synchronizer's first stage" if members and "first_stage" in members[-1] else ""))
+    left = scan_flops - visited
+    check.expect(not left, "every scan flop is on a chain%s" % (": %d are not, such as %s" % (len(left), sorted(left)[:3]) if left else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    args = parser.parse_args()
+
+    check = Checker()
+    try:
+        lefs = sorted(set(glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))
+                          + glob.glob(os.path.join(args.lef_dir, "fakeram*.lef"))))
+        if not lefs:
+            raise ValueError("no LEF in %s" % args.lef_dir)
+        lef = Lef(lefs)
+        settings = read_settings(args.config)
+        design = Def(args.def_path)
+        print("Floorplan check of %s" % args.def_path)
+        check_settings(check, settings)
+        check_outline(check, design, lef, args.netlist, settings)
+        check_macros(check, design, lef, settings)
+        check_pins(check, design)
+        check_layers(check, design)
+        check_m7(check, design)
+        check_chains(check, design, lef)
+    except (OSError, ValueError, KeyError) as error:
+        print("FAIL: the check could not run: %s" % error)
+        return 1
+    if check.failures:
+        print("FLOORPLAN CHECK FAILED: %d findings" % len(check.failures))
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
