@@ -71,7 +71,9 @@ module pfe_reg_block
   // Detect a request and perform it in the next cycle
   // Detection and the access itself wait while the core is in reset, so an access in flight
   // is performed once the core runs again rather than answered unperformed.
-  assign perform = perform_pending & run;
+  // A register reset that reaches this half drops a pending access, so the access must not be
+  // performed in the cycle the reset arrives either.
+  assign perform = perform_pending & run & ~handshake_reset;
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
