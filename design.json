@@ -57,7 +57,17 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=coalesce +seed=2",
+      "+test=qp_order +seed=3",
+      "+test=join_burst +seed=4",
+      "+test=ack_race +seed=5",
+      "+test=reg_reset +seed=6",
+      "+test=pair_conflict +seed=7",
+      "+test=reset_phase +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=stale_ack +seed=9",
+      "+test=late_packet +seed=10",
+      "+test=full_table +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

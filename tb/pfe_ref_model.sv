@@ -1009,8 +1009,8 @@ module pfe_ref_model #(
   end
 
   // pass accesses to the core
-  // The core reset does not reach this half. An access seen during a core
-  // reset stays pending and is performed in the first cycle out of reset.
+  // The core reset does not reach this half. A request waits, undetected,
+  // while the core is in reset, and is detected in its first cycle out of it.
   // An access still pending when the register reset arrives is dropped.
   always @(posedge clk_core) begin
     if (!core_half_up) begin
@@ -1029,7 +1029,7 @@ module pfe_ref_model #(
           ack_toggle <= !ack_toggle;
           access_rdata <= port_we ? 32'b0 : register_value(port_addr);
         end
-      end else if (req_sync != req_seen) begin
+      end else if (core_up && req_sync != req_seen) begin
         req_seen <= req_sync;
         access_pending <= 1'b1;
       end
