@@ -181,10 +181,16 @@ Address  Name              Access Description (reset value 0 throughout)
 ======== ================= ====== ===============================================================
 
 The counters are 32 bits wide and wrap. A read returns the value in the ``clk_core`` cycle in which the
-access is performed; a write takes effect at the end of that cycle. The ring address of descriptor
+access is performed; a write takes effect at the end of that cycle. An event counts at the edge that ends
+the cycle in which it happens: a fault or a coalesced record at the end of F1, a stale doorbell at the end
+of its check cycle, a skipped join at the end of F3, a resume request at its load, a replayed packet at
+the transfer of its last beat, a marker at the end of R1, and a response at the end of its transfer.
+``RING_SIZE`` reads back the five bits as written. A credit write in the cycle in which the writer takes a
+credit leaves ``min(credits - 1 + added, 65535)``. The ring address of descriptor
 number ``p`` (the value of ``PRODUCER`` when it is issued) is
 ``{RING_BASE_HI, RING_BASE_LO} | ((p mod 2^RING_SIZE) * 32)``, so the base must be aligned to the ring's
-size in bytes.
+size in bytes. The address is taken from the registers in the cycle in which the writer reads the
+descriptor from the queue.
 
 Behaviour
 ---------
@@ -196,7 +202,8 @@ The table has ``N`` entries. An entry is *free*, *open* (allocated and not yet a
 (acknowledged, waiting for its resume walk). Each has an 8-bit generation, zero after reset.
 
 * ``flt_ready`` is high in cycle ``n`` when the core is out of reset, at least two entries are free, and
-  at most 61 descriptors are queued.
+  at most 61 descriptors are queued. A descriptor counts as queued from the end of its F2 cycle until the
+  end of the cycle in which the writer reads it.
 * A record taken in cycle ``n`` is registered (F0) and compared in cycle ``n+1`` (F1) with the tags of all
   open entries. A *hit* joins that entry. A *miss* allocates the candidate entry at edge ``n+2``: it becomes
   open with the record's tag, its generation is incremented, its QP list is empty and ``FAULTS`` counts it.
@@ -231,18 +238,17 @@ the entry is closed at edge ``n+2`` and no record matches it from cycle ``n+2`` 
 page allocates a new fault. Any other doorbell (a free or closed entry, another generation, an index of
 ``N`` or more) counts in ``STALE_ACKS`` and does nothing else.
 
-The resume walk takes one closed entry at a time, the one of lowest index, in a cycle in which no join for
-that entry is in F2 or F3. For each slot on its list, from the head, it:
+The resume walk takes one closed entry at a time: the one of lowest index, in a cycle in which no join for
+that entry is in F2 or F3 (it waits for that entry rather than take a higher one). An entry with an empty
+list becomes free at the edge after the take. Otherwise, for each slot on its list, from the head, it:
 
-#. reads the slot's word (waiting for a cycle in which F3 does not write the QP-state memory). At that edge
-   the slot stops being listed and becomes resumed;
-#. one cycle later has the word, and one cycle after that loads the resume request into the ``sch_`` or
-   ``rsp_`` output register by the slot's direction, in the first cycle in which that register is empty or
-   is transferring. ``RESUMED`` counts it;
-#. goes on with the next slot in the cycle after the load.
+#. reads the slot's word, in the first cycle after the take (or after the previous slot's load) in which
+   F3 does not write the QP-state memory. At that edge the slot stops being listed and becomes resumed;
+#. has the word in the next cycle, and from the cycle after that loads the resume request into the
+   ``sch_`` or ``rsp_`` output register, by the slot's direction, in the first cycle in which that register
+   is empty or is transferring. ``RESUMED`` counts it, and the request is valid from the next cycle.
 
-When the list ends (at once for an empty list), the entry becomes free at the next edge. The walk never
-waits for replay.
+The entry becomes free at the edge of the last load. The walk never waits for replay.
 
 Hold buffer and replay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -259,19 +265,26 @@ A slot's packets are replayed when the slot is resumed and its list is not empty
 
 #. When idle it takes the registered round-robin choice among the eligible slots, if that slot is still
    eligible. The choice starts after the slot last served (slot 0 first after reset).
-#. It reads the packet's first beat into a holding register, then raises ``rpl_req`` once the previous
-   packet's last beat has been transferred and nothing of it is left in the block.
+#. From the next cycle it reads the packet's first beat into a holding register (waiting while a receive
+   write takes that pair), then raises ``rpl_req`` at the edge after a cycle in which the holding register
+   is full, the output FIFO holds nothing of the previous packet (a beat transferring in that cycle still
+   counts) and no read is in flight.
 #. A grant is taken in a cycle in which ``rpl_req`` and ``rpl_gnt`` are both high; ``rpl_req`` falls at the
    next edge. The first beat is presented in the second cycle after the grant cycle (a replay latency of
-   2 cycles, whatever the receive stream does), and the following beats follow in order, one per cycle
-   unless a receive write takes the memory pair that holds the next beat.
-#. When the engine reaches the last cell of the packet, the packet leaves the slot's list, and each cell is
-   freed as its last beat is read.
+   2 cycles, whatever the receive stream does). The following beats are read in order from the cycle after
+   the grant cycle, one per cycle while their pair is free of receive writes and the FIFO's beats plus the
+   reads in flight are fewer than three (a transfer in the same cycle is not credited), and each enters the
+   FIFO two cycles after its read.
+#. Each cell is freed at the edge that issues its last read. At the edge that issues the packet's last
+   read, the packet leaves the slot's list and the engine is idle again.
 
-A slot stays resumed while its packets arrive. An end-of-diversion marker for a resumed slot ends the
-hold once the slot's list is empty: the slot is then neither listed nor resumed. A marker for any other
-slot counts in ``STRAY_MARKERS``. A join for a resumed slot makes it listed again; a packet whose replay
-has started is still sent, and the rest wait for the new fault's walk.
+A slot stays resumed while its packets arrive. An end-of-diversion marker for a resumed slot marks its
+hold as ended; a slot that is resumed, ended and has an empty list becomes neither listed nor resumed at
+the next edge. A marker for any other slot counts in ``STRAY_MARKERS``. A marker is judged on the flags
+before its R1 cycle, and a join or a walk read of the same slot in that cycle overrides its effect. A join
+for a resumed slot makes it listed again; a packet that the replay engine has taken is still sent, and the
+rest wait for the new fault's walk. A packet start, marker or not, needs a candidate cell for
+``rx_tready``.
 
 Event writer
 ~~~~~~~~~~~~
@@ -329,8 +342,8 @@ While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_re
 =================== =================== =================================================================
 Reset               Minimum length      Effect
 =================== =================== =================================================================
-``rst_core_n``      4 ``clk_core`` cycles Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: an access in flight waits and is performed after the core leaves reset, and ``reg_ack`` is not affected.
-``rst_reg_n``       4 ``clk_reg`` cycles  Resets the register port and both halves of its handshake. An access in flight is abandoned, and no access starts or is performed until the reset ends. The core registers keep their values.
+``rst_core_n``      4 ``clk_core`` cycles Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
+``rst_reg_n``       4 ``clk_reg`` cycles  Resets the register port and both halves of its handshake. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
 both                the longer of the two Everything above.
 =================== =================== =================================================================
 
