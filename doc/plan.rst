@@ -213,3 +213,38 @@ platform that leaves its views out, and a project check fails if the name appear
 list or GDS. The macros have a typical timing view only, so figures that rest on them are estimates and
 sign-off derates them by 10%. Each has a behavioural model of its own in the testbench folder, in which a
 write replaces the word and leaves the read output unchanged.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis of the full design: 47,385 cells (15,497 registers) with
+8,066 um2 of standard cells, plus 13,494 um2 of macros. At 48% starting utilization of cells and macros
+together and an aspect ratio of 1.6 (height to width), the core is 167.454 x 267.840 um (44,851 um2), and
+the die, with its margin for the pins, 171.525 x 272.040 um.
+
+=========================== ============================================================================
+Region                      Contents
+=========================== ============================================================================
+south-west, four columns    the hold buffer: one lockstep pair per column, low macro below and high macro
+                            above (168 um with a 0.96 um gap), each column 16.72 um wide behind an 18 um
+                            channel to its west for that pair's address register and repeaters; the four
+                            columns take 138.9 um of the 167.5 um width
+west edge channel           rx input registers, the pair select, the replay FIFO and the ``rpl_`` output
+                            registers, beside the ``rx_`` and ``rpl_`` pins
+above the hold buffer       the QP-state macro, one channel up, near the middle, where the fault, rx,
+                            resume and replay logic meet
+north-east corner           the descriptor-queue macro, under the ``axi_`` pins
+north                       fault intake and the fault table, under the ``flt_`` pins
+east                        the resume engine beside ``sch_`` and ``rsp_``
+south-east                  register block and register port, beside ``reg_``, clocks and scan
+=========================== ============================================================================
+
+Every macro is placed at R0, so its M4 pins face west, towards the logic that drives it. The pins are
+placed by edge: ``rx_`` and ``rpl_`` on the west; ``flt_``, ``db_`` and ``axi_`` on the north; ``sch_`` and
+``rsp_`` on the east; ``reg_``, clocks, resets and scan on the south.
+
+Signals route on M1 to M7. Routing obstructions cover every third M7 track over the full height before
+global routing, so a third of the M7 tracks stay free from the south edge to the north edge for the top's
+crossing buses, and the abstract view carries them. The power grid uses M1 and M2 rails, sparse M5 and M6
+straps (M5 also over the macros, to reach their M4 supply pins), short M7 stubs only at the via stacks,
+and an M8 and M9 mesh whose M9 straps are the block's supply pins.

@@ -1,0 +1,32 @@
+# Pollux-PFE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/pollux_pfe.toml
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help test ci signoff clean
+
+help:
+	@echo "make test      sign-off of the lock, design and testbench (the CI test command)"
+	@echo "make bench     every testbench run in the simulator"
+	@echo "make model     the protocol models (outside CI)"
+	@echo "make synth     synthesis at the slow corner"
+	@echo "make place     floorplan, power grid and placement"
+	@echo "make ci        everything that CI runs"
+	@echo "make signoff   the whole flow to GDS and the full sign-off run"
+
+# sign-off of the function group that needs only the sources
+test:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/test
+
+# what CI runs after the test command
+ci: test ci-flow
+
+clean:
+	rm -rf build/*
