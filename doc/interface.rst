@@ -74,8 +74,11 @@ A packet has 2 to 128 beats (64 to 4,096 bytes). Every beat but the last has all
 last has bytes 0 to ``k-1`` valid, ``1 <= k <= 32``. Other ``tkeep`` patterns are not supported.
 
 A one-beat transfer that starts a packet and has ``rx_tkeep`` all zero is an *end-of-diversion marker*
-for slot ``rx_tuser[7:0]``, whatever ``rx_tlast`` says. It stores nothing. The receive pipeline sends it
-once it has stopped diverting that slot's packets to the block, after the slot's resume request.
+for slot ``rx_tuser[7:0]``, whatever ``rx_tlast`` says; ``rx_tuser[8]`` carries the ``epoch`` bit of the
+resume request that it answers, and its data is not stored. The receive pipeline sends one marker after
+each resume request of a slot, once it has stopped diverting that slot's packets for that fault. Packets
+that it diverts for a later fault of the slot follow the marker on the stream, and their fault record may
+reach ``flt_`` before or after the marker reaches ``rx_``.
 
 Replay stream (west edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,7 +110,8 @@ Field       Bits      Meaning
 ``psn``     31:8      PSN of the record that put the slot on the fault's list.
 ``index``   37:32     Fault-table entry (upper bits zero).
 ``gen``     47:40     Generation of the entry.
-zero        63:48, 39:38
+``epoch``   48        The slot's hold epoch after this request; it alternates with each resume of the slot.
+zero        63:49, 39:38
 =========== ========= ==============================================
 
 Event-ring writes (north edge, ``clk_core``)
@@ -177,14 +181,15 @@ Address  Name              Access Description (reset value 0 throughout)
 0x28     ``RESUMED``       RO     Resume requests sent on ``sch_`` and ``rsp_``.
 0x2C     ``REPLAYED``      RO     Packets replayed (counted at the transfer of the last beat).
 0x30     ``AXI_ERRORS``    RO     Write responses other than OKAY.
-0x34     ``STRAY_MARKERS`` RO     End-of-diversion markers for a slot that was not resumed.
+0x34     ``STRAY_MARKERS`` RO     End-of-diversion markers that ended no hold: for a free slot, or of another epoch.
 ======== ================= ====== ===============================================================
 
 The counters are 32 bits wide and wrap. A read returns the value in the ``clk_core`` cycle in which the
 access is performed; a write takes effect at the end of that cycle. An event counts at the edge that ends
 the cycle in which it happens: a fault or a coalesced record at the end of F1, a stale doorbell at the end
 of its check cycle, a skipped join at the end of F3, a resume request at its load, a replayed packet at
-the transfer of its last beat, a marker at the end of R1, and a response at the end of its transfer.
+the transfer of its last beat, a marker at the end of R1 (free slot) or at the end of its replay step
+(other epoch), and a response at the end of its transfer.
 ``RING_SIZE`` reads back the five bits as written. A credit write in the cycle in which the writer takes a
 credit leaves ``min(credits - 1 + added, 65535)``. The ring address of descriptor
 number ``p`` (the value of ``PRODUCER`` when it is issued) is
@@ -278,13 +283,23 @@ A slot's packets are replayed when the slot is resumed and its list is not empty
 #. Each cell is freed at the edge that issues its last read. At the edge that issues the packet's last
    read, the packet leaves the slot's list and the engine is idle again.
 
-A slot stays resumed while its packets arrive. An end-of-diversion marker for a resumed slot marks its
-hold as ended; a slot that is resumed, ended and has an empty list becomes neither listed nor resumed at
-the next edge. A marker for any other slot counts in ``STRAY_MARKERS``. A marker is judged on the flags
-before its R1 cycle, and a join or a walk read of the same slot in that cycle overrides its effect. A join
-for a resumed slot makes it listed again; a packet that the replay engine has taken is still sent, and the
-rest wait for the new fault's walk. A packet start, marker or not, needs a candidate cell for
-``rx_tready``.
+A slot stays resumed, and its packets keep being replayed, until the replay engine reaches the marker
+that ends the hold. Each slot keeps an epoch bit, zero after reset, which the walk's read of the slot
+inverts; the resume request carries the new value. Markers are kept in order with the slot's packets:
+
+* A marker takes a cell like a packet start (so it needs a candidate cell for ``rx_tready``). In R1, if
+  the slot is free (neither listed nor resumed, with an empty list), the marker counts in
+  ``STRAY_MARKERS`` and its cell is freed at the end of R1. Otherwise it joins the slot's list like a
+  one-cell packet.
+* When the replay engine takes a slot whose next list element is a marker, it spends the next cycle on it
+  and sends nothing: at the end of that cycle the marker's cell is freed, the marker leaves the list, and
+  if its epoch equals the slot's epoch the hold ends (the slot is no longer resumed); otherwise it counts
+  in ``STRAY_MARKERS``. The engine is idle from the next cycle.
+* Packets behind a marker that ended the hold wait for the next fault's join and walk.
+
+A join for a resumed slot makes it listed again and no longer resumed; a packet that the replay engine has
+taken is still sent, and the rest wait for the new fault's walk. A join or a walk read of a slot takes
+precedence over a marker's effect on the same slot in the same cycle.
 
 Event writer
 ~~~~~~~~~~~~
@@ -320,6 +335,7 @@ Two records of one slot on different pages                The slot stays on the 
 A record and a packet of one slot in the same cycle       Independent: the packet is held; the join lists the slot.
 A packet for a resumed slot                               Queued for replay behind the slot's earlier packets.
 A packet linked in the cycle its slot's list empties      It becomes the head of the list.
+A slot faults again before its marker arrives            The marker joins the list in stream order; packets before it are replayed for the old fault, packets after it wait for the new fault; a marker of the old epoch reached under the new resume is stray.
 A join for a slot during its replay                       The packet in progress is finished; the rest wait for the new fault.
 A doorbell repeated, or for a reused entry                Stale: counted, no effect.
 Two doorbells for one entry in consecutive cycles         The first closes it; the second is stale.

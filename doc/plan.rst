@@ -19,7 +19,7 @@ Unit                Module                   Job
 =================== ======================== ==================================================================
 fault intake        ``pfe_fault_table``      F0 to F2: registers a record, compares its page tag with every open entry, allocates on a miss, sends joins and descriptors; holds the table and its allocation candidate
 descriptor queue    ``pfe_desc_queue``       64-entry FIFO of descriptors in the 64x256 SRAM, and the AXI event writer with ring credits
-QP state            ``pfe_qp_state``         F3 joins and the resume walk on the 256x64 SRAM; listed, resumed and ended flags per slot
+QP state            ``pfe_qp_state``         F3 joins and the resume walk on the 256x64 SRAM
 resume              ``pfe_resume``           doorbell check, walk control, ``sch_`` and ``rsp_`` output registers
 rx intake           ``pfe_rx_intake``        R0 and R1: takes beats, allocates cells, writes cell metadata, links packets to slot lists
 hold buffer         ``pfe_hold_buffer``      four lockstep pairs of 256x128 SRAMs (``pfe_hold_pair``), write and read ports, pair select
@@ -74,7 +74,7 @@ dir        25       0 requester, 1 responder
 psn        55:32    PSN of the joining record
 ========== ======== =======================================
 
-The per-slot flags (listed, resumed, ended) are flip-flops, so a join decides in one cycle whether it
+The per-slot flags (listed, resumed, epoch) are flip-flops in the slot table, so a join decides in one cycle whether it
 links: a join for a listed slot is skipped, and any other writes the whole word, so no field is ever read
 back and written from a stale copy. A join therefore costs one memory write, and the walk one read per
 slot. Joins take priority over the walk.
@@ -118,11 +118,21 @@ count      3     every beat: its index within the cell
 eop        1     every beat: its ``tlast``
 bytes      5     every beat: number of ``tkeep`` bits set, minus one
 psn        24    first beat of a packet
+marker     1     every beat: 1 for an end-of-diversion marker
+epoch      1     a marker's epoch bit
 ========== ===== ====================================================
 
 R1 is the cycle after the last beat's R0. It links the packet (first and last cell) to its slot: an empty
 list gets a new head, a non-empty one gets the old tail's next pointer. If replay removes the slot's last
-packet in the same cycle, the new packet becomes the head. A marker is handled in R1 as well.
+packet in the same cycle, the new packet becomes the head. A marker takes a cell whose metadata row
+records it as a marker with its epoch bit (no memory write); R1 links it like a one-cell packet, or frees
+its cell at once if the slot is free.
+
+Markers travel in the lists because a slot can fault again before the receive stream delivers the marker
+of its previous resume. The Murphi models found two failures of the first rule, in which a marker ended
+the hold as soon as the list was empty: a packet diverted for the new fault was replayed before that fault
+was acknowledged, and a marker delayed past the next resume ended that resume's hold, leaving the next
+packet held for ever. In stream order, with the epoch, each marker ends exactly the hold that it answers.
 
 Each lockstep pair shares address, enable and write enable; the low macro holds ``tdata[127:0]`` and the
 high macro ``tdata[255:128]``, so a pair acts as a 256x256 memory with the port timing of one macro.
