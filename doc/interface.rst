@@ -74,7 +74,7 @@ A packet has 2 to 128 beats (64 to 4,096 bytes). Every beat but the last has all
 last has bytes 0 to ``k-1`` valid, ``1 <= k <= 32``. Other ``tkeep`` patterns are not supported.
 
 A one-beat transfer that starts a packet and has ``rx_tkeep`` all zero is an *end-of-diversion marker*
-for slot ``rx_tuser[7:0]``, whatever ``rx_tlast`` says; ``rx_tuser[8]`` carries the ``epoch`` bit of the
+for slot ``rx_tuser[7:0]``, whatever ``rx_tlast`` says; ``rx_tuser[11:8]`` carries the ``epoch`` of the
 resume request that it answers, and its data is not stored. The receive pipeline sends one marker after
 each resume request of a slot, once it has stopped diverting that slot's packets for that fault. Packets
 that it diverts for a later fault of the slot follow the marker on the stream, and their fault record may
@@ -110,8 +110,8 @@ Field       Bits      Meaning
 ``psn``     31:8      PSN of the record that put the slot on the fault's list.
 ``index``   37:32     Fault-table entry (upper bits zero).
 ``gen``     47:40     Generation of the entry.
-``epoch``   48        The slot's hold epoch after this request; it alternates with each resume of the slot.
-zero        63:49, 39:38
+``epoch``   51:48     The slot's hold epoch after this request; it counts the resumes of the slot, modulo 16.
+zero        63:52, 39:38
 =========== ========= ==============================================
 
 Event-ring writes (north edge, ``clk_core``)
@@ -284,8 +284,8 @@ A slot's packets are replayed when the slot is resumed and its list is not empty
    read, the packet leaves the slot's list and the engine is idle again.
 
 A slot stays resumed, and its packets keep being replayed, until the replay engine reaches the marker
-that ends the hold. Each slot keeps an epoch bit, zero after reset, which the walk's read of the slot
-inverts; the resume request carries the new value. Markers are kept in order with the slot's packets:
+that ends the hold. Each slot keeps a 4-bit epoch, zero after reset, which the walk's read of the slot
+increments; the resume request carries the new value. Markers are kept in order with the slot's packets:
 
 * A marker takes a cell like a packet start (so it needs a candidate cell for ``rx_tready``). In R1, if
   the slot is free (neither listed nor resumed, with an empty list), the marker counts in
@@ -296,6 +296,9 @@ inverts; the resume request carries the new value. Markers are kept in order wit
   if its epoch equals the slot's epoch the hold ends (the slot is no longer resumed); otherwise it counts
   in ``STRAY_MARKERS``. The engine is idle from the next cycle.
 * Packets behind a marker that ended the hold wait for the next fault's join and walk.
+
+The epoch counts modulo 16, so an old marker would be taken for a current one if its slot were resumed
+sixteen times while the marker waited in the slot's list. The receive pipeline must not let that happen.
 
 A join for a resumed slot makes it listed again and no longer resumed; a packet that the replay engine has
 taken is still sent, and the rest wait for the new fault's walk. A join or a walk read of a slot takes

@@ -119,20 +119,27 @@ eop        1     every beat: its ``tlast``
 bytes      5     every beat: number of ``tkeep`` bits set, minus one
 psn        24    first beat of a packet
 marker     1     every beat: 1 for an end-of-diversion marker
-epoch      1     a marker's epoch bit
+epoch      4     a marker's epoch
 ========== ===== ====================================================
 
 R1 is the cycle after the last beat's R0. It links the packet (first and last cell) to its slot: an empty
 list gets a new head, a non-empty one gets the old tail's next pointer. If replay removes the slot's last
 packet in the same cycle, the new packet becomes the head. A marker takes a cell whose metadata row
-records it as a marker with its epoch bit (no memory write); R1 links it like a one-cell packet, or frees
+records it as a marker with its epoch (no memory write); R1 links it like a one-cell packet, or frees
 its cell at once if the slot is free.
 
 Markers travel in the lists because a slot can fault again before the receive stream delivers the marker
 of its previous resume. The Murphi models found two failures of the first rule, in which a marker ended
 the hold as soon as the list was empty: a packet diverted for the new fault was replayed before that fault
 was acknowledged, and a marker delayed past the next resume ended that resume's hold, leaving the next
-packet held for ever. In stream order, with the epoch, each marker ends exactly the hold that it answers.
+packet held for ever. In stream order, with the epoch, each marker ends the hold that it answers.
+
+The epoch has four bits. A one-bit epoch was found too short by the testbench's workload: a slot resumed
+twice before its two markers arrived, then joined and resumed a third time, matched its oldest marker and
+ended the third hold early. With four bits an old marker can be mistaken for a current one only if its
+slot is resumed sixteen times while the marker waits in the slot's list; this is a stated limit of the
+design, not checked by the block. Each resume needs a fault, its acknowledgement and its walk, while the
+marker waits only for the replay of the packets ahead of it.
 
 Each lockstep pair shares address, enable and write enable; the low macro holds ``tdata[127:0]`` and the
 high macro ``tdata[255:128]``, so a pair acts as a 256x256 memory with the port timing of one macro.
