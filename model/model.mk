@@ -39,11 +39,12 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 VARIANTS := \
   relink walk_keeps_listed join_keeps_resumed allocate_on_hit same_generation walk_early \
   skip_moves_owner wrong_direction replay_twice replay_unresumed marker_drops_packets free_early \
-  overlapping_holds \
+  marker_ends_empty_hold marker_ignores_epoch three_resumes late_resumes \
   pipeline_ready_one_free pipeline_candidate_unmasked pipeline_late_allocation pipeline_relink \
-  pipeline_hold_end_wins pipeline_join_keeps_resumed pipeline_walk_early pipeline_head_kept \
+  pipeline_join_keeps_resumed pipeline_walk_early pipeline_head_kept \
   pipeline_walk_restarts pipeline_skip_writes_word pipeline_free_at_first_load \
-  pipeline_marker_drops_packets pipeline_overlapping_holds
+  pipeline_marker_drops_packets pipeline_marker_ends_empty_hold pipeline_marker_ignores_epoch \
+  pipeline_request_old_epoch pipeline_three_resumes
 
 relink.model := pfe_protocol
 relink.from := if !slots[j.slot].listed then
@@ -102,21 +103,59 @@ wrong_direction.expect := resume names a record of its slot
 
 replay_twice.model := pfe_protocol
 define replay_twice.from
-  PopHeld(s);
+  PopList(s);
   replayBusy := false;
 endef
 replay_twice.to :=   replayBusy := false;
 replay_twice.expect := replay in order, once
 
 replay_unresumed.model := pfe_protocol
-replay_unresumed.from := !replayBusy & slots[s].resumed & slots[s].count > 0
-replay_unresumed.to := !replayBusy & slots[s].count > 0
+replay_unresumed.from := !replayBusy & slots[s].resumed & slots[s].count > 0 & slots[s].list[0].kind = Packet
+replay_unresumed.to := !replayBusy & slots[s].count > 0 & slots[s].list[0].kind = Packet
 replay_unresumed.expect := replay after the slot's resume
 
 marker_drops_packets.model := pfe_protocol
-marker_drops_packets.from := if slots[x.slot].count = 0 then
-marker_drops_packets.to := if true then
+marker_drops_packets.from := if x.kind = Marker & SlotFree(x.slot) then
+define marker_drops_packets.to
+if x.kind = Marker & slots[x.slot].resumed & x.epoch = slots[x.slot].epoch then
+    EndHold(x.slot, x.hold);
+  elsif x.kind = Marker & SlotFree(x.slot) then
+endef
 marker_drops_packets.expect := deadlock
+
+marker_ends_empty_hold.model := pfe_protocol
+marker_ends_empty_hold.from := if x.kind = Marker & SlotFree(x.slot) then
+define marker_ends_empty_hold.to
+if x.kind = Marker & slots[x.slot].resumed & slots[x.slot].count = 0 then
+    slots[x.slot].resumed := false;
+  elsif x.kind = Marker & SlotFree(x.slot) then
+endef
+marker_ends_empty_hold.expect := deadlock
+
+marker_ignores_epoch.model := pfe_protocol
+marker_ignores_epoch.from := if x.epoch = slots[s].epoch then
+marker_ignores_epoch.to := if true then
+marker_ignores_epoch.expect := a marker ends only its own hold
+
+three_resumes.model := pfe_protocol
+three_resumes.from := SLOT_RECORDS: 2;
+three_resumes.to := SLOT_RECORDS: 3;
+three_resumes.expect := a marker ends only its own hold
+
+late_resumes.model := pfe_protocol
+define late_resumes.from
+  SLOT_RECORDS: 2;
+
+  -- Let a slot fault again while an older record of it is still on its way
+  -- through the block or its resume request is still to come. A late join can
+  -- then release the new fault's packets.
+  LATE_RESUMES: false;
+endef
+define late_resumes.to
+  SLOT_RECORDS: 3;
+  LATE_RESUMES: true;
+endef
+late_resumes.expect := replay after the slot's resume
 
 free_early.model := pfe_protocol
 define free_early.from
@@ -128,11 +167,6 @@ define free_early.to
 ==>
 endef
 free_early.expect := an entry is freed only after its walk
-
-overlapping_holds.model := pfe_protocol
-overlapping_holds.from := SEPARATE_HOLDS: true;
-overlapping_holds.to := SEPARATE_HOLDS: false;
-overlapping_holds.expect := replay after the slot's resume
 
 pipeline_ready_one_free.model := pfe_pipeline
 pipeline_ready_one_free.from := records < RECORDS & FreeCount() >= 2
@@ -154,31 +188,12 @@ pipeline_relink.from := link := f3.valid & !slots[f3.slot].listed;
 pipeline_relink.to := link := f3.valid;
 pipeline_relink.expect := a slot is on at most one list
 
-pipeline_hold_end_wins.model := pfe_pipeline
-define pipeline_hold_end_wins.from
-  -- close at the edge
-endef
-define pipeline_hold_end_wins.to
-  for i: Slot do
-    if endHold[i] then
-      EndHold(i);
-    end;
-  end;
-
-  -- close at the edge
-endef
-pipeline_hold_end_wins.expect := listed means on a list
-
 pipeline_join_keeps_resumed.model := pfe_pipeline
 define pipeline_join_keeps_resumed.from
     slots[s].resumed := false;
-    slots[s].ended := false;
     slots[s].psn := f3.psn;
 endef
-define pipeline_join_keeps_resumed.to
-    slots[s].ended := false;
-    slots[s].psn := f3.psn;
-endef
+pipeline_join_keeps_resumed.to :=     slots[s].psn := f3.psn;
 pipeline_join_keeps_resumed.expect := listed and resumed are exclusive
 
 pipeline_walk_early.model := pfe_pipeline
@@ -224,14 +239,47 @@ endef
 pipeline_free_at_first_load.expect := an entry is freed only after its walk
 
 pipeline_marker_drops_packets.model := pfe_pipeline
-pipeline_marker_drops_packets.from := if slots[i].resumed & (slots[i].ended | setEnded[i]) & heldNext[i] = 0 then
-pipeline_marker_drops_packets.to := if slots[i].resumed & (slots[i].ended | setEnded[i]) then
+pipeline_marker_drops_packets.from := stray := x.kind = Marker & SlotFree(s);
+define pipeline_marker_drops_packets.to
+stray := x.kind = Marker & (SlotFree(s) | slots[s].resumed);
+    if x.kind = Marker & slots[s].resumed & x.epoch = slots[s].epoch then
+      EndHold(s, x.hold);
+    end;
+endef
 pipeline_marker_drops_packets.expect := deadlock
 
-pipeline_overlapping_holds.model := pfe_pipeline
-pipeline_overlapping_holds.from := SEPARATE_HOLDS: true;
-pipeline_overlapping_holds.to := SEPARATE_HOLDS: false;
-pipeline_overlapping_holds.expect := deadlock
+pipeline_marker_ends_empty_hold.model := pfe_pipeline
+pipeline_marker_ends_empty_hold.from := stray := x.kind = Marker & SlotFree(s);
+define pipeline_marker_ends_empty_hold.to
+stray := x.kind = Marker & (SlotFree(s) | (slots[s].resumed & slots[s].count = 0));
+    if x.kind = Marker & slots[s].resumed & slots[s].count = 0 then
+      slots[s].resumed := false;
+    end;
+endef
+pipeline_marker_ends_empty_hold.expect := deadlock
+
+pipeline_marker_ignores_epoch.model := pfe_pipeline
+pipeline_marker_ignores_epoch.from := if marker.epoch = slots[s].epoch & !(link & f3.slot = s)
+pipeline_marker_ignores_epoch.to := if !(link & f3.slot = s)
+pipeline_marker_ignores_epoch.expect := a marker ends only its own hold
+
+pipeline_request_old_epoch.model := pfe_pipeline
+define pipeline_request_old_epoch.from
+      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].holds := slots[s].holds + 1;
+      walkEpoch := slots[s].epoch;
+endef
+define pipeline_request_old_epoch.to
+      walkEpoch := slots[s].epoch;
+      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].holds := slots[s].holds + 1;
+endef
+pipeline_request_old_epoch.expect := deadlock
+
+pipeline_three_resumes.model := pfe_pipeline
+pipeline_three_resumes.from := SLOT_RECORDS: 2;
+pipeline_three_resumes.to := SLOT_RECORDS: 3;
+pipeline_three_resumes.expect := a marker ends only its own hold
 
 model-variants: $(VARIANTS:%=$(MODEL_DIR)/variants/%.log)
 

@@ -9,15 +9,16 @@ const
   STALE: 1;
   STALLS: 2;
 
+  -- Limit each slot to two records, so to two resumes. With three, a marker two
+  -- resumes old matches the one-bit epoch again.
+  SLOT_RECORDS: 2;
+
   -- Keep GENS above RECORDS so that a generation never wraps within one run.
   GENS: 4;
 
-  -- Let a slot fault again only after the block has ended its last hold.
-  SEPARATE_HOLDS: true;
-
   RECORD_CHOICES: 1 + SLOTS * PAGES;
   BELL_CHOICES: 1 + 2 * ENTRIES;
-  RX_CHOICES: 1 + 2 * SLOTS;
+  LIST: PACKETS + SLOT_RECORDS;
 
 type
   Entry: 0..ENTRIES-1;
@@ -28,8 +29,18 @@ type
   Psn: 1..RECORDS;
   RecordCount: 0..RECORDS;
   Dir: 0..1;
+  Bit: 0..1;
+  Hold: 0..SLOT_RECORDS;
   EntryState: enum { Free, Open, Closed };
   WalkState: enum { Idle, Read, Data, Load };
+  ItemKind: enum { Packet, Marker };
+
+  -- a packet or marker on the receive stream or in a slot's list
+  Item: record
+    kind: ItemKind;
+    epoch: Bit;
+    hold: Hold;
+  end;
 
   Stage: record
     valid: boolean;
@@ -64,12 +75,16 @@ type
   SlotRow: record
     listed: boolean;
     resumed: boolean;
-    ended: boolean;
-    held: 0..PACKETS;
+    epoch: Bit;
+    holds: Hold;
+    list: array [0..LIST-1] of Item;
+    count: 0..LIST;
     psn: Psn;
+    records: 0..SLOT_RECORDS;
     diverting: boolean;
     sent: 0..PACKETS;
-    markers: 0..RECORDS;
+    stream: array [0..LIST-1] of Item;
+    streamCount: 0..LIST;
     owed: 0..RECORDS;
   end;
 
@@ -79,6 +94,8 @@ type
     psn: Psn;
     entry: Entry;
     gen: Gen;
+    epoch: Bit;
+    hold: Hold;
   end;
 
   Bell: record
@@ -109,8 +126,11 @@ var
   walkEntry: Entry;
   walkSlot: Slot;
   walkPsn: Psn;
+  walkEpoch: Bit;
   word: Word;
   out: array [Dir] of Request;
+  markerStep: boolean;
+  markerSlot: Slot;
 
 -- helpers
 function DirOf(s: Slot): Dir;
@@ -180,11 +200,9 @@ begin
   return ENTRIES;
 end;
 
-function HoldEnded(s: Slot): boolean;
+function SlotFree(s: Slot): boolean;
 begin
-  return !slots[s].listed & !slots[s].resumed & slots[s].markers = 0
-    & !(out[DirOf(s)].valid & out[DirOf(s)].slot = s)
-    & !(walk != Idle & walkSlot = s);
+  return !slots[s].listed & !slots[s].resumed & slots[s].count = 0;
 end;
 
 procedure ClearStage(var x: Stage);
@@ -193,11 +211,25 @@ begin
   x.valid := false;
 end;
 
-procedure EndHold(s: Slot);
+procedure EndHold(s: Slot; h: Hold);
 begin
-  slots[s].listed := false;
+  assert "a marker ends only its own hold" h = slots[s].holds;
   slots[s].resumed := false;
-  slots[s].ended := false;
+end;
+
+procedure PopHead(s: Slot);
+begin
+  for i: 0..LIST-2 do
+    slots[s].list[i] := slots[s].list[i+1];
+  end;
+  slots[s].count := slots[s].count - 1;
+  undefine slots[s].list[slots[s].count];
+end;
+
+procedure PushStream(s: Slot; x: Item);
+begin
+  slots[s].stream[slots[s].streamCount] := x;
+  slots[s].streamCount := slots[s].streamCount + 1;
 end;
 
 procedure PopList(e: Entry);
@@ -224,7 +256,7 @@ end;
 
 -- advance one clk_core cycle
 procedure Cycle(recordIn: 0..RECORD_CHOICES-1; bellIn: 0..BELL_CHOICES-1;
-                rxIn: 0..RX_CHOICES-1; ready: boolean; replayIn: 0..SLOTS);
+                rxIn: 0..SLOTS; divertIn: 0..SLOTS; ready: boolean; replayIn: 0..SLOTS);
 var hit: Index;
 var alloc: Index;
 var close: Index;
@@ -236,9 +268,10 @@ var next: Index;
 var d: Dir;
 var s: Slot;
 var transfer: array [Dir] of boolean;
-var heldNext: array [Slot] of 0..PACKETS;
-var endHold: array [Slot] of boolean;
-var setEnded: array [Slot] of boolean;
+var readSlot: Index;
+var x: Item;
+var stray: boolean;
+var marker: Item;
 var diverts: boolean;
 var f1Next: Stage;
 var f2Next: Stage;
@@ -292,44 +325,68 @@ begin
     loaded := !out[d].valid | transfer[d];
   end;
 
-  -- count packets, markers and replay
-  for i: Slot do
-    heldNext[i] := slots[i].held;
-    endHold[i] := false;
-    setEnded[i] := false;
+  -- find the slot that the walk reads
+  readSlot := SLOTS;
+  if walk = Read & !link then
+    readSlot := walkSlot;
   end;
+
+  -- judge a marker in R1 on the flags before the edge
+  undefine x;
+  stray := false;
+  if rxIn != 0 then
+    s := rxIn - 1;
+    x := slots[s].stream[0];
+    stray := x.kind = Marker & SlotFree(s);
+  end;
+
+  -- finish a marker step; a join or walk read of the slot takes precedence
+  if markerStep then
+    s := markerSlot;
+    marker := slots[s].list[0];
+    PopHead(s);
+    if marker.epoch = slots[s].epoch & !(link & f3.slot = s) & readSlot != s then
+      EndHold(s, marker.hold);
+    end;
+    markerStep := false;
+    undefine markerSlot;
+  end;
+
+  -- take a slot for replay: a packet leaves at once, a marker after one cycle
   if replayIn != 0 then
     s := replayIn - 1;
-    heldNext[s] := heldNext[s] - 1;
+    if slots[s].list[0].kind = Packet then
+      PopHead(s);
+    else
+      markerStep := true;
+      markerSlot := s;
+    end;
   end;
-  if rxIn != 0 & rxIn <= SLOTS then
+
+  -- link in R1 behind whatever replay removed
+  if rxIn != 0 then
     s := rxIn - 1;
-    heldNext[s] := heldNext[s] + 1;
-  end;
-  if rxIn > SLOTS then
-    s := rxIn - SLOTS - 1;
-    if slots[s].resumed then
-      setEnded[s] := true;
+    for i: 0..LIST-2 do
+      slots[s].stream[i] := slots[s].stream[i+1];
     end;
-  end;
-  for i: Slot do
-    if slots[i].resumed & (slots[i].ended | setEnded[i]) & heldNext[i] = 0 then
-      endHold[i] := true;
+    slots[s].streamCount := slots[s].streamCount - 1;
+    undefine slots[s].stream[slots[s].streamCount];
+    if !stray then
+      slots[s].list[slots[s].count] := x;
+      slots[s].count := slots[s].count + 1;
     end;
   end;
 
-  -- update the hold flags
-  for i: Slot do
-    slots[i].held := heldNext[i];
-    if setEnded[i] then
-      slots[i].ended := true;
-    end;
-    if endHold[i] then
-      EndHold(i);
-    end;
+  -- divert a packet, ahead of a marker sent in the same cycle
+  if divertIn != 0 then
+    s := divertIn - 1;
+    undefine x;
+    x.kind := Packet;
+    PushStream(s, x);
+    slots[s].sent := slots[s].sent + 1;
   end;
 
-  -- stop diverting after a resume request
+  -- stop diverting after a resume request and send its marker
   if !ready then
     stalls := stalls + 1;
   end;
@@ -337,18 +394,13 @@ begin
     if transfer[i] then
       s := out[i].slot;
       slots[s].diverting := false;
-      slots[s].markers := slots[s].markers + 1;
+      marker.kind := Marker;
+      marker.epoch := out[i].epoch;
+      marker.hold := out[i].hold;
+      PushStream(s, marker);
       undefine out[i];
       out[i].valid := false;
     end;
-  end;
-  if rxIn > SLOTS then
-    s := rxIn - SLOTS - 1;
-    slots[s].markers := slots[s].markers - 1;
-  end;
-  if rxIn != 0 & rxIn <= SLOTS then
-    s := rxIn - 1;
-    slots[s].sent := slots[s].sent + 1;
   end;
 
   -- step the walk
@@ -373,6 +425,9 @@ begin
       walkPsn := slots[s].psn;
       slots[s].listed := false;
       slots[s].resumed := true;
+      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].holds := slots[s].holds + 1;
+      walkEpoch := slots[s].epoch;
       walk := Data;
     end;
   case Data:
@@ -390,6 +445,8 @@ begin
       out[d].psn := word.psn;
       out[d].entry := walkEntry;
       out[d].gen := word.gen;
+      out[d].epoch := walkEpoch;
+      out[d].hold := slots[s].holds;
       slots[s].owed := 0;
       if word.nextValid then
         walkSlot := word.next;
@@ -402,6 +459,7 @@ begin
       end;
       undefine word;
       undefine walkPsn;
+      undefine walkEpoch;
     end;
   end;
   if freeing != ENTRIES then
@@ -435,7 +493,6 @@ begin
     PushList(f3.entry, s);
     slots[s].listed := true;
     slots[s].resumed := false;
-    slots[s].ended := false;
     slots[s].psn := f3.psn;
   end;
 
@@ -482,6 +539,7 @@ begin
     f1Next.slot := (recordIn - 1) / PAGES;
     f1Next.page := (recordIn - 1) % PAGES;
     f1Next.psn := records;
+    slots[f1Next.slot].records := slots[f1Next.slot].records + 1;
     if diverts then
       slots[f1Next.slot].diverting := true;
     end;
@@ -515,8 +573,7 @@ begin
     return true;
   end;
   s := (k - 1) / PAGES;
-  return records < RECORDS & FreeCount() >= 2
-    & (slots[s].diverting | !SEPARATE_HOLDS | HoldEnded(s));
+  return records < RECORDS & FreeCount() >= 2 & slots[s].records < SLOT_RECORDS;
 end;
 
 function BellLegal(k: 0..BELL_CHOICES-1): boolean;
@@ -530,20 +587,20 @@ begin
   end;
 end;
 
-function RxLegal(k: 0..RX_CHOICES-1): boolean;
+function RxLegal(k: 0..SLOTS): boolean;
 begin
-  if k = 0 then
-    return true;
-  elsif k <= SLOTS then
-    return slots[k-1].diverting & slots[k-1].sent < PACKETS;
-  else
-    return slots[k-SLOTS-1].markers > 0;
-  end;
+  return k = 0 | slots[k-1].streamCount > 0;
 end;
 
+function DivertLegal(k: 0..SLOTS): boolean;
+begin
+  return k = 0 | (slots[k-1].diverting & slots[k-1].sent < PACKETS);
+end;
+
+-- The engine takes an eligible slot only when it is not passing a marker.
 function ReplayLegal(k: 0..SLOTS): boolean;
 begin
-  return k = 0 | (slots[k-1].resumed & slots[k-1].held > 0);
+  return k = 0 | (!markerStep & slots[k-1].resumed & slots[k-1].count > 0);
 end;
 
 startstate
@@ -572,42 +629,50 @@ begin
   undefine qp;
   for s: Slot do
     undefine slots[s];
-    EndHold(s);
-    slots[s].held := 0;
+    slots[s].listed := false;
+    slots[s].resumed := false;
+    slots[s].epoch := 0;
+    slots[s].holds := 0;
+    slots[s].count := 0;
+    slots[s].records := 0;
     slots[s].diverting := false;
     slots[s].sent := 0;
-    slots[s].markers := 0;
+    slots[s].streamCount := 0;
     slots[s].owed := 0;
   end;
   walk := Idle;
   undefine walkEntry;
   undefine walkSlot;
   undefine walkPsn;
+  undefine walkEpoch;
   undefine word;
+  markerStep := false;
+  undefine markerSlot;
   for d: Dir do
     undefine out[d];
     out[d].valid := false;
   end;
 end;
 
-ruleset recordIn: 0..RECORD_CHOICES-1; bellIn: 0..BELL_CHOICES-1; rxIn: 0..RX_CHOICES-1;
-        ready: boolean; replayIn: 0..SLOTS do
+ruleset recordIn: 0..RECORD_CHOICES-1; bellIn: 0..BELL_CHOICES-1; rxIn: 0..SLOTS;
+        divertIn: 0..SLOTS; ready: boolean; replayIn: 0..SLOTS do
   rule "cycle"
-    RecordLegal(recordIn) & BellLegal(bellIn) & RxLegal(rxIn) & ReplayLegal(replayIn)
-    & (ready | stalls < STALLS)
+    (ready | (stalls < STALLS & (out[0].valid | out[1].valid)))
+    & ReplayLegal(replayIn) & RxLegal(rxIn) & DivertLegal(divertIn) & BellLegal(bellIn)
+    & RecordLegal(recordIn)
   ==>
   begin
-    Cycle(recordIn, bellIn, rxIn, ready, replayIn);
+    Cycle(recordIn, bellIn, rxIn, divertIn, ready, replayIn);
   end;
 end;
 
 function Drained(): boolean;
 begin
   return records = RECORDS & !f1.valid & !f2.valid & !f3.valid & !bell.valid & walk = Idle
-    & !out[0].valid & !out[1].valid
+    & !out[0].valid & !out[1].valid & !markerStep
     & (forall e: Entry do entries[e].state = Free end)
-    & (forall s: Slot do !slots[s].listed & !slots[s].resumed & slots[s].held = 0
-         & slots[s].markers = 0 & !slots[s].diverting & slots[s].owed = 0 end);
+    & (forall s: Slot do !slots[s].listed & !slots[s].resumed & slots[s].count = 0
+         & slots[s].streamCount = 0 & !slots[s].diverting & slots[s].owed = 0 end);
 end;
 
 -- Toggle a spare bit once drained, so that a stuck cycle is reported as a

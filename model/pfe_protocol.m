@@ -8,16 +8,20 @@ const
   PACKETS: 2;
   STALE: 1;
 
-  -- Let a slot fault again only after the block has ended its last hold.
-  -- Set it to false to let the next fault overtake the end of the last one,
-  -- which the specification does not yet cover.
-  SEPARATE_HOLDS: true;
+  -- Limit each slot to two records, so to two resumes. With three, a marker two
+  -- resumes old matches the one-bit epoch again.
+  SLOT_RECORDS: 2;
+
+  -- Let a slot fault again while an older record of it is still on its way
+  -- through the block or its resume request is still to come. A late join can
+  -- then release the new fault's packets.
+  LATE_RESUMES: false;
 
   -- Keep GENS above RECORDS so that a generation never wraps within one run.
   GENS: 4;
 
-  DOORBELLS: RECORDS + STALE;
   RX_ITEMS: SLOTS * PACKETS + RECORDS;
+  LIST: PACKETS + SLOT_RECORDS;
 
 type
   Entry: 0..ENTRIES-1;
@@ -29,7 +33,9 @@ type
   RecordCount: 0..RECORDS;
   Fault: 0..RECORDS;
   Seq: 0..PACKETS;
-  Epoch: 0..RECORDS;
+  Diversion: 0..SLOT_RECORDS;
+  Hold: 0..SLOT_RECORDS;
+  Bit: 0..1;
   Dir: 0..1;
   EntryState: enum { Free, Open, Closed };
   RxKind: enum { Packet, Marker };
@@ -54,29 +60,23 @@ type
     fault: Fault;
   end;
 
-  Doorbell: record
-    index: Index;
-    gen: Gen;
-    fault: Fault;
-  end;
-
   Resume: record
     slot: Slot;
     psn: Psn;
     entry: Entry;
     gen: Gen;
+    epoch: Bit;
+    hold: Hold;
   end;
 
+  -- A marker has epoch and hold, a packet seq and diversion.
   RxItem: record
     kind: RxKind;
     slot: Slot;
     seq: Seq;
-    epoch: Epoch;
-  end;
-
-  HeldPacket: record
-    seq: Seq;
-    epoch: Epoch;
+    diversion: Diversion;
+    epoch: Bit;
+    hold: Hold;
   end;
 
   EntryRow: record
@@ -91,20 +91,22 @@ type
   SlotRow: record
     listed: boolean;
     resumed: boolean;
-    ended: boolean;
+    epoch: Bit;
+    holds: Hold;
     entry: Entry;
     fault: Fault;
     psn: Psn;
-    held: array [0..PACKETS-1] of HeldPacket;
-    count: 0..PACKETS;
+    list: array [0..LIST-1] of RxItem;
+    count: 0..LIST;
   end;
 
   FlowRow: record
+    records: 0..SLOT_RECORDS;
     diverting: boolean;
-    epoch: Epoch;
+    diversion: Diversion;
     sent: Seq;
     replayed: Seq;
-    resumedEpoch: Epoch;
+    resumedDiversion: Diversion;
     owed: 0..RECORDS;
   end;
 
@@ -129,8 +131,6 @@ var
   joinCount: RecordCount;
   descQueue: array [0..RECORDS-1] of Descriptor;
   descCount: RecordCount;
-  bellQueue: array [0..DOORBELLS-1] of Doorbell;
-  bellCount: 0..DOORBELLS;
   resumeQueue: array [Dir] of array [0..RECORDS-1] of Resume;
   resumeCount: array [Dir] of RecordCount;
   rxQueue: array [0..RX_ITEMS-1] of RxItem;
@@ -195,24 +195,26 @@ begin
   return ENTRIES;
 end;
 
-function HoldEnded(s: Slot): boolean;
+function Settled(s: Slot): boolean;
 begin
-  for i: 0..RX_ITEMS-1 do
-    if i < rxCount & rxQueue[i].kind = Marker & rxQueue[i].slot = s then
+  for i: 0..RECORDS-1 do
+    if (i < recordCount & recordQueue[i].slot = s) | (i < joinCount & joinQueue[i].slot = s)
+       | (i < resumeCount[DirOf(s)] & resumeQueue[DirOf(s)][i].slot = s) then
       return false;
     end;
   end;
-  return !slots[s].listed & !slots[s].resumed;
+  return !slots[s].listed;
 end;
 
-procedure EndHold(s: Slot);
+function SlotFree(s: Slot): boolean;
 begin
-  slots[s].listed := false;
+  return !slots[s].listed & !slots[s].resumed & slots[s].count = 0;
+end;
+
+procedure EndHold(s: Slot; h: Hold);
+begin
+  assert "a marker ends only its own hold" h = slots[s].holds;
   slots[s].resumed := false;
-  slots[s].ended := false;
-  undefine slots[s].entry;
-  undefine slots[s].fault;
-  undefine slots[s].psn;
 end;
 
 -- queue operations
@@ -253,21 +255,12 @@ begin
   undefine descQueue[descCount];
 end;
 
-procedure PushBell(i: Index; g: Gen; f: Fault);
+procedure Doorbell(e: Entry; g: Gen; f: Fault);
 begin
-  bellQueue[bellCount].index := i;
-  bellQueue[bellCount].gen := g;
-  bellQueue[bellCount].fault := f;
-  bellCount := bellCount + 1;
-end;
-
-procedure PopBell();
-begin
-  for i: 0..DOORBELLS-2 do
-    bellQueue[i] := bellQueue[i+1];
+  if entries[e].state = Open & entries[e].gen = g then
+    assert "a doorbell closes only its own fault" entries[e].fault = f;
+    entries[e].state := Closed;
   end;
-  bellCount := bellCount - 1;
-  undefine bellQueue[bellCount];
 end;
 
 procedure PopResume(d: Dir);
@@ -279,14 +272,21 @@ begin
   undefine resumeQueue[d][resumeCount[d]];
 end;
 
-procedure PushRx(k: RxKind; s: Slot);
+procedure PushPacket(s: Slot);
 begin
-  rxQueue[rxCount].kind := k;
+  rxQueue[rxCount].kind := Packet;
   rxQueue[rxCount].slot := s;
-  if k = Packet then
-    rxQueue[rxCount].seq := flows[s].sent;
-    rxQueue[rxCount].epoch := flows[s].epoch;
-  end;
+  rxQueue[rxCount].seq := flows[s].sent;
+  rxQueue[rxCount].diversion := flows[s].diversion;
+  rxCount := rxCount + 1;
+end;
+
+procedure PushMarker(r: Resume);
+begin
+  rxQueue[rxCount].kind := Marker;
+  rxQueue[rxCount].slot := r.slot;
+  rxQueue[rxCount].epoch := r.epoch;
+  rxQueue[rxCount].hold := r.hold;
   rxCount := rxCount + 1;
 end;
 
@@ -299,13 +299,13 @@ begin
   undefine rxQueue[rxCount];
 end;
 
-procedure PopHeld(s: Slot);
+procedure PopList(s: Slot);
 begin
-  for i: 0..PACKETS-2 do
-    slots[s].held[i] := slots[s].held[i+1];
+  for i: 0..LIST-2 do
+    slots[s].list[i] := slots[s].list[i+1];
   end;
   slots[s].count := slots[s].count - 1;
-  undefine slots[s].held[slots[s].count];
+  undefine slots[s].list[slots[s].count];
 end;
 
 startstate
@@ -313,7 +313,6 @@ begin
   undefine recordQueue;
   undefine joinQueue;
   undefine descQueue;
-  undefine bellQueue;
   undefine resumeQueue;
   undefine rxQueue;
   undefine recordSlot;
@@ -321,7 +320,6 @@ begin
   recordCount := 0;
   joinCount := 0;
   descCount := 0;
-  bellCount := 0;
   rxCount := 0;
   stale := 0;
   faults := 0;
@@ -342,13 +340,17 @@ begin
   end;
   for s: Slot do
     undefine slots[s];
-    EndHold(s);
+    slots[s].listed := false;
+    slots[s].resumed := false;
+    slots[s].epoch := 0;
+    slots[s].holds := 0;
     slots[s].count := 0;
+    flows[s].records := 0;
     flows[s].diverting := false;
-    flows[s].epoch := 0;
+    flows[s].diversion := 0;
     flows[s].sent := 0;
     flows[s].replayed := 0;
-    flows[s].resumedEpoch := 0;
+    flows[s].resumedDiversion := 0;
     flows[s].owed := 0;
   end;
 end;
@@ -356,10 +358,12 @@ end;
 -- miss in translation and divert the slot
 ruleset s: Slot; p: Page do
   rule "record"
-    records < RECORDS & (flows[s].diverting | !SEPARATE_HOLDS | HoldEnded(s))
+    records < RECORDS & flows[s].records < SLOT_RECORDS
+    & (flows[s].diverting | LATE_RESUMES | Settled(s))
   ==>
   begin
     records := records + 1;
+    flows[s].records := flows[s].records + 1;
     recordSlot[records] := s;
     recordQueue[recordCount].page := p;
     recordQueue[recordCount].slot := s;
@@ -367,7 +371,7 @@ ruleset s: Slot; p: Page do
     recordCount := recordCount + 1;
     if !flows[s].diverting then
       flows[s].diverting := true;
-      flows[s].epoch := flows[s].epoch + 1;
+      flows[s].diversion := flows[s].diversion + 1;
     end;
   end;
 end;
@@ -378,7 +382,7 @@ ruleset s: Slot do
     flows[s].diverting & flows[s].sent < PACKETS
   ==>
   begin
-    PushRx(Packet, s);
+    PushPacket(s);
     flows[s].sent := flows[s].sent + 1;
   end;
 end;
@@ -438,14 +442,14 @@ begin
     entries[j.entry].length := entries[j.entry].length + 1;
     slots[j.slot].listed := true;
     slots[j.slot].resumed := false;
-    slots[j.slot].ended := false;
     slots[j.slot].entry := j.entry;
     slots[j.slot].fault := j.fault;
     slots[j.slot].psn := j.psn;
   end;
 end;
 
--- read a descriptor and acknowledge it
+-- Read a descriptor and ring its doorbell. The doorbell is checked in the same
+-- step, because a queue of doorbells would only delay the close.
 rule "driver acknowledges"
   descCount > 0
 ==>
@@ -453,36 +457,20 @@ var d: Descriptor;
 begin
   d := descQueue[0];
   PopDesc();
-  PushBell(d.entry, d.gen, d.fault);
   lastAck[d.entry].valid := true;
   lastAck[d.entry].gen := d.gen;
   lastAck[d.entry].fault := d.fault;
+  Doorbell(d.entry, d.gen, d.fault);
 end;
 
--- repeat an old acknowledgement
+-- repeat an old doorbell
 ruleset e: Entry do
   rule "driver repeats"
     lastAck[e].valid & stale < STALE
   ==>
   begin
     stale := stale + 1;
-    PushBell(e, lastAck[e].gen, lastAck[e].fault);
-  end;
-end;
-
--- check a doorbell
-rule "doorbell"
-  bellCount > 0
-==>
-var b: Doorbell;
-begin
-  b := bellQueue[0];
-  PopBell();
-  if b.index != ENTRIES then
-    if entries[b.index].state = Open & entries[b.index].gen = b.gen then
-      assert "a doorbell closes only its own fault" entries[b.index].fault = b.fault;
-      entries[b.index].state := Closed;
-    end;
+    Doorbell(e, lastAck[e].gen, lastAck[e].fault);
   end;
 end;
 
@@ -510,6 +498,10 @@ begin
   resumeQueue[d][resumeCount[d]].psn := slots[s].psn;
   resumeQueue[d][resumeCount[d]].entry := walkEntry;
   resumeQueue[d][resumeCount[d]].gen := entries[walkEntry].gen;
+  slots[s].epoch := 1 - slots[s].epoch;
+  slots[s].holds := slots[s].holds + 1;
+  resumeQueue[d][resumeCount[d]].epoch := slots[s].epoch;
+  resumeQueue[d][resumeCount[d]].hold := slots[s].holds;
   resumeCount[d] := resumeCount[d] + 1;
   for i: 0..RECORDS-2 do
     if i+1 < entries[walkEntry].length then
@@ -523,7 +515,7 @@ begin
   undefine slots[s].entry;
   undefine slots[s].fault;
   undefine slots[s].psn;
-  flows[s].resumedEpoch := flows[s].epoch;
+  flows[s].resumedDiversion := flows[s].diversion;
   flows[s].owed := 0;
 end;
 
@@ -553,11 +545,11 @@ ruleset d: Dir do
     PopResume(d);
     assert "resume names a record of its slot" DirOf(r.slot) = d & recordSlot[r.psn] = r.slot;
     flows[r.slot].diverting := false;
-    PushRx(Marker, r.slot);
+    PushMarker(r);
   end;
 end;
 
--- hold a packet or take a marker
+-- link a packet or marker, or drop a stray marker
 rule "rx intake"
   rxCount > 0
 ==>
@@ -565,23 +557,18 @@ var x: RxItem;
 begin
   x := rxQueue[0];
   PopRx();
-  if x.kind = Packet then
-    slots[x.slot].held[slots[x.slot].count].seq := x.seq;
-    slots[x.slot].held[slots[x.slot].count].epoch := x.epoch;
+  if x.kind = Marker & SlotFree(x.slot) then
+    undefine x;
+  else
+    slots[x.slot].list[slots[x.slot].count] := x;
     slots[x.slot].count := slots[x.slot].count + 1;
-  elsif slots[x.slot].resumed then
-    if slots[x.slot].count = 0 then
-      EndHold(x.slot);
-    else
-      slots[x.slot].ended := true;
-    end;
   end;
 end;
 
 -- start replay of an eligible slot
 ruleset s: Slot do
   rule "replay starts"
-    !replayBusy & slots[s].resumed & slots[s].count > 0
+    !replayBusy & slots[s].resumed & slots[s].count > 0 & slots[s].list[0].kind = Packet
   ==>
   begin
     replayBusy := true;
@@ -594,25 +581,38 @@ rule "replay ends"
   replayBusy
 ==>
 var s: Slot;
-var p: HeldPacket;
+var x: RxItem;
 begin
   s := replaySlot;
-  p := slots[s].held[0];
-  assert "replay in order, once" p.seq = flows[s].replayed;
-  assert "replay after the slot's resume" p.epoch <= flows[s].resumedEpoch;
+  x := slots[s].list[0];
+  assert "replay in order, once" x.seq = flows[s].replayed;
+  assert "replay after the slot's resume" x.diversion <= flows[s].resumedDiversion;
   flows[s].replayed := flows[s].replayed + 1;
-  PopHeld(s);
+  PopList(s);
   replayBusy := false;
   undefine replaySlot;
-  if slots[s].resumed & slots[s].ended & slots[s].count = 0 then
-    EndHold(s);
+end;
+
+-- Pass a marker in one step. A join or walk read that comes before its cycle
+-- ends leaves the same flags as one that comes after, so the step is atomic.
+ruleset s: Slot do
+  rule "replay passes marker"
+    !replayBusy & slots[s].resumed & slots[s].count > 0 & slots[s].list[0].kind = Marker
+  ==>
+  var x: RxItem;
+  begin
+    x := slots[s].list[0];
+    PopList(s);
+    if x.epoch = slots[s].epoch then
+      EndHold(s, x.hold);
+    end;
   end;
 end;
 
 function Drained(): boolean;
 begin
   return records = RECORDS & recordCount = 0 & joinCount = 0 & descCount = 0
-    & bellCount = 0 & resumeCount[0] = 0 & resumeCount[1] = 0 & rxCount = 0
+    & resumeCount[0] = 0 & resumeCount[1] = 0 & rxCount = 0
     & !walking & !replayBusy
     & (forall e: Entry do entries[e].state = Free end)
     & (forall s: Slot do !slots[s].listed & !slots[s].resumed & slots[s].count = 0
