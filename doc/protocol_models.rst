@@ -12,7 +12,9 @@ smallest sizes at which requests collide.
 Both models follow the marker rules of *Pollux-PFE interface*, section *Hold buffer and replay*. A
 marker joins its slot's list in stream order, each walk read inverts the slot's epoch bit and the resume
 request carries the new value, and only the marker whose epoch matches ends the hold, when replay
-reaches it. A marker for a free slot is stray.
+reaches it. A marker for a free slot is stray. The models keep a one-bit epoch, the smallest that shows
+the rule; the design counts resumes in four bits, which moves the wrap described under the open points
+from three resumes to seventeen. The models therefore bound the records of one slot at two.
 
 Running the models
 ------------------
