@@ -25,8 +25,14 @@ foreach pattern $::env(SYNTH_DONT_USE) {
   set_dont_use $pattern
 }
 
-# Sources
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Sources, with any top parameters given
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 
 # Constraints at the slow corner
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)

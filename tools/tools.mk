@@ -4,22 +4,23 @@ SYNTH_EXE  ?= gatesyn
 PNR_EXE    ?= $(shell command -v laypnr)
 EQUIV_EXE  ?= eqcheck
 
-# Synthesis of the flat netlist into $(1)
+# Synthesis of the flat netlist into $(1), with top parameters $(2) (NAME=VALUE)
 define synth_run
 	mkdir -p $(1)
 	env SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(1) NUM_CORES=$(NUM_CORES) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
-	  SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_PARAMETERS="$(2)" \
 	  $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]" $(1)/synth.log || true
 endef
 
-# Stock layout flow on the router: $(1) is the list of steps
+# Stock layout flow on the router: $(1) is the list of steps. The routed design gets the router's own repair on
+# extracted parasitics (route_repair.tcl), since its plain repair_timing times a routed design on estimates.
 define layout_run
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  OPENROAD_EXE=$(PNR_EXE) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(1)
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) $(1)
 endef
 
 # One script on the router: $(1) the script, $(2) the stage database, $(3) the prefix of its outputs, $(4) the mode
