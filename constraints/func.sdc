@@ -72,8 +72,10 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The resets assert asynchronously and are released through a synchronizer, so they get the crossing bound.
 # A zero delay on each reset's own clock gives the synchronizers' data pins, which the reset also feeds, a launch.
-set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports rst_reg_n]
+# The delay counts from the ideal edge, not from the tree: a reset has no clock at its source, and a reference
+# pin would spend the tree's insertion delay out of the bound.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
@@ -82,10 +84,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rst_core_n rst_reg_n}] -to [get_ports reg_* -filter "direction == output"]
 
 # Scan data carries no functional path in this mode, where scan_en holds every scan multiplexer on
-# its data input. The ports take a zero delay on their chain's clock and are bounded like asynchronous inputs.
-set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports {scan_in[7]}]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# its data input. The ports take half their chain's period, as in the shift mode, and keep their hold
+# check, which the layout's repair then meets for the shift mode as well.
+set_input_delay {*}[at_mean_arrival clk_core] -max [expr {$core_period / 2.0}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival clk_reg] -max [expr {$reg_period / 2.0}] [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports {scan_in[7]}]
 set_max_delay $core_period -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -14,12 +14,17 @@ export PLATFORM_DIR      = $(FLOW_BUILD)/platform/asap7
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pollux_pfe.v
 export SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 
-# Libraries: slow corner, LVT cells
+# Libraries: LVT cells, with SLVT for repair where timing needs it
 export CORNER            = WC
-export ASAP7_USE_VT      = LVT
+export ASAP7_USE_VT      = LVT SLVT
 export SRAM_NAMES        = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS   = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Corners for repair: slow for setup, fast for hold, each with the SRAMs' only (typical) view
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION  = 48
@@ -54,6 +59,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL   = $(PROJECT_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS       = 8
 
-# Clock tree: timing repair runs in the hook, once the port budgets follow the tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(PROJECT_ROOT)/flow/cts.tcl
+# Clock tree, routing and finishing
+include $(PROJECT_ROOT)/flow/cts.mk
+include $(PROJECT_ROOT)/flow/route.mk

@@ -4,6 +4,7 @@ DESIGN_JSON     ?= design.json
 FLOW_BUILD      ?= build/flow
 FLOW_WORK       := $(FLOW_BUILD)/work
 FLOW_RESULTS    := $(FLOW_WORK)/results/asap7/pollux_pfe/base
+FLOW_LOGS       := $(FLOW_WORK)/logs/asap7/pollux_pfe/base
 FLOW_STAMPS     := $(FLOW_BUILD)/stamps
 NUM_CORES       := 4
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -29,6 +30,17 @@ SYNTH_LIBS      := $(LIB_SOURCE)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
                    $(LIB_SOURCE)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                    $(LIB_SOURCE)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 SYNTH_MACRO_LIBS := $(foreach name,$(SRAM_NAMES),$(LIB_SOURCE)/$(name).lib)
+
+# Libraries of the layout, LVT and SLVT, at each corner of sign-off
+corner_libs = $(foreach vt,LVT SLVT,$(LIB_SOURCE)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_SOURCE)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_SOURCE)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_SOURCE)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(SYNTH_MACRO_LIBS)
+CORNER_slow     := SS
+CORNER_typical  := TT
+CORNER_fast     := FF
+REPORT_CORNERS  := slow typical fast
 EQUIV_LIBS      := $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
 
 # Barred cells: DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan
@@ -38,11 +50,22 @@ LAYOUT_DONT_USE := $(SYNTH_DONT_USE)
 ifndef synth_run
 include tools/tools.mk
 endif
+include tools/netlist_sim.mk
 
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
 export PLATFORM_DIR := $(abspath $(PLATFORM_COPY))
-export PLACE_LIBS   := $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+export PLACE_LIBS   := $(call corner_libs,SS)
+
+# Timing and clock report of stage database $(1), prefix $(2), parasitics $(3) (estimate or extract), every mode and corner
+define stage_report
+	$(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),\
+	  STAGE_CORNER=$(corner) STAGE_PARASITICS=$(3) STAGE_LIBS="$(call corner_libs,$(CORNER_$(corner)))" \
+	  $(call pnr_script,flow/report_stage.tcl,$(1),$(2),$(mode)) > $(2).$(mode).$(corner).log 2>&1 \
+	  || { tail -20 $(2).$(mode).$(corner).log; exit 1; }
+	@grep -hE "^(Timing|Clock) " $(2).$(mode).$(corner).log
+	))
+endef
 
 # Content hash of files and settings, so that a stage reruns only when its inputs change
 content_hash = $(firstword $(shell cat $(1) /dev/null | cat - <(echo '$(2)') | sha256sum))
@@ -51,16 +74,28 @@ SHELL := /bin/bash
 SYNTH_HASH := $(call content_hash,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/m7_keepout.tcl,$(SYNTH_HASH) $(LAYOUT_DONT_USE))
 PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
+CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl,$(PLACE_HASH))
+GRT_HASH := $(call content_hash,flow/route.mk,$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,flow/route.mk tools/route_repair.tcl,$(GRT_HASH))
+GDS_HASH := $(call content_hash,flow/route.mk flow/final_prepare.tcl flow/write_views.tcl,$(ROUTE_HASH))
 
 SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(FLOW_STAMPS)/place.$(PLACE_HASH)
+CTS_STAMP       := $(FLOW_STAMPS)/cts.$(CTS_HASH)
+GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
+ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
 
-.PHONY: synth floorplan place early equiv checks ci-flow flow-image
+.PHONY: synth size floorplan place cts grt route gds views final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+gds: $(GDS_STAMP)
 
 # Run-time platform: links to the kit's files, without the withdrawn SRAM's views
 $(PLATFORM_COPY)/config.mk:
@@ -86,15 +121,108 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 
 # Placement: global placement, scan stitch, port buffers, repair and detailed placement
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/place.* $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
 	$(call layout_run,do-place)
 	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/place)
 	$(foreach mode,$(MODES),$(call pnr_script,flow/report_place.tcl,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/place,$(mode)) > $(FLOW_BUILD)/place.$(mode).log 2>&1 && grep "^Timing" $(FLOW_BUILD)/place.$(mode).log &&) true
 	touch $@
 
-# Picture of the placed layout
+# Trial synthesis at both ends of the table size, for the cell count per entry
+SIZE_ENTRIES := 24 48
+size: $(PLATFORM_COPY)/config.mk
+	$(foreach entries,$(SIZE_ENTRIES),$(call synth_run,$(FLOW_BUILD)/size/$(entries),FT_ENTRIES=$(entries)) && \
+	  echo "FT_ENTRIES $(entries): $$(grep -E '^(cells|registers)' $(FLOW_BUILD)/size/$(entries)/results.txt | tr '\n' ' ')" &&) true
+
+# Clock trees, SRAM clocks on the register tree, and repair on the propagated clocks
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
+	$(call layout_run,do-cts)
+	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts)
+	$(call stage_report,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts,estimate)
+	touch $@
+
+# Global routing with repair on its parasitics and antenna repair; it fails on overflow
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
+	$(call layout_run,do-grt)
+	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_BUILD)/grt)
+	grep -E "overflow|Total wire" $(FLOW_LOGS)/5_1_grt.log | tail -4
+	$(call stage_report,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_BUILD)/grt,guides)
+	touch $@
+
+# Detailed routing, antenna repair and fill cells
+$(ROUTE_STAMP): $(GRT_STAMP)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
+	$(call layout_run,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/5_route.odb,$(FLOW_BUILD)/route)
+	grep -E "Number of violations|Total wire length" $(FLOW_LOGS)/5_2_route.log | tail -3
+	touch $@
+
+# Final database, extraction, drop analysis and the merged GDS; final.def keeps the M7 keep-out
+$(GDS_STAMP): $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/gds.*
+	$(call layout_run,do-finish do-gds)
+	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	$(call stage_report,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final,extract)
+	touch $@
+
+# Hand-off views: GDS, abstract, Liberty for each corner in a session of its own, netlist, SPEF, SDC and pin order
+VIEWS := $(FLOW_BUILD)/views
+
+# Views of one corner, $(1); the slow corner's session writes the others too
+define corner_views
+	STAGE_CORNER=$(1) STAGE_VIEWS=$(if $(filter slow,$(1)),all,lib) STAGE_SDC=$(abspath $(VIEWS))/func.model.sdc \
+	  STAGE_LIBS="$(call corner_libs,$(CORNER_$(1)))" \
+	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(VIEWS)/$(DESIGN_TOP)) > $(VIEWS)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+	@grep -h "^Views:" $(VIEWS)/$(1).log
+
+endef
+
+views: $(GDS_STAMP)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func.model.sdc
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP).gds
+	$(foreach corner,$(REPORT_CORNERS),$(call corner_views,$(corner)))
+	$(PYTHON) scripts/abstract_m7.py $(VIEWS)/$(DESIGN_TOP).closed.lef $(VIEWS)/$(DESIGN_TOP).exact.lef $(VIEWS)/$(DESIGN_TOP).lef
+	rm -f $(VIEWS)/$(DESIGN_TOP).closed.lef $(VIEWS)/$(DESIGN_TOP).exact.lef
+	ls -l $(VIEWS)
+
+# Project checks of the final layout: floorplan, pins, SRAMs, M7 tracks and chains, the withdrawn SRAM, the Vt mix
+final-checks: $(GDS_STAMP)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --config flow/config.mk \
+	  --netlist $(FLOW_BUILD)/synth/$(DESIGN_TOP).v --lef-dir $(PLATFORM_COPY)/lef
+	$(PYTHON) scripts/check_withdrawn.py $(FLOW_BUILD)
+	$(PYTHON) scripts/check_vt.py $(FLOW_BUILD)/final.def
+
+# Scan shift through every chain of the final netlist, each chain as long as the stitch recorded it
+scan-shift: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
+	test -s $(FLOW_RESULTS)/scan_chains.txt
+	$(call netlist_sim,scan_shift,tests/netlist/scan_shift_tb.sv,scan_shift_tb,$(FLOW_BUILD)/final.v,\
+	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(FLOW_RESULTS)/scan_chains.txt))
+	grep -q "^SCAN PASS" $(NETLIST_SIM_BUILD)/scan_shift.log
+
+# No unknown output after reset, on the final netlist from X
+reset-x: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
+	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FLOW_BUILD)/final.v,)
+	grep -q "^RESET X PASS" $(NETLIST_SIM_BUILD)/reset_x.log
+
+# Whole flow from the sources to GDS and views, then the full sign-off run and the project's own checks
+SIGNOFF_OUT := build/signoff/full
+signoff: views
+	rm -rf $(SIGNOFF_OUT)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
+	  $(MAKE) --no-print-directory final-checks scan-shift reset-x || status=1; exit $$status
+
+# Pictures of the placed and the final layout
 flow-image: place
 	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/place STAGE_IMAGE=$(abspath $(FLOW_BUILD))/place.png \
+	  openroad -exit -no_init flow/save_image.tcl \
+	  > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
+
+final-image: $(GDS_STAMP)
+	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/final STAGE_IMAGE=$(abspath $(FLOW_BUILD))/final.png \
 	  openroad -exit -no_init flow/save_image.tcl \
 	  > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 

@@ -15,7 +15,10 @@ proc touches_layer {box layer} {
   return [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
 }
 
-# Cut the M7 straps back to stubs inside the M8 straps of their own net, where the via stacks stand
+# Cut the M7 straps back to stubs over the M8 straps of their own net, where the via stacks stand. Each stub
+# runs a little past its M8 strap, so that the V7 cuts at the strap's edges keep their M7 end enclosure.
+set dbu [$block getDbUnitsPerMicron]
+set stub_overhang [expr {round(0.032 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bands {}
@@ -40,9 +43,9 @@ foreach net_name {VDD VSS} {
     lassign $stripe swire box
     foreach band $bands {
       lassign $band low high
-      set bottom [expr {max($low, [$box yMin])}]
-      set top [expr {min($high, [$box yMax])}]
-      if {$top > $bottom} {
+      if {min($high, [$box yMax]) > max($low, [$box yMin])} {
+        set bottom [expr {max($low, [$box yMin]) - $stub_overhang}]
+        set top [expr {min($high, [$box yMax]) + $stub_overhang}]
         odb::dbSBox_create $swire $m7 [$box xMin] $bottom [$box xMax] $top [$box getWireShapeType]
         incr stubs
       }
@@ -70,7 +73,6 @@ foreach net_name {VDD VSS} {
 }
 
 # Obstruct every third M7 track, from the first, over the full height
-set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round(0.064 * $dbu)}]
 set first [expr {[$die xMin] + round(0.016 * $dbu)}]
 set half_width [expr {round(0.016 * $dbu)}]

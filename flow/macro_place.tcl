@@ -55,6 +55,9 @@ proc place_sram {inst x y} {
 
 # Hold buffer: one column per pair from the south-west corner, each behind its own channel, low half below.
 # x stays on the placement site and M5 track grids, y on the M4 track grid of the SRAM pins.
+# The halves stand a little apart: the low macro's top pins are reached on M4 at its very edge, and with the
+# halves abutted those wires short the high macro's bottom supply pin.
+set pair_gap 0.96
 set column_x [expr {$core_x0 + $channel}]
 set hold_top $core_y0
 foreach pair [lsort -integer [dict keys $pairs]] {
@@ -64,10 +67,10 @@ foreach pair [lsort -integer [dict keys $pairs]] {
   set y [snap_up $core_y0 0.048]
   set low_height [expr {[[$low getMaster] getHeight] / double($dbu)}]
   place_sram $low $x $y
-  place_sram $high $x [expr {$y + $low_height}]
+  place_sram $high $x [expr {$y + $low_height + $pair_gap}]
   set width [expr {[[$low getMaster] getWidth] / double($dbu)}]
   set column_x [expr {$x + $width + $channel}]
-  set hold_top [expr {max($hold_top, $y + 2 * $low_height)}]
+  set hold_top [expr {max($hold_top, $y + 2 * $low_height + $pair_gap)}]
 }
 if {$column_x - $channel > $core_x1} {
   error "the hold buffer columns need [format %.1f [expr {$column_x - $channel - $core_x0}]] um of a [format %.1f [expr {$core_x1 - $core_x0}]] um core"

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed design."""
 
 import argparse
+import bisect
 import glob
 import os
 import re
@@ -144,8 +145,9 @@ def check_macros(check, design, lef, settings):
         low, high = columns[pair].get("low"), columns[pair].get("high")
         if not low or not high:
             continue
-        stacked = low[1] == high[1] and low[4] == high[2] and low[2] - y0 <= 2 * dbu
-        check.expect(stacked, "pair %d: low SRAM on the south edge, high SRAM on top of it" % pair)
+        stacked = low[1] == high[1] and 0 <= high[2] - low[4] <= 2 * dbu and low[2] - y0 <= 2 * dbu
+        check.expect(stacked, "pair %d: low SRAM on the south edge, high SRAM on top of it (%.2f um apart)" % (
+            pair, (high[2] - low[4]) / dbu))
         channel = (low[1] - previous_east) / dbu
         check.expect(channel >= CHANNEL_UM - 0.5, "pair %d: %.2f um channel to its west" % (pair, channel))
         previous_east = low[3]
@@ -188,47 +190,110 @@ def check_layers(check, design):
     check.expect(supply_layers == ["M8", "M9"], "supply mesh on M8 and M9")
 
 
-def check_m7(check, design):
+def m7_spans(design, lef):
+    """x ranges of every piece of M7 metal: supply shapes, signal wires, their vias and patches."""
+    dbu = design.dbu
+    half = 16 * dbu // 1000
+    spans = []
+    for net, layer, width, x0, y0, x1, y1, kind in design.special_shapes:
+        if layer == "M7":
+            grow = 0 if kind == "RECT" else width // 2
+            spans.append((min(x0, x1) - grow, max(x0, x1) + grow))
+
+    def via_m7(name):
+        shapes = design.vias.get(name)
+        if shapes is None and name in lef.vias:
+            shapes = {layer: tuple(round(value * dbu) for value in rect) for layer, rect in lef.vias[name].items()}
+        if shapes is None:
+            raise ValueError("via %s has no definition" % name)
+        return shapes.get("M7")
+
+    for net, route in design.net_routes.items():
+        tokens = re.findall(r"\(|\)|[^\s()]+", route)
+        layer, last, index = None, None, 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer, last = tokens[index + 1], None
+                index += 2
+                continue
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if layer == "M7" and last is not None:
+                    spans.append((min(x, last[0]) - half, max(x, last[0]) + half))
+                last = (x, y)
+                index = close + 1
+                continue
+            if token == "RECT" and last is not None:
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:index + 6])
+                if layer == "M7":
+                    spans.append((last[0] + min(dx0, dx1), last[0] + max(dx0, dx1)))
+                index += 7
+                continue
+            if token == "VIRTUAL":
+                last = None
+                index += 1
+                continue
+            if token in ("TAPER", "MASK", "STYLE", "TAPERRULE", "SHAPE"):
+                index += 1 if token == "TAPER" else 2
+                continue
+            if token == "+":
+                layer, last = None, None
+                index += 1
+                continue
+            if last is not None and layer is not None and re.match(r"[A-Za-z_]", token):
+                rect = via_m7(token)
+                if rect:
+                    spans.append((last[0] + rect[0], last[0] + rect[2]))
+            index += 1
+    return spans
+
+
+def check_m7(check, design, lef):
     print("M7 tracks for the top")
     tracks = [t for t in design.tracks if t[0] == "M7" and t[1] == "X"]
     check.expect(len(tracks) == 1, "one set of vertical M7 tracks")
     if not tracks:
         return
     _, _, start, count, step = tracks[0]
-    half = 16
+    half = 16 * design.dbu // 1000
     xs = [start + index * step for index in range(count)]
     die_x0, die_y0, die_x1, die_y1 = design.die
 
-    # Metal of the block on M7: supply shapes and signal wires
-    shapes = []
-    for net, layer, width, x0, y0, x1, y1, kind in design.special_shapes:
-        if layer != "M7":
-            continue
-        if kind == "RECT":
-            shapes.append((min(x0, x1), max(x0, x1)))
-        else:
-            shapes.append((min(x0, x1) - width // 2, max(x0, x1) + width // 2))
-    for net, layers in design.net_wires.items():
-        if "M7" in layers:
-            shapes.append((die_x0, die_x1))
-    shapes.sort()
+    # A track is free when no metal of the block on M7 comes within its wire's width
+    spans = sorted(m7_spans(design, lef))
+    starts = [low for low, high in spans]
+    reach = []
+    furthest = None
+    for low, high in spans:
+        furthest = high if furthest is None else max(furthest, high)
+        reach.append(furthest)
+
+    def used(x):
+        position = bisect.bisect_left(starts, x + half)
+        return position > 0 and reach[position - 1] > x - half
 
     blocked = [(x0, x1) for layer, x0, y0, x1, y1 in design.blockages if layer == "M7" and y0 <= die_y0 and y1 >= die_y1]
     free = 0
     reserved = 0
     bare = []
     for index, x in enumerate(xs):
-        used = any(low < x + half and high > x - half for low, high in shapes)
-        if not used:
-            free += 1
+        busy = used(x)
+        free += not busy
         if index % 3 == 0:
             covered = any(low <= x - half and high >= x + half for low, high in blocked)
             reserved += covered
-            if not covered or used:
+            if not covered or busy:
                 bare.append(x)
-    check.expect(not bare, "every third M7 track obstructed over the full height and clear of supply metal (%d of %d)%s" % (
+    signal = sum(1 for layers in design.net_wires.values() if "M7" in layers)
+    print("  info  %d M7 shapes, %d signal nets with M7 wires" % (len(spans), signal))
+    check.expect(not bare, "every third M7 track obstructed over the full height and clear of metal (%d of %d)%s" % (
         reserved, (count + 2) // 3, (": x = " + " ".join(str(x) for x in bare[:5])) if bare else ""))
-    check.expect(3 * free >= count, "%d of %d M7 tracks free from edge to edge (at least a third)" % (free, count))
+    check.expect(3 * free >= count, "%d of %d M7 tracks free from edge to edge (%.1f%%, at least a third)" % (
+        free, count, 100.0 * free / count))
 
 
 def check_chains(check, design, lef):
@@ -333,7 +398,8 @@ def main():
 
     check = Checker()
     try:
-        lefs = sorted(set(glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))
+        lefs = sorted(set(glob.glob(os.path.join(args.lef_dir, "asap7_tech_*.lef"))
+                          + glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))
                           + glob.glob(os.path.join(args.lef_dir, "fakeram*.lef"))))
         if not lefs:
             raise ValueError("no LEF in %s" % args.lef_dir)
@@ -346,7 +412,7 @@ def main():
         check_macros(check, design, lef, settings)
         check_pins(check, design)
         check_layers(check, design)
-        check_m7(check, design)
+        check_m7(check, design, lef)
         check_chains(check, design, lef)
     except (OSError, ValueError, KeyError) as error:
         print("FAIL: the check could not run: %s" % error)

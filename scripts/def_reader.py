@@ -76,12 +76,38 @@ class Def:
 
         self.nets = {}
         self.net_wires = {}
+        self.net_routes = {}
         for item in statements(section(text, "NETS")):
             name = item.split()[0]
             head = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)", item, maxsplit=1)
             terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
             self.nets[name] = [(inst, pin) for inst, pin in terms]
             self.net_wires[name] = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item)
+            if len(head) > 1:
+                self.net_routes[name] = item[len(head[0]):]
+
+        # Vias of the DEF: name to {layer: (x0, y0, x1, y1)} around the via's origin
+        self.vias = {}
+        for item in statements(section(text, "VIAS")):
+            name = item.split()[0]
+            shapes = {}
+            for rect in re.finditer(r"\+\s*RECT\s+(\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+                x0, y0, x1, y1 = (int(value) for value in rect.groups()[1:])
+                shapes[rect.group(1)] = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            rule = re.search(r"CUTSIZE\s+(\d+)\s+(\d+).*?LAYERS\s+(\w+)\s+(\w+)\s+(\w+).*?CUTSPACING\s+(\d+)\s+(\d+)"
+                             r".*?ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", item, re.S)
+            if rule:
+                cut_x, cut_y, bottom, cut, top, space_x, space_y, bx, by, tx, ty = rule.groups()
+                rows, cols = 1, 1
+                rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", item)
+                if rowcol:
+                    rows, cols = int(rowcol.group(1)), int(rowcol.group(2))
+                width = cols * int(cut_x) + (cols - 1) * int(space_x)
+                height = rows * int(cut_y) + (rows - 1) * int(space_y)
+                for layer, ex, ey in ((bottom, int(bx), int(by)), (top, int(tx), int(ty))):
+                    half_x, half_y = width // 2 + ex, height // 2 + ey
+                    shapes[layer] = (-half_x, -half_y, half_x, half_y)
+            self.vias[name] = shapes
 
         self.special_shapes = []
         for item in statements(section(text, "SPECIALNETS")):
@@ -111,9 +137,10 @@ class Def:
 
 
 class Lef:
-    """Sizes and pins of LEF macros, with the pin directions of standard cells."""
+    """Sizes and pins of LEF macros, with the pin directions of standard cells and the fixed vias."""
 
     def __init__(self, paths):
+        self.vias = {}
         self.size = {}
         self.block = set()
         self.pins = {}
@@ -121,6 +148,11 @@ class Lef:
         for path in paths:
             with open_text(path) as stream:
                 text = stream.read()
+            for via in re.finditer(r"^VIA (\S+).*?^END \1", text, re.S | re.M):
+                shapes = {}
+                for layer in re.finditer(r"LAYER\s+(\w+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", via.group(0)):
+                    shapes[layer.group(1)] = tuple(float(value) for value in layer.groups()[1:])
+                self.vias[via.group(1)] = shapes
             for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
                 name, body = macro.groups()
                 size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)

@@ -8,6 +8,12 @@ synth = "build/flow/synth/pollux_pfe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Supply feed points: one bump a rail every 43.2 um across and 50 um along the M9 straps, which are the
+# block's supply pins, so that the drop is read from bumps rather than from the whole length of every strap.
+[power]
+sources.VDD = [["M9", 27.652, 25.0], ["M9", 27.652, 75.0], ["M9", 27.652, 125.0], ["M9", 27.652, 175.0], ["M9", 27.652, 225.0], ["M9", 70.852, 25.0], ["M9", 70.852, 75.0], ["M9", 70.852, 125.0], ["M9", 70.852, 175.0], ["M9", 70.852, 225.0], ["M9", 114.052, 25.0], ["M9", 114.052, 75.0], ["M9", 114.052, 125.0], ["M9", 114.052, 175.0], ["M9", 114.052, 225.0], ["M9", 157.252, 25.0], ["M9", 157.252, 75.0], ["M9", 157.252, 125.0], ["M9", 157.252, 175.0], ["M9", 157.252, 225.0]]
+sources.VSS = [["M9", 38.452, 25.0], ["M9", 38.452, 75.0], ["M9", 38.452, 125.0], ["M9", 38.452, 175.0], ["M9", 38.452, 225.0], ["M9", 81.652, 25.0], ["M9", 81.652, 75.0], ["M9", 81.652, 125.0], ["M9", 81.652, 175.0], ["M9", 81.652, 225.0], ["M9", 124.852, 25.0], ["M9", 124.852, 75.0], ["M9", 124.852, 125.0], ["M9", 124.852, 175.0], ["M9", 124.852, 225.0], ["M9", 168.052, 25.0], ["M9", 168.052, 75.0], ["M9", 168.052, 125.0], ["M9", 168.052, 175.0], ["M9", 168.052, 225.0]]
+
 # Modes
 [[mode]]
 name = "func"
@@ -16,6 +22,12 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan inputs in the functional mode: no functional path, half their chain's period as in the shift mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
 
 # SRAMs, each with its own behavioural model
 [[macro]]
@@ -29,6 +41,60 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen", "axi_awburst[1]", "axi_awsize[1]",
+]
+reason = "AXI write address bits 4:0 are zero for 32-byte descriptors, and AWLEN, AWBURST[1] and AWSIZE[1] are fixed by the single-beat INCR write of 32 bytes; the outputs read zero in these bits whether or not AWVALID is high"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_wdata[153]", "axi_wdata[154]", "axi_wdata[155]", "axi_wdata[156]", "axi_wdata[157]", "axi_wdata[158]", "axi_wdata[159]", "axi_wdata[166]",
+  "axi_wdata[167]", "axi_wdata[176]", "axi_wdata[177]", "axi_wdata[178]", "axi_wdata[179]", "axi_wdata[180]", "axi_wdata[181]", "axi_wdata[182]",
+  "axi_wdata[183]", "axi_wdata[184]", "axi_wdata[185]", "axi_wdata[186]", "axi_wdata[187]", "axi_wdata[188]", "axi_wdata[189]", "axi_wdata[190]",
+  "axi_wdata[191]", "axi_wdata[192]", "axi_wdata[193]", "axi_wdata[194]", "axi_wdata[195]", "axi_wdata[196]", "axi_wdata[197]", "axi_wdata[198]",
+  "axi_wdata[199]", "axi_wdata[200]", "axi_wdata[201]", "axi_wdata[202]", "axi_wdata[203]", "axi_wdata[204]", "axi_wdata[205]", "axi_wdata[206]",
+  "axi_wdata[207]", "axi_wdata[208]", "axi_wdata[209]", "axi_wdata[210]", "axi_wdata[211]", "axi_wdata[212]", "axi_wdata[213]", "axi_wdata[214]",
+  "axi_wdata[215]", "axi_wdata[216]", "axi_wdata[217]", "axi_wdata[218]", "axi_wdata[219]", "axi_wdata[220]", "axi_wdata[221]", "axi_wdata[222]",
+  "axi_wdata[223]", "axi_wdata[224]", "axi_wdata[225]", "axi_wdata[226]", "axi_wdata[227]", "axi_wdata[228]", "axi_wdata[229]", "axi_wdata[230]",
+  "axi_wdata[231]", "axi_wdata[232]", "axi_wdata[233]", "axi_wdata[234]", "axi_wdata[235]", "axi_wdata[236]", "axi_wdata[237]", "axi_wdata[238]",
+  "axi_wdata[239]", "axi_wdata[240]", "axi_wdata[241]", "axi_wdata[242]", "axi_wdata[243]", "axi_wdata[244]", "axi_wdata[245]", "axi_wdata[246]",
+  "axi_wdata[247]", "axi_wdata[248]", "axi_wdata[249]", "axi_wdata[250]", "axi_wdata[251]", "axi_wdata[252]", "axi_wdata[253]", "axi_wdata[254]",
+]
+reason = "descriptor bits that the interface defines as zero (above the direction bit, between the index and generation fields, and below the valid bit)"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "sch_data[38]", "sch_data[39]", "sch_data[52]", "sch_data[53]", "sch_data[54]",
+  "sch_data[55]", "sch_data[56]", "sch_data[57]", "sch_data[58]", "sch_data[59]", "sch_data[60]", "sch_data[61]", "sch_data[62]",
+  "sch_data[63]", "rsp_data[38]", "rsp_data[39]", "rsp_data[52]", "rsp_data[53]",
+  "rsp_data[54]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]",
+  "rsp_data[62]", "rsp_data[63]",
+]
+reason = "resume request bits that the request format leaves at zero; synthesis ties off those it can prove constant at FT_ENTRIES = 32, so the list follows the format and the table size"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "db_data[16]", "db_data[17]", "db_data[18]", "db_data[19]", "db_data[20]", "db_data[21]", "db_data[22]", "db_data[23]",
+  "db_data[24]", "db_data[25]", "db_data[26]", "db_data[27]", "db_data[28]", "db_data[29]", "db_data[30]", "db_data[31]",
+  "db_data[32]", "db_data[33]", "db_data[34]", "db_data[35]", "db_data[36]", "db_data[37]", "db_data[38]", "db_data[39]",
+  "db_data[40]", "db_data[41]", "db_data[42]", "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]",
+  "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]",
+  "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]",
+  "flt_data[153]", "flt_data[154]", "flt_data[155]", "flt_data[156]", "flt_data[157]", "flt_data[158]", "flt_data[159]", "flt_data[160]",
+  "flt_data[161]", "flt_data[162]", "flt_data[163]", "flt_data[164]", "flt_data[165]", "flt_data[166]", "flt_data[167]", "flt_data[168]",
+  "flt_data[169]", "flt_data[170]", "flt_data[171]", "flt_data[172]", "flt_data[173]", "flt_data[174]", "flt_data[175]", "flt_data[176]",
+  "flt_data[177]", "flt_data[178]", "flt_data[179]", "flt_data[180]", "flt_data[181]", "flt_data[182]", "flt_data[183]", "flt_data[184]",
+  "flt_data[185]", "flt_data[186]", "flt_data[187]", "flt_data[188]", "flt_data[189]", "flt_data[190]", "flt_data[191]", "reg_addr[0]",
+  "reg_addr[1]",
+]
+reason = "doorbell bits 63:16, fault record bits 191:153 (reserved) and register address bits 1:0 are ignored by the interface"
 
 # Scan
 [[inserted]]
@@ -45,13 +111,11 @@ modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
+scheme = "synchroniser"
+from = ["u_regport.request_q*", "u_regs.acknowledge_q*"]
+reason = "request and acknowledge toggles of the register port, each taken through a two-stage pfe_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data is not used in the functional mode, where scan_en holds every scan multiplexer on its data input"
+scheme = "qualified"
+from = ["u_regport.write_q*", "u_regport.address_q*", "u_regport.write_data_q*", "u_regs.read_data_q*"]
+reason = "write flag, address, write data and read data stay in their registers while the toggles travel, and are taken only once the synchronized toggle has changed"

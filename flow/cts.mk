@@ -1,0 +1,18 @@
+# Clock tree and its repair
+
+# Tree: buffers alone, so that every net of the tree keeps the clock's polarity and the SRAMs can join it.
+# The sink slew aims at sign-off's limit for the typical corner, and the skew bound keeps the builder from
+# spending skew on timing.
+export CTS_BUF_LIST      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS          = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_L -no_inverters \
+                           -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+                           -max_sink_slew 60 -max_skew 30
+export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+
+# Repair after the tree runs in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(PROJECT_ROOT)/flow/cts.tcl
+
+# Margins for repair, in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
