@@ -67,7 +67,8 @@
       "+test=reset_phase +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=stale_ack +seed=9",
       "+test=late_packet +seed=10",
-      "+test=full_table +seed=11"
+      "+test=full_table +seed=11",
+      "+test=overlap_hold +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,7 +16,7 @@ that cycle. A register "at edge ``n+1``" takes its new value there and shows it 
 Every output is defined in every cycle. A data output is zero in every cycle in which its valid is low,
 and a valid or ready output is low while the logic behind it is in reset.
 
-``N`` stands for the parameter ``FT_ENTRIES`` (24 to 48, 32 as built) and ``W`` for the width of an
+``N`` stands for the parameter ``FT_ENTRIES`` (24 to 48, 24 as built) and ``W`` for the width of an
 entry index, ``$clog2(N)``.
 
 Ports

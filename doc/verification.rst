@@ -30,9 +30,13 @@ The stimulus comes from these agents, all in the bench:
 Agent               Behaviour
 =================== ==========================================================================================
 Fault source        Offers queued records back to back and holds each until ``flt_ready``. Records on one page
-                    share ``mkey[31:8]`` and ``va[51:12]``, with random bits elsewhere.
+                    share ``mkey[31:8]`` and ``va[51:12]``, with random bits elsewhere. Each slot's PSNs count
+                    up from a random start over the full 24 bits.
 Receive source      Sends packets of 2 to 128 beats and end-of-diversion markers. Beat data is a hash of the
-                    packet and beat number, so a replayed beat is checked without storing it.
+                    packet and beat number, so a replayed beat is checked without storing it. It owes one
+                    marker, with the request's epoch in ``rx_tuser[11:8]``, for every resume request that it
+                    sees, and sends it after a delay, or at once when the slot faults again, so that the new
+                    fault's packets follow it. A few runs also send markers that answer no request.
 Replay sink         Grants ``rpl_req`` at random, after a fixed number of cycles, or never, and drives
                     ``rpl_tready`` at random.
 Resume sinks        Drive ``sch_ready`` and ``rsp_ready`` at random.
@@ -51,12 +55,17 @@ Check                                  Rule
 ====================================== =====================================================================
 Replayed packets                       Every replayed packet equals the oldest received packet of its slot
                                        that has not been replayed (data, keep, last, user on every beat).
+Held behind a marker                   A packet that follows the marker of the slot's resume ``n`` on the
+                                       stream leaves only after the fault of resume ``n + 1`` was
+                                       acknowledged. The check is made when that request appears, and a
+                                       drained run may leave none open.
 Descriptors                            Each names a record that was offered and not described before, with
                                        the record's fields, the next generation of its entry, and an entry
                                        whose previous fault was acknowledged. Its address is on the ring.
 Resume requests                        Each names an acknowledged fault, on the right link, for a record of
                                        that page taken between the fault's allocation and its
-                                       acknowledgement, and never twice for one record.
+                                       acknowledgement, and never twice for one record. Its epoch is the
+                                       number of the slot's resume requests since the core reset, modulo 16.
 Replay latency                         At most 5 cycles from the grant to the first beat's ``rpl_tvalid``,
                                        and no beat without a grant.
 Valid until ready                      ``rpl_``, ``sch_``, ``rsp_``, write address and write data hold their
@@ -68,16 +77,23 @@ Reset                                  No ready or valid output is high while it
 Register handshake                     ``reg_ack`` rises only for a request and falls after ``reg_req``.
 Drained state                          At the end of every run, once all traffic has drained, ``STATUS``,
                                        ``FAULTS``, ``COALESCED``, ``STALE_ACKS``, ``JOINS_SKIPPED``,
-                                       ``RESUMED``, ``REPLAYED``, ``PRODUCER``, ``AXI_ERRORS`` and
-                                       ``STRAY_MARKERS`` equal the bench's own counts, and every held packet
-                                       has been replayed.
+                                       ``RESUMED``, ``REPLAYED``, ``PRODUCER`` and ``AXI_ERRORS`` equal the
+                                       bench's own counts, ``STRAY_MARKERS`` lies within the bench's bounds,
+                                       and every held packet has been replayed.
 ====================================== =====================================================================
+
+A marker leaves no trace at the ports, so the bench infers when the replay engine reaches it. The marker at
+the head of a resumed slot's list, with no packet ahead of it, has been reached once the round-robin choice
+of a later packet passes the slot, or once replay has been idle for longer than every listed marker could
+take. A marker is stray for certain when the slot was resumed again, or took a new record, before the marker
+was linked. When a record of the slot arrives while the marker may still wait, the outcome depends on the
+cycle and the bench counts it only in the upper bound of ``STRAY_MARKERS``. The model decides the exact value.
 
 Test plan
 ---------
 
 Each run is named by its ``+test=`` plusarg. The review items are those of the design review (*Design
-review*).
+review*), and the open point is the one that the protocol models raised (*Pollux-PFE protocol models*).
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +106,7 @@ review*).
      - Receive bursts at one beat per cycle from 64 slots, records in bursts of up to 16 with back-to-back hits
        on one page, a host that keeps at most 24 faults outstanding, random grants and ready signals, write
        errors, a ring that moves during the run, random register reads, stray markers and repeated doorbells.
+       Now and then a slot faults again before its marker has arrived.
      - R3
    * - ``coalesce``
      - Back-to-back misses on distinct pages with many, two, one and no free entries, and an entry freed in
@@ -110,7 +127,8 @@ review*).
    * - ``reg_reset``
      - Each reset alone in each cycle of a register write, at its minimum length, an access in the first cycle
        after it, both resets together, and the register map (credit saturation, masked base bits, ignored
-       address bits, unlisted addresses).
+       address bits, unlisted addresses). A phase in scan mode (``scan_mode`` 1, ``scan_en`` 0) makes register
+       accesses and traffic around each reset and both together, with the synchronizers bypassed.
      - R5, case 4
    * - ``pair_conflict``
      - Grants delayed by 0 to 7 cycles against back-to-back writes on the same pairs, including 9-beat packets
@@ -130,8 +148,18 @@ review*).
      - case 3
    * - ``full_table``
      - 31 entries in use, one acknowledged with 40 listed slots while ``rpl_gnt`` is withheld. The walk must
-       finish and free the entry.
+       finish and free the entry. Then every slot from 0 to 255 in eight rounds of 64 slots on one page,
+       spread over the groups of 16 and then in blocks. The joins ascend, so the walk descends and the replay
+       choice wraps at many places. In half the rounds the grants wait for the walk, so that all 64 slots are
+       eligible at once. Each slot then gets a packet into its emptied list before its marker.
      - case 6
+   * - ``overlap_hold``
+     - A slot that faults again before its marker is reached. The marker follows a held packet and a packet of
+       the new fault follows the marker, while the new record waits at ``flt_`` until the hold has ended or
+       arrives in each cycle around it. The old marker is held back on ``rx_`` until the new fault has been
+       walked, and a new packet must still be replayed. Also markers of another epoch between a resumed
+       slot's packets, and markers for free slots.
+     - open point of the protocol models
 
 The plusargs of each run are in ``tools/sim.mk`` (``RUN_`` variables). ``reset_phase`` adds
 ``+verilator+rand+reset+2 +verilator+seed+8`` for a random start state in Verilator, and the simulator takes
@@ -173,13 +201,18 @@ the command ends with a line for each run giving its result and figures. It fail
 with ``BENCH PASS``. A run that needs debugging can be repeated with the same seed: every run is fixed by its
 plusargs.
 
-The eleven runs take about 8 s together in Verilator. Your own runs use a behavioural model of the clock-gate
-cell, written by ``tools/sim.mk`` into ``build/bench/cells.sv``, and the memory models in ``tb/macros``.
+The twelve runs take about 9 s together in Verilator. Your own runs use behavioural models of the kit cells
+that the RTL instantiates (the clock gate and a few logic cells), written by ``tools/sim.mk`` into
+``build/bench/cells.sv``, and the memory models in ``tb/macros``. A kit cell without a model there stops the
+build.
 
 What is not covered
 -------------------
 
-The bench holds ``scan_en`` and ``scan_mode`` at 0 and does not compare ``scan_out``. It never drives a
-``tkeep`` pattern that the interface leaves unsupported, and it checks the exact cycle of an effect only
-through the model. Where the interface allows two outcomes, as for a register access in flight when
-``rst_reg_n`` is asserted, the bench's own checks accept both and the model decides.
+The bench holds ``scan_en`` at 0, sets ``scan_mode`` only in the short phase of ``reg_reset``, and does not
+compare ``scan_out``. It never drives a ``tkeep`` pattern that the interface leaves unsupported, and it checks
+the exact cycle of an effect only through the model. Where the interface allows two outcomes, as for a
+register access in flight when ``rst_reg_n`` is asserted, or a record that meets a marker's replay step, the
+bench's own checks accept both and the model decides. No slot is resumed sixteen times while one of its
+markers waits, which the interface leaves to the receive pipeline, so the aliasing of the 4-bit epoch is not
+shown.

@@ -3,7 +3,7 @@
 module pfe_fault_table
   import pfe_pkg::*;
 #(
-  parameter int FT_ENTRIES = 32,
+  parameter int FT_ENTRIES = 24,
   localparam int INDEX_BITS = entry_index_bits(FT_ENTRIES)
 ) (
   input  logic                           clk,
@@ -182,8 +182,9 @@ module pfe_fault_table
   end
 
   // Write tag rows on allocation
-  // The clock runs during reset as well, so that the generations clear.
-  assign row_write = (allocate ? candidate_mask : '0) | {FT_ENTRIES{reset}};
+  // The generations sit outside the gated rows, because they must clear in reset and the reset
+  // must not reach a clock gate's enable.
+  assign row_write = allocate ? candidate_mask : '0;
 
   for (genvar entry = 0; entry < FT_ENTRIES; entry++) begin : g_row
     pfe_clock_gate u_gate (
@@ -198,9 +199,12 @@ module pfe_fault_table
 
     always_ff @(posedge row_clock[entry]) begin
       tag_row <= f0_tag;
+    end
+
+    always_ff @(posedge clk) begin
       if (reset) begin
         gen_row <= '0;
-      end else begin
+      end else if (row_write[entry]) begin
         gen_row <= gen_row + 8'd1;
       end
     end

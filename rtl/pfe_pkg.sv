@@ -70,7 +70,8 @@ package pfe_pkg;
 
   // resume request, sch_data and rsp_data
   typedef struct packed {
-    logic [15:0] zero_top;
+    logic [11:0] zero_top;
+    logic [3:0]  epoch;
     logic [7:0]  gen;
     logic [1:0]  zero_gen;
     logic [INDEX_FIELD_BITS-1:0] index;
@@ -80,6 +81,7 @@ package pfe_pkg;
 
   // resume request fields kept in a register
   typedef struct packed {
+    logic [3:0]  epoch;
     logic [7:0]  gen;
     logic [INDEX_FIELD_BITS-1:0] index;
     logic [23:0] psn;

@@ -3,7 +3,7 @@
 module pfe_qp_state
   import pfe_pkg::*;
 #(
-  parameter int FT_ENTRIES = 32,
+  parameter int FT_ENTRIES = 24,
   localparam int INDEX_BITS = entry_index_bits(FT_ENTRIES)
 ) (
   input  logic                  clk,
@@ -28,6 +28,7 @@ module pfe_qp_state
   input  logic                  query_listed,
   output logic                  resume_valid,
   output logic [7:0]            resume_slot,
+  input  logic [3:0]            resume_epoch,
 
   // walk reads
   input  logic                  walk_read,
@@ -39,6 +40,7 @@ module pfe_qp_state
   output logic [23:0]           walk_psn,
   output logic [INDEX_FIELD_BITS-1:0] walk_index,
   output logic [7:0]            walk_gen,
+  output logic [3:0]            walk_epoch,
 
   // events
   output logic                  join_skipped_event
@@ -121,6 +123,13 @@ module pfe_qp_state
     walk_psn <= read_word.psn;
     walk_index <= read_word.index;
     walk_gen <= read_word.gen;
+  end
+
+  // Keep the slot's new epoch from its read
+  always_ff @(posedge clk) begin
+    if (walk_granted) begin
+      walk_epoch <= resume_epoch;
+    end
   end
 
 endmodule

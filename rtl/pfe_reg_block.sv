@@ -37,7 +37,8 @@ module pfe_reg_block
   input  logic                        resumed_event,
   input  logic                        replayed_event,
   input  logic                        axi_error_event,
-  input  logic                        stray_marker_event
+  input  logic                        stray_marker_event,
+  input  logic                        stray_marker_second_event
 );
 
   localparam int COUNTERS = 8;
@@ -56,6 +57,7 @@ module pfe_reg_block
   logic [4:0]  ring_size_q;
   logic [COUNTERS-1:0]        counter_event;
   logic [COUNTERS-1:0]        pending_event;
+  logic                       pending_second_stray;
   logic [COUNTERS-1:0][31:0]  counter;
   logic [2:0]                 counter_select;
   logic [31:0]                counter_value;
@@ -123,21 +125,26 @@ module pfe_reg_block
 
   // Events arrive late in the cycle from ports, so each is registered first and added at the
   // next edge. A read adds the pending event back, so it still returns the count of that cycle.
+  // Two stray markers can meet in one cycle, one from R1 and one from replay.
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_event <= '0;
+      pending_second_stray <= 1'b0;
       counter <= '0;
     end else begin
       pending_event <= counter_event;
-      for (int index = 0; index < COUNTERS; index++) begin
+      pending_second_stray <= stray_marker_second_event;
+      for (int index = 0; index < COUNTERS - 1; index++) begin
         counter[index] <= counter[index] + 32'(pending_event[index]);
       end
+      counter[COUNTERS-1] <= counter[COUNTERS-1] + 32'(pending_event[COUNTERS-1]) + 32'(pending_second_stray);
     end
   end
 
   // Read a counter with its pending event
   assign counter_select = 3'(request_address - REG_FAULTS);
-  assign counter_value = counter[counter_select] + 32'(pending_event[counter_select]);
+  assign counter_value = counter[counter_select] + 32'(pending_event[counter_select])
+                       + 32'(pending_second_stray && counter_select == 3'(COUNTERS - 1));
 
   // Select the read value
   always_comb begin

@@ -16,6 +16,8 @@ module pfe_replay (
   output logic [7:0]   remove_slot,
   output logic [6:0]   remove_cell,
   output logic [6:0]   remove_next,
+  output logic         remove_marker,
+  output logic [3:0]   remove_epoch,
 
   // cell metadata
   output logic [6:0]   meta_cell,
@@ -24,6 +26,8 @@ module pfe_replay (
   input  logic         meta_eop,
   input  logic [4:0]   meta_bytes,
   input  logic [23:0]  meta_psn,
+  input  logic         meta_marker,
+  input  logic [3:0]   meta_epoch,
 
   // cell release
   output logic         free_valid,
@@ -80,6 +84,7 @@ module pfe_replay (
   logic [23:0]  psn_q;
   logic         more_q;
   logic         take;
+  logic         marker_step;
   logic         pair_free;
   logic         space;
   logic         last_in_cell;
@@ -179,20 +184,25 @@ module pfe_replay (
   assign read_pair = cell_q[1:0] + beat_q[1:0];
   assign read_address = {cell_q, beat_q[2]};
 
+  // Spend the cycle after the take on a marker at the head, reading nothing
+  assign marker_step = state_q == ENGINE_FIRST && meta_marker;
+
   // Read when no write takes the pair and the FIFO has room
   assign pair_free = !(write_valid && write_pair == read_pair);
   assign space = {1'b0, count_q} + {2'b00, inflight_q} < 3'd3;
-  assign read_valid = pair_free && (state_q == ENGINE_FIRST || (state_q == ENGINE_STREAM && space));
+  assign read_valid = pair_free && ((state_q == ENGINE_FIRST && !meta_marker) || (state_q == ENGINE_STREAM && space));
 
   // Free each cell at its last read, and drop the packet at its own last read
   assign last_in_cell = beat_q == meta_count;
   assign last_read = last_in_cell && meta_eop;
-  assign free_valid = read_valid && last_in_cell;
+  assign free_valid = (read_valid && last_in_cell) || marker_step;
   assign free_cell = cell_q;
-  assign remove_valid = read_valid && last_read;
+  assign remove_valid = (read_valid && last_read) || marker_step;
   assign remove_slot = slot_q;
   assign remove_cell = cell_q;
   assign remove_next = meta_next;
+  assign remove_marker = marker_step;
+  assign remove_epoch = meta_epoch;
 
   // Step the engine
   assign grant = rpl_req && rpl_gnt;
@@ -208,7 +218,9 @@ module pfe_replay (
           end
         end
         ENGINE_FIRST: begin
-          if (read_valid) begin
+          if (marker_step) begin
+            state_q <= ENGINE_IDLE;
+          end else if (read_valid) begin
             state_q <= ENGINE_WAIT;
           end
         end

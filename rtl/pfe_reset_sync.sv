@@ -8,6 +8,7 @@ module pfe_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       scan_mode_n;
 
   // Assert at once, release after two edges of the local clock.
   always_ff @(posedge clk or negedge reset_in_n) begin
@@ -19,6 +20,19 @@ module pfe_reset_sync (
   end
 
   // Take the port directly in scan mode so that the reset is controllable.
-  assign reset_out_n = scan_mode ? reset_in_n : stages[1];
+  // The select is built from kit cells so that synthesis cannot fold the port into the functional
+  // term, which would let the raw reset reach the logic while scan_mode is held at 0.
+  INVx1_ASAP7_75t_L u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (stages[1]),
+    .A2 (scan_mode_n),
+    .B1 (reset_in_n),
+    .B2 (scan_mode),
+    .Y  (reset_out_n)
+  );
 
 endmodule

@@ -3,7 +3,7 @@
 module pfe_resume
   import pfe_pkg::*;
 #(
-  parameter int FT_ENTRIES = 32,
+  parameter int FT_ENTRIES = 24,
   localparam int INDEX_BITS = entry_index_bits(FT_ENTRIES)
 ) (
   input  logic                       clk,
@@ -35,6 +35,7 @@ module pfe_resume
   input  logic [23:0]                walk_psn,
   input  logic [INDEX_FIELD_BITS-1:0] walk_index,
   input  logic [7:0]                 walk_gen,
+  input  logic [3:0]                 walk_epoch,
 
   // transmit scheduler
   output logic                       sch_valid,
@@ -223,6 +224,7 @@ module pfe_resume
   assign request.psn = walk_psn;
   assign request.index = walk_index;
   assign request.gen = walk_gen;
+  assign request.epoch = walk_epoch;
 
   // Scheduler output register
   always_ff @(posedge clk) begin
@@ -265,11 +267,13 @@ module pfe_resume
     sch_request.psn = sch_fields.psn;
     sch_request.index = sch_fields.index;
     sch_request.gen = sch_fields.gen;
+    sch_request.epoch = sch_fields.epoch;
     rsp_request = '0;
     rsp_request.slot = rsp_fields.slot;
     rsp_request.psn = rsp_fields.psn;
     rsp_request.index = rsp_fields.index;
     rsp_request.gen = rsp_fields.gen;
+    rsp_request.epoch = rsp_fields.epoch;
   end
 
   assign sch_valid = sch_valid_q & run;

@@ -28,7 +28,7 @@ module pfe_rx_intake (
   input  logic         packet_append,
   input  logic [6:0]   packet_tail,
   output logic         marker_valid,
-  output logic [7:0]   marker_slot,
+  input  logic         marker_stray,
 
   // cell metadata for replay
   input  logic [6:0]   meta_cell,
@@ -37,6 +37,8 @@ module pfe_rx_intake (
   output logic         meta_eop,
   output logic [4:0]   meta_bytes,
   output logic [23:0]  meta_psn,
+  output logic         meta_marker,
+  output logic [3:0]   meta_epoch,
 
   // cell release from replay
   input  logic         free_valid,
@@ -78,6 +80,7 @@ module pfe_rx_intake (
   // R0
   logic         r0_valid_q;
   logic         r0_marker_q;
+  logic [3:0]   r0_epoch_q;
   logic [255:0] r0_data_q;
   logic [31:0]  r0_keep_q;
   logic         r0_last_q;
@@ -101,6 +104,8 @@ module pfe_rx_intake (
   logic         row_eop [CELLS];
   logic [4:0]   row_bytes [CELLS];
   logic [23:0]  row_psn [CELLS];
+  logic         row_marker [CELLS];
+  logic [3:0]   row_epoch [CELLS];
   logic [6:0]   row_next [CELLS];
   logic         next_write;
   logic [6:0]   next_row;
@@ -114,7 +119,7 @@ module pfe_rx_intake (
   assign transfer = rx_tvalid && rx_tready;
   assign starting = beat_q == 7'd0;
   assign marker = starting && rx_tkeep == 32'd0;
-  assign allocate = transfer && !marker && !fits;
+  assign allocate = transfer && !fits;
   assign beat_cell = fits ? current_cell_q : candidate_q;
 
   // Track the packet being received
@@ -180,21 +185,24 @@ module pfe_rx_intake (
       for (int index = 0; index < CELLS; index++) begin
         if (allocate && candidate_q == 7'(index)) begin
           free_q[index] <= 1'b0;
-        end else if (free_valid && free_cell == 7'(index)) begin
+        end else if ((free_valid && free_cell == 7'(index)) || (marker_stray && r1_last_q == 7'(index))) begin
           free_q[index] <= 1'b1;
         end
       end
     end
   end
 
-  // Count the free cells, with the late release and allocation only selecting
+  // Count the free cells, with the late releases and allocation only selecting
   always_ff @(posedge clk) begin
     if (reset) begin
       free_count_q <= 8'(CELLS);
-    end else if (free_valid && !allocate) begin
-      free_count_q <= free_count_q + 8'd1;
-    end else if (allocate && !free_valid) begin
-      free_count_q <= free_count_q - 8'd1;
+    end else begin
+      case ({free_valid, marker_stray, allocate})
+        3'b100, 3'b010, 3'b111: free_count_q <= free_count_q + 8'd1;
+        3'b110: free_count_q <= free_count_q + 8'd2;
+        3'b001: free_count_q <= free_count_q - 8'd1;
+        default: ;
+      endcase
     end
   end
 
@@ -211,6 +219,7 @@ module pfe_rx_intake (
 
   always_ff @(posedge clk) begin
     r0_marker_q <= marker;
+    r0_epoch_q <= rx_tuser[11:8];
     r0_data_q <= rx_tdata;
     r0_keep_q <= rx_tkeep;
     r0_last_q <= rx_tlast;
@@ -237,7 +246,7 @@ module pfe_rx_intake (
 
   assign r0_bytes = 5'(r0_keep_count - 6'd1);
 
-  // Pass a finished packet or a marker to R1
+  // Pass a finished packet or a marker to R1 as one list element
   always_ff @(posedge clk) begin
     if (reset) begin
       r1_packet_q <= 1'b0;
@@ -254,15 +263,14 @@ module pfe_rx_intake (
     r1_last_q <= r0_cell_q;
   end
 
-  assign packet_valid = r1_packet_q;
+  assign packet_valid = r1_packet_q || r1_marker_q;
   assign packet_slot = r1_slot_q;
   assign packet_first = r1_first_q;
   assign packet_last = r1_last_q;
   assign marker_valid = r1_marker_q;
-  assign marker_slot = r1_slot_q;
 
   // Link a cell to the next one, within a packet (R0) or after the list's tail (R1)
-  assign next_write = (r0_write && r0_continues_q) || (r1_packet_q && packet_append);
+  assign next_write = (r0_write && r0_continues_q) || (packet_valid && packet_append);
   assign next_row = r0_continues_q ? r0_previous_cell_q : packet_tail;
   assign next_value = r0_continues_q ? r0_cell_q : r1_first_q;
 
@@ -274,11 +282,13 @@ module pfe_rx_intake (
     logic        eop_q;
     logic [4:0]  bytes_q;
     logic [23:0] row_psn_q;
+    logic        marker_q;
+    logic [3:0]  epoch_q;
     logic [6:0]  next_q;
 
     pfe_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (r0_write && r0_cell_q == 7'(row)),
+      .enable      (r0_valid_q && r0_cell_q == 7'(row)),
       .test_enable (scan_en),
       .gated_clk   (beat_clock)
     );
@@ -295,6 +305,8 @@ module pfe_rx_intake (
       eop_q <= r0_last_q;
       bytes_q <= r0_bytes;
       row_psn_q <= psn_q;
+      marker_q <= r0_marker_q;
+      epoch_q <= r0_epoch_q;
     end
 
     always_ff @(posedge next_clock) begin
@@ -305,6 +317,8 @@ module pfe_rx_intake (
     assign row_eop[row] = eop_q;
     assign row_bytes[row] = bytes_q;
     assign row_psn[row] = row_psn_q;
+    assign row_marker[row] = marker_q;
+    assign row_epoch[row] = epoch_q;
     assign row_next[row] = next_q;
   end
 
@@ -314,5 +328,7 @@ module pfe_rx_intake (
   assign meta_eop = row_eop[meta_cell];
   assign meta_bytes = row_bytes[meta_cell];
   assign meta_psn = row_psn[meta_cell];
+  assign meta_marker = row_marker[meta_cell];
+  assign meta_epoch = row_epoch[meta_cell];
 
 endmodule

@@ -1,7 +1,7 @@
 // Pollux-PFE top level
 
 module pollux_pfe #(
-  parameter int FT_ENTRIES = 32
+  parameter int FT_ENTRIES = 24
 ) (
   // clocks and resets
   input  logic         clk_core,
@@ -124,12 +124,14 @@ module pollux_pfe #(
   logic [23:0]                        walk_psn;
   logic [INDEX_FIELD_BITS-1:0]        walk_index;
   logic [7:0]                         walk_gen;
+  logic [3:0]                         walk_epoch;
 
   // slot flags
   logic [7:0]                         query_slot;
   logic                               query_listed;
   logic                               resume_valid;
   logic [7:0]                         resume_slot;
+  logic [3:0]                         resume_epoch;
 
   // rx intake, slot lists and replay
   logic                               write_valid;
@@ -147,7 +149,7 @@ module pollux_pfe #(
   logic                               packet_append;
   logic [6:0]                         packet_tail;
   logic                               marker_valid;
-  logic [7:0]                         marker_slot;
+  logic                               marker_stray;
   logic [255:0]                       eligible;
   logic [7:0]                         lookup_slot;
   logic                               lookup_eligible;
@@ -156,12 +158,16 @@ module pollux_pfe #(
   logic [7:0]                         remove_slot;
   logic [6:0]                         remove_cell;
   logic [6:0]                         remove_next;
+  logic                               remove_marker;
+  logic [3:0]                         remove_epoch;
   logic [6:0]                         meta_cell;
   logic [6:0]                         meta_next;
   logic [2:0]                         meta_count;
   logic                               meta_eop;
   logic [4:0]                         meta_bytes;
   logic [23:0]                        meta_psn;
+  logic                               meta_marker;
+  logic [3:0]                         meta_epoch;
   logic                               free_valid;
   logic [6:0]                         free_cell;
   logic [7:0]                         free_cells;
@@ -190,6 +196,7 @@ module pollux_pfe #(
   logic                               replayed_event;
   logic                               axi_error_event;
   logic                               stray_marker_event;
+  logic                               stray_marker_second_event;
 
   // Leave the scan outputs to chain stitching in the layout
   assign scan_out = '0;
@@ -313,6 +320,7 @@ module pollux_pfe #(
     .query_listed       (query_listed),
     .resume_valid       (resume_valid),
     .resume_slot        (resume_slot),
+    .resume_epoch       (resume_epoch),
     .walk_read          (walk_read),
     .walk_slot          (walk_slot),
     .walk_granted       (walk_granted),
@@ -322,6 +330,7 @@ module pollux_pfe #(
     .walk_psn           (walk_psn),
     .walk_index         (walk_index),
     .walk_gen           (walk_gen),
+    .walk_epoch         (walk_epoch),
     .join_skipped_event (join_skipped_event)
   );
 
@@ -350,6 +359,7 @@ module pollux_pfe #(
     .walk_psn           (walk_psn),
     .walk_index         (walk_index),
     .walk_gen           (walk_gen),
+    .walk_epoch         (walk_epoch),
     .sch_valid          (sch_valid),
     .sch_ready          (sch_ready),
     .sch_data           (sch_data),
@@ -383,13 +393,15 @@ module pollux_pfe #(
     .packet_append      (packet_append),
     .packet_tail        (packet_tail),
     .marker_valid       (marker_valid),
-    .marker_slot        (marker_slot),
+    .marker_stray       (marker_stray),
     .meta_cell          (meta_cell),
     .meta_next          (meta_next),
     .meta_count         (meta_count),
     .meta_eop           (meta_eop),
     .meta_bytes         (meta_bytes),
     .meta_psn           (meta_psn),
+    .meta_marker        (meta_marker),
+    .meta_epoch         (meta_epoch),
     .free_valid         (free_valid),
     .free_cell          (free_cell),
     .free_cells         (free_cells)
@@ -404,6 +416,7 @@ module pollux_pfe #(
     .link_slot          (link_slot),
     .resume_valid       (resume_valid),
     .resume_slot        (resume_slot),
+    .resume_epoch       (resume_epoch),
     .query_slot         (query_slot),
     .query_listed       (query_listed),
     .packet_valid       (packet_valid),
@@ -413,7 +426,7 @@ module pollux_pfe #(
     .packet_append      (packet_append),
     .packet_tail        (packet_tail),
     .marker_valid       (marker_valid),
-    .marker_slot        (marker_slot),
+    .marker_stray       (marker_stray),
     .eligible           (eligible),
     .lookup_slot        (lookup_slot),
     .lookup_eligible    (lookup_eligible),
@@ -422,7 +435,10 @@ module pollux_pfe #(
     .remove_slot        (remove_slot),
     .remove_cell        (remove_cell),
     .remove_next        (remove_next),
-    .stray_marker_event (stray_marker_event)
+    .remove_marker      (remove_marker),
+    .remove_epoch       (remove_epoch),
+    .stray_marker_event (stray_marker_event),
+    .stray_marker_second_event (stray_marker_second_event)
   );
 
   // Hold buffer
@@ -451,12 +467,16 @@ module pollux_pfe #(
     .remove_slot        (remove_slot),
     .remove_cell        (remove_cell),
     .remove_next        (remove_next),
+    .remove_marker      (remove_marker),
+    .remove_epoch       (remove_epoch),
     .meta_cell          (meta_cell),
     .meta_next          (meta_next),
     .meta_count         (meta_count),
     .meta_eop           (meta_eop),
     .meta_bytes         (meta_bytes),
     .meta_psn           (meta_psn),
+    .meta_marker        (meta_marker),
+    .meta_epoch         (meta_epoch),
     .free_valid         (free_valid),
     .free_cell          (free_cell),
     .write_valid        (write_valid),
@@ -504,7 +524,8 @@ module pollux_pfe #(
     .resumed_event      (resumed_event),
     .replayed_event     (replayed_event),
     .axi_error_event    (axi_error_event),
-    .stray_marker_event (stray_marker_event)
+    .stray_marker_event (stray_marker_event),
+    .stray_marker_second_event (stray_marker_second_event)
   );
 
   // Register port in the register clock

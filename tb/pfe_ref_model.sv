@@ -1,7 +1,7 @@
 // Pollux-PFE reference model
 
 module pfe_ref_model #(
-  parameter int FT_ENTRIES = 32
+  parameter int FT_ENTRIES = 24
 ) (
   // clocks and resets
   input  logic         clk_core,
@@ -86,7 +86,8 @@ module pfe_ref_model #(
 
   typedef enum logic [1:0] {ENTRY_FREE, ENTRY_OPEN, ENTRY_CLOSED} entry_state_e;
   typedef enum logic [1:0] {WALK_IDLE, WALK_READ, WALK_DATA, WALK_LOAD} walk_phase_e;
-  typedef enum logic [2:0] {REPLAY_IDLE, REPLAY_FIRST, REPLAY_HOLD, REPLAY_REQUEST, REPLAY_STREAM} replay_phase_e;
+  typedef enum logic [2:0] {REPLAY_IDLE, REPLAY_MARKER, REPLAY_FIRST, REPLAY_HOLD, REPLAY_REQUEST,
+                            REPLAY_STREAM} replay_phase_e;
   typedef enum logic [1:0] {WRITER_IDLE, WRITER_FETCH, WRITER_ISSUE, WRITER_RESPONSE} writer_phase_e;
 
   typedef struct packed {
@@ -136,7 +137,7 @@ module pfe_ref_model #(
   // slot state
   logic         listed [SLOTS];
   logic         resumed [SLOTS];
-  logic         ended [SLOTS];
+  logic [3:0]   epoch [SLOTS];
   logic [63:0]  qp_word [SLOTS];
   logic         list_valid [SLOTS];
   logic [6:0]   list_head [SLOTS];
@@ -147,6 +148,7 @@ module pfe_ref_model #(
   int           walk_entry;
   logic [7:0]   walk_slot;
   logic [63:0]  walk_word;
+  logic [3:0]   walk_epoch;
 
   // resume request registers
   logic         sch_full;
@@ -161,6 +163,8 @@ module pfe_ref_model #(
   logic         cell_eop [CELLS];
   logic [4:0]   cell_bytes [CELLS];
   logic [23:0]  cell_psn [CELLS];
+  logic         cell_marker [CELLS];
+  logic [3:0]   cell_epoch [CELLS];
   logic [255:0] cell_beat [CELLS][8];
   int           cell_candidate;
   logic         cell_candidate_valid;
@@ -173,6 +177,7 @@ module pfe_ref_model #(
   logic [7:0]   rx_slot;
   logic         r0_valid;
   logic         r0_marker;
+  logic [3:0]   r0_epoch;
   logic         r0_first;
   logic         r0_last;
   logic         r0_continued;
@@ -304,13 +309,15 @@ module pfe_ref_model #(
     return word;
   endfunction
 
-  function automatic logic [63:0] make_request(input logic [7:0] slot, input logic [63:0] word);
+  function automatic logic [63:0] make_request(input logic [7:0] slot, input logic [63:0] word,
+                                               input logic [3:0] slot_epoch);
     logic [63:0] request;
     request = '0;
     request[7:0] = slot;
     request[31:8] = word[55:32];
     request[37:32] = word[5:0];
     request[47:40] = word[15:8];
+    request[51:48] = slot_epoch;
     return request;
   endfunction
 
@@ -470,6 +477,10 @@ module pfe_ref_model #(
     logic issue_first;
     beat_t issue_beat;
     logic packet_removed;
+    logic marker_step;
+    logic marker_stray;
+    logic marker_free;
+    logic element_removed;
     logic [7:0] removed_slot;
     int removed_cell;
     logic removal_empties;
@@ -494,7 +505,7 @@ module pfe_ref_model #(
       for (int s = 0; s < SLOTS; s++) begin
         listed[s] <= 1'b0;
         resumed[s] <= 1'b0;
-        ended[s] <= 1'b0;
+        epoch[s] <= '0;
         list_valid[s] <= 1'b0;
       end
       walk_phase <= WALK_IDLE;
@@ -658,6 +669,7 @@ module pfe_ref_model #(
             walk_reads = 1'b1;
             walk_read_slot = walk_slot;
             walk_word <= qp_word[walk_slot];
+            walk_epoch <= epoch[walk_slot] + 4'd1;
             walk_phase <= WALK_DATA;
           end
         end
@@ -665,7 +677,7 @@ module pfe_ref_model #(
           walk_phase <= WALK_LOAD;
         end
         WALK_LOAD: begin
-          load_request = make_request(walk_slot, walk_word);
+          load_request = make_request(walk_slot, walk_word, walk_epoch);
           if (walk_word[25])
             load_rsp = !rsp_full || rsp_taken;
           else
@@ -701,6 +713,10 @@ module pfe_ref_model #(
       // write the beat and its cell's metadata in R0
       pair_written = 1'b0;
       written_pair = 0;
+      if (r0_valid)
+        cell_marker[r0_cell] <= r0_marker;
+      if (r0_valid && r0_marker)
+        cell_epoch[r0_cell] <= r0_epoch;
       if (r0_valid && !r0_marker) begin
         pair_written = 1'b1;
         written_pair = (r0_cell + r0_beat) % 4;
@@ -720,33 +736,32 @@ module pfe_ref_model #(
       r1_last_cell <= r0_cell;
 
       // take a beat, allocating a cell at a packet start or a full cell
+      // A marker takes a cell of its own but leaves the packet state alone.
       allocate_cell = 1'b0;
       r0_valid <= rx_take;
       if (rx_take) begin
         marker = !rx_in_packet && rx_tkeep == '0;
+        new_cell = !rx_in_packet || rx_cell_beats == 8;
+        take_cell = new_cell ? cell_candidate : rx_cell;
+        take_beat = new_cell ? 0 : rx_cell_beats;
+        if (new_cell) begin
+          allocate_cell = 1'b1;
+          cell_free[take_cell] <= 1'b0;
+        end
         r0_marker <= marker;
-        if (marker) begin
-          r0_slot <= rx_tuser[7:0];
-          r0_last <= 1'b1;
-        end else begin
-          new_cell = !rx_in_packet || rx_cell_beats == 8;
-          take_cell = new_cell ? cell_candidate : rx_cell;
-          take_beat = new_cell ? 0 : rx_cell_beats;
-          if (new_cell) begin
-            allocate_cell = 1'b1;
-            cell_free[take_cell] <= 1'b0;
-          end
-          r0_first <= !rx_in_packet;
-          r0_last <= rx_tlast;
-          r0_continued <= rx_in_packet && new_cell;
-          r0_cell <= take_cell;
-          r0_beat <= take_beat;
-          r0_previous_cell <= rx_cell;
-          r0_first_cell <= rx_in_packet ? rx_first_cell : take_cell;
-          r0_slot <= rx_in_packet ? rx_slot : rx_tuser[7:0];
-          r0_psn <= rx_tuser[31:8];
-          r0_data <= rx_tdata;
-          r0_keep <= rx_tkeep;
+        r0_epoch <= rx_tuser[11:8];
+        r0_first <= !rx_in_packet;
+        r0_last <= marker || rx_tlast;
+        r0_continued <= rx_in_packet && new_cell;
+        r0_cell <= take_cell;
+        r0_beat <= take_beat;
+        r0_previous_cell <= rx_cell;
+        r0_first_cell <= rx_in_packet ? rx_first_cell : take_cell;
+        r0_slot <= rx_in_packet ? rx_slot : rx_tuser[7:0];
+        r0_psn <= rx_tuser[31:8];
+        r0_data <= rx_tdata;
+        r0_keep <= rx_tkeep;
+        if (!marker) begin
           rx_in_packet <= !rx_tlast;
           rx_cell <= take_cell;
           rx_cell_beats <= take_beat + 1;
@@ -779,16 +794,22 @@ module pfe_ref_model #(
       // step the replay engine
       issue = 1'b0;
       issue_first = 1'b0;
+      marker_step = 1'b0;
       case (replay_phase)
         REPLAY_IDLE: begin
+          // A take for a marker moves the round-robin position like a take for a packet.
           if (choice_valid && eligible[choice_slot]) begin
             replay_slot <= choice_slot;
             replay_cell <= int'(list_head[choice_slot]);
             replay_beat <= 0;
             replay_done <= 1'b0;
             replay_last_served <= int'(choice_slot);
-            replay_phase <= REPLAY_FIRST;
+            replay_phase <= cell_marker[list_head[choice_slot]] ? REPLAY_MARKER : REPLAY_FIRST;
           end
+        end
+        REPLAY_MARKER: begin
+          marker_step = 1'b1;
+          replay_phase <= REPLAY_IDLE;
         end
         REPLAY_FIRST: begin
           if (!(pair_written && written_pair == replay_cell % 4)) begin
@@ -879,10 +900,18 @@ module pfe_ref_model #(
       fifo <= next_fifo;
       fifo_count <= next_fifo_count;
 
-      // link a packet to its slot's list in R1
-      link = r1_valid && !r1_marker;
-      removal_empties = packet_removed && list_tail[removed_slot] == 7'(removed_cell);
-      if (packet_removed) begin
+      // retire a marker reached by the replay engine
+      if (marker_step)
+        cell_free[replay_cell] <= 1'b1;
+
+      // link a packet or marker to its slot's list in R1, or drop a marker for a free slot
+      marker_free = r1_valid && r1_marker && !listed[r1_slot] && !resumed[r1_slot] && !list_valid[r1_slot];
+      if (marker_free)
+        cell_free[r1_first_cell] <= 1'b1;
+      link = r1_valid && !marker_free;
+      element_removed = packet_removed || marker_step;
+      removal_empties = element_removed && list_tail[removed_slot] == 7'(removed_cell);
+      if (element_removed) begin
         if (removal_empties)
           list_valid[removed_slot] <= 1'b0;
         else
@@ -899,32 +928,20 @@ module pfe_ref_model #(
       end
 
       // update the slot flags, in rising priority
-      // An ended hold is released at the edge where the list empties, unless
-      // a packet links at that same edge. A join also clears the ended flag.
-      if (removal_empties && ended[removed_slot] && !(link && r1_slot == removed_slot)) begin
-        resumed[removed_slot] <= 1'b0;
-        ended[removed_slot] <= 1'b0;
-      end
-      if (r1_valid && r1_marker) begin
-        if (resumed[r1_slot]) begin
-          if (!list_valid[r1_slot] || (removal_empties && removed_slot == r1_slot)) begin
-            resumed[r1_slot] <= 1'b0;
-            ended[r1_slot] <= 1'b0;
-          end else begin
-            ended[r1_slot] <= 1'b1;
-          end
-        end else begin
-          count_stray_markers <= count_stray_markers + 1;
-        end
-      end
+      // A join or walk read in the marker's step overrides only the flags. A marker of
+      // another epoch still counts as stray.
+      marker_stray = marker_step && cell_epoch[replay_cell] != epoch[replay_slot];
+      if (marker_step && !marker_stray)
+        resumed[replay_slot] <= 1'b0;
+      count_stray_markers <= count_stray_markers + 32'(marker_free) + 32'(marker_stray);
       if (walk_reads) begin
         listed[walk_read_slot] <= 1'b0;
         resumed[walk_read_slot] <= 1'b1;
+        epoch[walk_read_slot] <= epoch[walk_read_slot] + 4'd1;
       end
       if (qp_write) begin
         listed[f3_slot] <= 1'b1;
         resumed[f3_slot] <= 1'b0;
-        ended[f3_slot] <= 1'b0;
       end
 
       // step the event writer
@@ -998,8 +1015,18 @@ module pfe_ref_model #(
         $display("%t model: resume request %h", $time, load_request);
       if (issue)
         $display("%t model: replay reads cell %0d beat %0d", $time, replay_cell, replay_beat);
-      if (link)
+      if (link && r1_marker)
+        $display("%t model: slot %0d links marker of epoch %0d in cell %0d", $time, r1_slot,
+                 cell_epoch[r1_first_cell], r1_first_cell);
+      if (link && !r1_marker)
         $display("%t model: slot %0d links cells %0d..%0d", $time, r1_slot, r1_first_cell, r1_last_cell);
+      if (f3_valid)
+        $display("%t model: join for slot %0d %s", $time, f3_slot, qp_write ? "lists it" : "skipped");
+      if (marker_free)
+        $display("%t model: marker for free slot %0d", $time, r1_slot);
+      if (marker_step)
+        $display("%t model: replay reaches marker of slot %0d, epoch %0d, %s", $time, replay_slot,
+                 cell_epoch[replay_cell], marker_stray ? "stray" : "hold ends");
       if (fetch)
         $display("%t model: writer reads descriptor", $time);
       if (access_pending && core_half_up)

@@ -31,6 +31,17 @@ module pollux_pfe_tb;
   localparam int MARKED = 3;
   localparam int ENDING = 4;
 
+  // Receive stream items
+  localparam int PACKET = 0;
+  localparam int GENUINE = 1;
+  localparam int JUNK = 2;
+
+  // Outcomes of a marker that answers a resume request
+  localparam int MARKER_OPEN = 0;
+  localparam int MARKER_ENDS = 1;
+  localparam int MARKER_STRAY = 2;
+  localparam int MARKER_UNSURE = 3;
+
   // Grant policies
   localparam int GNT_RANDOM = 0;
   localparam int GNT_DELAY = 1;
@@ -62,7 +73,8 @@ module pollux_pfe_tb;
   } descriptor_t;
 
   typedef struct packed {
-    logic [15:0] zero_high;
+    logic [11:0] zero_high;
+    logic [3:0]  epoch;
     logic [7:0]  gen;
     logic [1:0]  zero_index;
     logic [5:0]  index;
@@ -77,7 +89,34 @@ module pollux_pfe_tb;
     int unsigned beats;
     int unsigned last_bytes;
     logic        marker;
+    logic [3:0]  epoch;
+    int          kind;
+    int          need;
+    int          answer;
   } packet_t;
+
+  typedef struct packed {
+    logic [7:0]  slot;
+    logic [3:0]  epoch;
+    int          number;
+    int unsigned id;
+    longint      due;
+    longint      first_record;
+    longint      taken;
+    int          state;
+  } marker_t;
+
+  typedef struct packed {
+    int unsigned id;
+    int          answer;
+    longint      taken;
+  } listed_marker_t;
+
+  typedef struct packed {
+    logic [7:0]  slot;
+    int          need;
+    longint      cycle;
+  } early_replay_t;
 
   typedef struct packed {
     logic [63:0] tag;
@@ -252,10 +291,30 @@ module pollux_pfe_tb;
   bit           slot_dir[256];
   int           slot_phase[256];
   logic [63:0]  slot_tag[256];
-  longint       slot_marker_due[256];
-  longint       slot_ending_since[256];
   int           replay_starts[256];
   int           slot_cursor = 0;
+
+  // Hold epochs and markers, cleared by the core reset
+  int           resume_count[256];
+  int           markers_taken[256];
+  int           markers_in_flight[256];
+  int           markers_open[256];
+  longint       last_record_cycle[256];
+  int           owed[256][$];
+  int           slot_markers[256][$];
+  marker_t      marker_log[$];
+  listed_marker_t in_list[256][$];
+  longint       watch_from[256];
+  longint       safe_before[256];
+  bit           hold_ended[256];
+  int           listed_markers = 0;
+  early_replay_t early_replays[$];
+  int           last_served = -1;
+  int           started_slot = -1;
+  longint       take_floor = 0;
+  longint       next_take_floor = 0;
+  longint       rpl_idle_cycles = 0;
+  bit           rx_paused = 1'b0;
 
   packet_t      rx_queue[$];
   packet_t      received[256][$];
@@ -312,8 +371,8 @@ module pollux_pfe_tb;
   longint       b_responses = 0;
   longint       axi_error_count = 0;
   longint       stale_expected = 0;
-  longint       stray_expected = 0;
-  bit           stray_unknown = 1'b0;
+  longint       stray_certain = 0;
+  longint       stray_possible = 0;
 
   // Unfinished transfers of the last cycle
   bit           hold_rpl = 1'b0;
@@ -507,7 +566,9 @@ module pollux_pfe_tb;
   endfunction
 
   function automatic logic [31:0] push_record(int slot, logic [63:0] tag);
-    record_t record = make_record(slot, tag);
+    record_t record;
+    flush_markers(slot);
+    record = make_record(slot, tag);
     flt_queue.push_back(record);
     return {record.slot, record.psn};
   endfunction
@@ -539,6 +600,7 @@ module pollux_pfe_tb;
     if (records.exists({record.slot, record.psn})) fail("a record was offered twice");
     records[{record.slot, record.psn}] = info;
     records_accepted++;
+    record_after_markers(record.slot);
     if (slot_phase[record.slot] != FAULTING) begin
       slot_phase[record.slot] = FAULTING;
       slot_tag[record.slot] = tag;
@@ -568,10 +630,14 @@ module pollux_pfe_tb;
     packet.beats = beats;
     packet.last_bytes = last_bytes == 0 ? pick(1, 32) : last_bytes;
     packet.marker = 1'b0;
+    packet.epoch = '0;
+    packet.kind = PACKET;
+    packet.need = 0;
+    packet.answer = -1;
     rx_queue.push_back(packet);
   endfunction
 
-  function automatic void push_marker(int slot);
+  function automatic void push_rx_marker(int slot, logic [3:0] epoch, int kind, int answer);
     packet_t packet;
     packet.id = packet_id++;
     packet.slot = slot;
@@ -579,7 +645,39 @@ module pollux_pfe_tb;
     packet.beats = 1;
     packet.last_bytes = 0;
     packet.marker = 1'b1;
+    packet.epoch = epoch;
+    packet.kind = kind;
+    packet.need = 0;
+    packet.answer = answer;
     rx_queue.push_back(packet);
+    if (kind == GENUINE) begin
+      marker_t info = marker_log[answer];
+      info.id = packet.id;
+      marker_log[answer] = info;
+    end
+  endfunction
+
+  // Send the marker that answers the slot's oldest unanswered resume request
+  function automatic void push_marker(int slot);
+    int index;
+    if (owed[slot].size() == 0) begin
+      fail($sformatf("no resume request of slot %0d is waiting for its marker", slot));
+      return;
+    end
+    index = owed[slot].pop_front();
+    markers_in_flight[slot]++;
+    push_rx_marker(slot, marker_log[index].epoch, GENUINE, index);
+  endfunction
+
+  // Send a marker that answers no resume request; it must end no hold
+  function automatic void push_stray_marker(int slot, logic [3:0] epoch);
+    push_rx_marker(slot, epoch, JUNK, -1);
+  endfunction
+
+  // Stop diverting for the old fault: its markers go ahead of the new fault's packets.
+  function automatic void flush_markers(int slot);
+    while (owed[slot].size() > 0) push_marker(slot);
+    if (slot_phase[slot] == RESUMING) slot_phase[slot] = MARKED;
   endfunction
 
   function automatic int unsigned packet_size();
@@ -600,25 +698,149 @@ module pollux_pfe_tb;
     return faults[key].resumes;
   endfunction
 
-  function automatic bit slot_listed_unacked(int slot);
-    logic [63:0] tag = slot_tag[slot];
-    if (!fault_of_tag.exists(tag)) return 1'b1;
-    return !fault_acked(fault_of_tag[tag]);
+  // Marker outcomes
+  function automatic void set_marker_state(int index, int state);
+    marker_t info = marker_log[index];
+    int slot = info.slot;
+    if (info.state == state || info.state == MARKER_ENDS || info.state == MARKER_STRAY) return;
+    if (info.state == MARKER_OPEN) markers_open[slot]--;
+    if (info.state == MARKER_UNSURE) stray_possible--;
+    if (state == MARKER_STRAY) stray_certain++;
+    if (state == MARKER_UNSURE) stray_possible++;
+    info.state = state;
+    marker_log[index] = info;
   endfunction
 
-  function automatic void marker_taken(int slot);
-    case (slot_phase[slot])
-      RESUMING, MARKED: begin
-        slot_phase[slot] = ENDING;
-        slot_ending_since[slot] = core_cycle;
+  function automatic void new_marker(int slot, logic [3:0] epoch, logic [15:0] key);
+    marker_t info;
+    info.slot = slot;
+    info.epoch = epoch;
+    info.number = resume_count[slot];
+    info.id = 0;
+    info.due = core_cycle + pick(5, marker_delay_max);
+    info.first_record = -1;
+    info.taken = -1;
+    info.state = MARKER_OPEN;
+    marker_log.push_back(info);
+    owed[slot].push_back(marker_log.size() - 1);
+    slot_markers[slot].push_back(marker_log.size() - 1);
+    markers_open[slot]++;
+    // A record taken from just before the acknowledgement on may follow the walk's read and list the slot again.
+    safe_before[slot] = faults[key].ack_cycle - 1;
+    hold_ended[slot] = 1'b0;
+    if (last_record_cycle[slot] >= safe_before[slot]) set_marker_state(marker_log.size() - 1, MARKER_UNSURE);
+  endfunction
+
+  // A record of the slot can list it again before the replay engine reaches its marker.
+  function automatic void record_after_markers(int slot);
+    last_record_cycle[slot] = core_cycle;
+    foreach (slot_markers[slot][i]) begin
+      int index = slot_markers[slot][i];
+      marker_t info = marker_log[index];
+      if (info.first_record < 0) begin
+        info.first_record = core_cycle;
+        marker_log[index] = info;
       end
-      IDLE: stray_expected++;
-      FAULTING: begin
-        if (slot_listed_unacked(slot)) stray_expected++;
-        else stray_unknown = 1'b1;
+      if (info.state == MARKER_OPEN) set_marker_state(index, MARKER_UNSURE);
+    end
+    slot_markers[slot].delete();
+  endfunction
+
+  function automatic bit slot_free(int slot);
+    return slot_phase[slot] == IDLE && received[slot].size() == 0 && in_list[slot].size() == 0 &&
+           owed[slot].size() == 0 && markers_in_flight[slot] == 0;
+  endfunction
+
+  function automatic void marker_taken(packet_t packet);
+    int slot = packet.slot;
+    marker_t info;
+    listed_marker_t entry;
+    entry.id = packet.id;
+    entry.answer = packet.kind == GENUINE ? packet.answer : -1;
+    entry.taken = core_cycle;
+    if (packet.kind == JUNK) begin
+      stray_certain++;
+      // a marker for a free slot frees its cell in R1; any other waits in the slot's list
+      if (!slot_free(slot)) begin
+        in_list[slot].push_back(entry);
+        listed_markers++;
       end
-      default: stray_unknown = 1'b1;
-    endcase
+      return;
+    end
+    markers_taken[slot]++;
+    markers_in_flight[slot]--;
+    info = marker_log[packet.answer];
+    info.taken = core_cycle;
+    marker_log[packet.answer] = info;
+    in_list[slot].push_back(entry);
+    listed_markers++;
+    // The slot is listed or read again before this marker is linked, so its epoch will not match.
+    if (resume_count[slot] > info.number || (info.first_record >= 0 && info.first_record <= core_cycle - 2))
+      set_marker_state(packet.answer, MARKER_STRAY);
+    if (owed[slot].size() == 0 && markers_in_flight[slot] == 0 && slot_phase[slot] == MARKED)
+      slot_phase[slot] = ENDING;
+  endfunction
+
+  // The slot is surely resumed: no record has been taken since its last walk could have read it.
+  function automatic bit slot_resumed(int slot);
+    return resume_count[slot] > 0 && last_record_cycle[slot] < safe_before[slot] && !hold_ended[slot];
+  endfunction
+
+  // The replay engine has taken the marker at the head of the slot's list.
+  function automatic void marker_reached(int slot);
+    listed_marker_t entry = in_list[slot].pop_front();
+    listed_markers--;
+    watch_from[slot] = -1;
+    if (entry.answer < 0 || marker_log[entry.answer].state != MARKER_OPEN) return;
+    if (marker_log[entry.answer].number == resume_count[slot]) begin
+      set_marker_state(entry.answer, MARKER_ENDS);
+      hold_ended[slot] = 1'b1;
+    end else begin
+      set_marker_state(entry.answer, MARKER_STRAY);
+    end
+  endfunction
+
+  // A replayed packet shows that every marker ahead of it in the list was reached.
+  function automatic void markers_passed(int slot, int unsigned id);
+    while (in_list[slot].size() > 0 && in_list[slot][0].id < id) marker_reached(slot);
+  endfunction
+
+  function automatic bit passes(int from, int to, int slot);
+    return ((slot - from - 1) & 255) <= ((to - from - 1) & 255);
+  endfunction
+
+  // Markers leave no trace at the ports. Once the marker at the head of an eligible slot's list has no
+  // packet ahead, the engine has reached it when its round-robin choice goes past the slot, or when
+  // replay stays idle for longer than all listed markers could take.
+  function automatic void settle_markers();
+    int threshold = 16 + 3 * listed_markers;
+    for (int slot = 0; slot < 256; slot++) begin
+      listed_marker_t head;
+      bit ready;
+      if (in_list[slot].size() == 0) continue;
+      head = in_list[slot][0];
+      ready = core_cycle >= head.taken + 4 && (received[slot].size() == 0 || received[slot][0].id > head.id) &&
+              slot_resumed(slot) && !(head.answer >= 0 && marker_log[head.answer].state == MARKER_UNSURE);
+      if (!ready) watch_from[slot] = -1;
+      else if (watch_from[slot] < 0) watch_from[slot] = core_cycle;
+      else if ((started_slot >= 0 && last_served >= 0 && watch_from[slot] + 4 <= take_floor &&
+                passes(last_served, started_slot, slot)) ||
+               (rpl_idle_cycles >= threshold && core_cycle >= watch_from[slot] + threshold))
+        marker_reached(slot);
+    end
+    if (started_slot >= 0) last_served = started_slot;
+    started_slot = -1;
+  endfunction
+
+  // At the end of a drain every list is empty, so every marker has been reached.
+  function automatic void settle_all();
+    for (int slot = 0; slot < 256; slot++) begin
+      while (in_list[slot].size() > 0) marker_reached(slot);
+      foreach (slot_markers[slot][i])
+        if (marker_log[slot_markers[slot][i]].state == MARKER_OPEN)
+          set_marker_state(slot_markers[slot][i], MARKER_ENDS);
+      if (slot_phase[slot] == ENDING && received[slot].size() == 0) slot_phase[slot] = IDLE;
+    end
   endfunction
 
   function automatic void observe_rx();
@@ -634,8 +856,10 @@ module pollux_pfe_tb;
     if (rx_beat + 1 >= packet.beats) begin
       void'(rx_queue.pop_front());
       rx_beat = 0;
-      if (packet.marker) marker_taken(packet.slot);
+      if (packet.marker) marker_taken(packet);
       else begin
+        // packets behind the marker of resume n wait for resume n + 1
+        packet.need = markers_taken[packet.slot] + 1;
         received[packet.slot].push_back(packet);
         held_packets++;
       end
@@ -668,7 +892,19 @@ module pollux_pfe_tb;
           rpl_bad = 1'b1;
         end else begin
           rpl_packet = received[slot][0];
+          markers_passed(slot, rpl_packet.id);
+          // The engine takes a packet only after issuing every read of the one before.
+          take_floor = next_take_floor;
+          next_take_floor = grant_cycle + rpl_packet.beats;
+          if (resume_count[slot] < rpl_packet.need) begin
+            early_replay_t early;
+            early.slot = slot;
+            early.need = rpl_packet.need;
+            early.cycle = core_cycle;
+            early_replays.push_back(early);
+          end
         end
+        started_slot = slot;
       end
       if (rpl_tready) begin
         if (!rpl_bad) begin
@@ -702,6 +938,23 @@ module pollux_pfe_tb;
     end
     if (d_rpl_req === 1'b1) req_cycles++;
     else req_cycles = 0;
+    if (d_rpl_req !== 1'b1 && d_rpl_tvalid !== 1'b1 && !grant_pending) rpl_idle_cycles++;
+    else rpl_idle_cycles = 0;
+  endfunction
+
+  // A packet behind the marker of resume n must not leave before the fault of resume n + 1 was acknowledged.
+  function automatic void check_early_replays(int slot, logic [15:0] key);
+    early_replay_t keep[$];
+    foreach (early_replays[i]) begin
+      if (early_replays[i].slot != slot || early_replays[i].need != resume_count[slot]) begin
+        keep.push_back(early_replays[i]);
+      end else if (!fault_acked(key) || faults[key].ack_cycle >= early_replays[i].cycle) begin
+        fail($sformatf("a packet of slot %0d behind the marker of resume %0d left in cycle %0d, %s",
+                       slot, early_replays[i].need - 1, early_replays[i].cycle,
+                       "before the next fault was acknowledged"));
+      end
+    end
+    early_replays = keep;
   endfunction
 
   // Resume requests
@@ -714,6 +967,9 @@ module pollux_pfe_tb;
     int slot = request.slot;
     resumes++;
     if (request.zero_high !== '0 || request.zero_index !== '0) fail("a resume request has nonzero reserved bits");
+    resume_count[slot]++;
+    if (request.epoch !== 4'(resume_count[slot]))
+      fail($sformatf("resume request %0d of slot %0d carries epoch %0d", resume_count[slot], slot, request.epoch));
     if (!faults.exists(key)) begin
       fail($sformatf("resume request for slot %0d names fault (%0d, %0d), which was never described",
                      slot, request.index, request.gen));
@@ -737,11 +993,11 @@ module pollux_pfe_tb;
     records[record_key] = info;
     fault.resumes++;
     faults[key] = fault;
+    check_early_replays(slot, key);
 
-    if (slot_phase[slot] == FAULTING) begin
-      slot_phase[slot] = RESUMING;
-      slot_marker_due[slot] = core_cycle + pick(5, marker_delay_max);
-    end
+    // the receive pipeline owes one marker for every resume request
+    new_marker(slot, request.epoch, key);
+    if (slot_phase[slot] == FAULTING) slot_phase[slot] = RESUMING;
     if (pages.exists(fault.tag)) begin
       page_t page = pages[fault.tag];
       page.resumes++;
@@ -1022,9 +1278,14 @@ module pollux_pfe_tb;
     if (!fresh && chance(25)) slot = pool_slot(FAULTING, tag, 1'b1);
     if (slot < 0) slot = pool_slot(IDLE, '0, 1'b0);
     if (slot < 0) slot = pool_slot(FAULTING, tag, 1'b1);
+    // now and then a slot faults again before its last hold has ended
+    if (chance(6)) begin
+      int again = pool_slot(RESUMING + $urandom % 3, '0, 1'b0);
+      if (again >= 0) slot = again;
+    end
     if (slot < 0) return;
     page = pages[tag];
-    if (slot_phase[slot] == IDLE) begin
+    if (slot_phase[slot] != FAULTING) begin
       page.joined++;
       slot_phase[slot] = FAULTING;
       slot_tag[slot] = tag;
@@ -1062,7 +1323,7 @@ module pollux_pfe_tb;
         if (slot_phase[slot] == IDLE && received[slot].size() == 0) begin
           bit in_pool = 1'b0;
           foreach (slot_pool[i]) if (slot_pool[i] == slot) in_pool = 1'b1;
-          if (!in_pool) push_marker(slot);
+          if (!in_pool) push_stray_marker(slot, 4'($urandom));
         end
       end
     end
@@ -1070,12 +1331,12 @@ module pollux_pfe_tb;
 
   function automatic void slot_step();
     for (int slot = 0; slot < 256; slot++) begin
-      if (marker_auto && slot_phase[slot] == RESUMING && core_cycle >= slot_marker_due[slot]) begin
-        push_marker(slot);
-        slot_phase[slot] = MARKED;
-      end
-      if (slot_phase[slot] == ENDING && received[slot].size() == 0 &&
-          core_cycle >= slot_ending_since[slot] + 6 && !(rpl_active && rpl_packet.slot == slot))
+      if (marker_auto && owed[slot].size() > 0 && core_cycle >= marker_log[owed[slot][0]].due) push_marker(slot);
+      if (slot_phase[slot] == RESUMING && owed[slot].size() == 0) slot_phase[slot] = MARKED;
+      if (slot_phase[slot] == MARKED && owed[slot].size() == 0 && markers_in_flight[slot] == 0)
+        slot_phase[slot] = ENDING;
+      if (slot_phase[slot] == ENDING && received[slot].size() == 0 && markers_open[slot] == 0 &&
+          in_list[slot].size() == 0 && !(rpl_active && rpl_packet.slot == slot))
         slot_phase[slot] = IDLE;
     end
   endfunction
@@ -1091,14 +1352,15 @@ module pollux_pfe_tb;
     flt_valid = flt_queue.size() > 0;
     flt_data = flt_valid ? flt_queue[0] : {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 
-    rx_tvalid = rx_queue.size() > 0 && (rx_hold || !chance(rx_gap_percent));
+    rx_tvalid = rx_queue.size() > 0 && (rx_hold || (!rx_paused && !chance(rx_gap_percent)));
     if (rx_tvalid) begin
       packet = rx_queue[0];
       last = rx_beat + 1 >= packet.beats;
       rx_tdata = packet.marker ? random_bits() : beat_data(packet.id, rx_beat);
       rx_tkeep = packet.marker ? 32'h0 : (last ? keep_mask(packet.last_bytes) : 32'hffffffff);
       rx_tlast = packet.marker ? 1'($urandom) : last;
-      rx_tuser = rx_beat == 0 ? {packet.psn, packet.slot} : $urandom;
+      if (packet.marker) rx_tuser = {20'($urandom), packet.epoch, packet.slot};
+      else rx_tuser = rx_beat == 0 ? {packet.psn, packet.slot} : $urandom;
     end else begin
       rx_tdata = random_bits();
       rx_tkeep = $urandom;
@@ -1140,6 +1402,7 @@ module pollux_pfe_tb;
     observe_flt();
     observe_rx();
     observe_rpl();
+    settle_markers();
     observe_resume();
     observe_axi();
     observe_db();
@@ -1158,7 +1421,14 @@ module pollux_pfe_tb;
   endfunction
 
   task automatic reg_wait_for(int unsigned id);
-    wait (reg_completed >= id);
+    int waited = 0;
+    while (reg_completed < id) begin
+      @(posedge clk_reg);
+      if (++waited > 2000) begin
+        fail($sformatf("register access %0d never completed", id));
+        return;
+      end
+    end
   endtask
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] wdata);
@@ -1345,8 +1615,17 @@ module pollux_pfe_tb;
       received[slot].delete();
       slot_phase[slot] = IDLE;
       slot_tag[slot] = '0;
-      slot_marker_due[slot] = 0;
-      slot_ending_since[slot] = 0;
+      resume_count[slot] = 0;
+      markers_taken[slot] = 0;
+      markers_in_flight[slot] = 0;
+      markers_open[slot] = 0;
+      last_record_cycle[slot] = -1;
+      owed[slot].delete();
+      slot_markers[slot].delete();
+      in_list[slot].delete();
+      watch_from[slot] = -1;
+      safe_before[slot] = 0;
+      hold_ended[slot] = 1'b0;
     end
     rx_beat = 0;
     rx_hold = 1'b0;
@@ -1369,8 +1648,17 @@ module pollux_pfe_tb;
     b_responses = 0;
     axi_error_count = 0;
     stale_expected = 0;
-    stray_expected = 0;
-    stray_unknown = 1'b0;
+    stray_certain = 0;
+    stray_possible = 0;
+    marker_log.delete();
+    listed_markers = 0;
+    early_replays.delete();
+    last_served = -1;
+    started_slot = -1;
+    take_floor = 0;
+    next_take_floor = 0;
+    rpl_idle_cycles = 0;
+    rx_paused = 1'b0;
     ring_base_now = '0;
     ring_bases.delete();
     ring_bases.push_back('0);
@@ -1490,6 +1778,42 @@ module pollux_pfe_tb;
     end
   endtask
 
+  task automatic wait_resumes(int slot, int count, int limit = 3000);
+    int waited = 0;
+    while (resume_count[slot] < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("slot %0d saw %0d of %0d resume requests", slot, resume_count[slot], count));
+        return;
+      end
+    end
+  endtask
+
+  // The marker follows its resume request, which may wait at sch_ or rsp_ after replay has begun.
+  task automatic send_marker(int slot, int limit = 3000);
+    int waited = 0;
+    while (owed[slot].size() == 0) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("slot %0d has no resume request left to answer", slot));
+        return;
+      end
+    end
+    push_marker(slot);
+  endtask
+
+  task automatic wait_markers_settled(int slot, int limit = 3000);
+    int waited = 0;
+    while (markers_open[slot] > 0 || markers_in_flight[slot] > 0 || owed[slot].size() > 0 ||
+           in_list[slot].size() > 0) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("the marker of slot %0d was never seen to end its hold", slot));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_fault_resumes(logic [15:0] key, int count, int limit = 2000);
     int waited = 0;
     while (fault_resumes(key) < count) begin
@@ -1546,10 +1870,15 @@ module pollux_pfe_tb;
     fail($sformatf("could not bring the table to %0d free entries", target));
   endtask
 
+  function automatic bit markers_owed();
+    for (int slot = 0; slot < 256; slot++) if (owed[slot].size() > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit block_busy();
-    return flt_queue.size() > 0 || rx_queue.size() > 0 || db_queue.size() > 0 || held_packets > 0 ||
-           host_pending.size() > 0 || open_faults > 0 || aw_done || w_done || b_pending || rpl_active ||
-           grant_pending || d_rpl_req === 1'b1 || d_sch_valid === 1'b1 || d_rsp_valid === 1'b1 ||
+    return markers_owed() || flt_queue.size() > 0 || rx_queue.size() > 0 || db_queue.size() > 0 ||
+           held_packets > 0 || host_pending.size() > 0 || open_faults > 0 || aw_done || w_done || b_pending ||
+           rpl_active || grant_pending || d_rpl_req === 1'b1 || d_sch_valid === 1'b1 || d_rsp_valid === 1'b1 ||
            d_axi_awvalid === 1'b1 || d_axi_wvalid === 1'b1;
   endfunction
 
@@ -1563,7 +1892,9 @@ module pollux_pfe_tb;
     int quiet = 0;
     int waited = 0;
     logic [31:0] status;
+    logic [31:0] value;
     note("draining");
+    rx_paused = 1'b0;
     workload_generate = 1'b0;
     host_auto = 1'b1;
     host_delay_min = 4;
@@ -1596,6 +1927,7 @@ module pollux_pfe_tb;
         break;
       end
     end
+    settle_all();
     reg_background = 1'b0;
     credit_return = 1'b0;
     while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
@@ -1612,7 +1944,13 @@ module pollux_pfe_tb;
     check_register(REPLAYED, "REPLAYED", replayed);
     check_register(PRODUCER, "PRODUCER", b_responses);
     check_register(AXI_ERRORS, "AXI_ERRORS", axi_error_count);
-    if (!stray_unknown) check_register(STRAY_MARKERS, "STRAY_MARKERS", stray_expected);
+    reg_read(STRAY_MARKERS, value);
+    if (value < stray_certain || value > stray_certain + stray_possible)
+      fail($sformatf("STRAY_MARKERS reads %0d, expected %0d to %0d", value, stray_certain,
+                     stray_certain + stray_possible));
+    if (early_replays.size() > 0)
+      fail($sformatf("%0d packets of slot %0d left before the resume that they waited for", early_replays.size(),
+                     early_replays[0].slot));
   endtask
 
   // Workload traffic
@@ -1758,7 +2096,7 @@ module pollux_pfe_tb;
       ack_tag(tag);
     end
     foreach (group[i]) wait_replayed(group[i]);
-    foreach (group[i]) push_marker(group[i]);
+    foreach (group[i]) send_marker(group[i]);
     wait_rx_taken();
 
     note("packets of a slot during its replay, and a join during its replay");
@@ -1779,7 +2117,7 @@ module pollux_pfe_tb;
     if (received[slot].size() == 0) fail("a slot that faulted again during its replay had all its packets replayed");
     ack_tag(second);
     wait_replayed(slot);
-    push_marker(slot);
+    send_marker(slot);
     tready_percent = 90;
 
     note("a slot that faults on a second page while listed on the first");
@@ -1797,8 +2135,9 @@ module pollux_pfe_tb;
     fault_key_of(tag, key);
     fault_key_of(second, second_key);
     wait_rx_taken();
-    push_marker(slots[4]);
-    push_marker(new_slot());
+    // a marker for a listed slot is reached only after its walk, so it is stray
+    push_stray_marker(slots[4], 4'd0);
+    push_stray_marker(new_slot(), 4'($urandom));
     wait_rx_taken();
     push_ack(key);
     wait_fault_resumes(key, 4);
@@ -1916,7 +2255,7 @@ module pollux_pfe_tb;
       wait_replayed(late);
       wait_replayed(members[0]);
       wait_replayed(members[5]);
-      push_marker(late);
+      send_marker(late);
     end
     drain_and_check();
   endtask
@@ -2022,11 +2361,92 @@ module pollux_pfe_tb;
     end
     reg_read(FAULTS, value);
     if (value !== '0) fail("a write changed FAULTS");
+
+    test_scan_mode();
     void'(reg_post(1'b1, RING_BASE_LO, 32'h0));
     void'(reg_post(1'b1, RING_BASE_HI, 32'h0000_0100));
     void'(reg_post(1'b1, RING_SIZE, 5));
     void'(push_record(new_slot(), new_tag()));
     drain_and_check();
+  endtask
+
+  // Scan mode with the function clocks: both resets bypass their synchronizers
+  task automatic scan_traffic();
+    int slot = new_slot();
+    logic [63:0] tag = new_tag();
+    void'(push_record(slot, tag));
+    push_packet(slot, pick(2, 10));
+    ack_tag(tag);
+    wait_replayed(slot);
+    send_marker(slot);
+    wait_rx_taken();
+  endtask
+
+  task automatic test_scan_mode();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
+    note("scan mode: a register access, traffic and each reset");
+    off_edge();
+    scan_mode = 1'b1;
+    cycles(4);
+    pattern = $urandom;
+    reg_write(RING_BASE_HI, pattern);
+    reg_read(RING_BASE_HI, value);
+    if (value !== pattern) fail($sformatf("scan mode: RING_BASE_HI reads %08h after writing %08h", value, pattern));
+    setup_ring(64'h0000_0000_0007_0000, 4, 64);
+    scan_traffic();
+
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("scan mode: core reset at %0d/4 of a cycle", k + 1));
+      push_packet(new_slot(), pick(2, 20));
+      cycles(2);
+      @(posedge clk_core);
+      #(ns(core_period_ps * (k + 1) / 4));
+      assert_core_reset();
+      cycles(2 + k);
+      #(ns(core_period_ps / 3));
+      release_core_reset();
+      learn_entries();
+      setup_ring(64'h0000_0000_0007_0000, 4, 64);
+      scan_traffic();
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("scan mode: register reset at %0d/4 of a register cycle", k + 1));
+      while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
+      repeat (2) @(posedge clk_reg);
+      #(ns(reg_period_ps * (k + 1) / 4));
+      assert_reg_reset();
+      repeat (2 + k) @(posedge clk_reg);
+      #(ns(reg_period_ps / 3));
+      release_reg_reset();
+      pattern = $urandom;
+      reg_write(RING_BASE_LO, pattern);
+      reg_read(RING_BASE_LO, value);
+      if (value !== (pattern & 32'hffff_ffe0))
+        fail($sformatf("scan mode: RING_BASE_LO reads %08h after a register reset", value));
+    end
+
+    note("scan mode: both resets together");
+    while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
+    off_edge();
+    assert_core_reset();
+    assert_reg_reset();
+    repeat (3) @(posedge clk_reg);
+    release_reg_reset();
+    cycles(1);
+    release_core_reset();
+    learn_entries();
+    setup_ring(64'h0000_0000_0007_0000, 4, 64);
+    scan_traffic();
+
+    // leave scan mode only once both synchronizers are out of reset
+    while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
+    repeat (3) @(posedge clk_reg);
+    off_edge();
+    scan_mode = 1'b0;
+    cycles(4);
   endtask
 
   // Grants against writes on the same memory pair (R6, case 5)
@@ -2088,9 +2508,9 @@ module pollux_pfe_tb;
       ack_tag(writer_tag);
       wait_replayed(holder);
       wait_replayed(writer);
-      push_marker(holder);
-      push_marker(writer);
-      push_marker(freed);
+      send_marker(holder);
+      send_marker(writer);
+      send_marker(freed);
     end
     drain_and_check();
   endtask
@@ -2219,14 +2639,14 @@ module pollux_pfe_tb;
       if (waited >= 2000) fail("the last held packet was never offered");
       cycles(k);
       push_packet(slot, 2 + k % 3);
-      if (k % 3 == 0) push_marker(slot);
+      if (k % 3 == 0) send_marker(slot);
       wait_replayed(slot, 400);
       if (k % 3 == 1) begin
         cycles(k);
         push_packet(slot, 4);
         wait_replayed(slot, 400);
       end
-      if (k % 3 != 0) push_marker(slot);
+      if (k % 3 != 0) send_marker(slot);
       wait_rx_taken();
     end
     gnt_mode = GNT_RANDOM;
@@ -2275,6 +2695,160 @@ module pollux_pfe_tb;
     if (replayed != replayed_before) fail("a packet was replayed without a grant");
     gnt_mode = GNT_RANDOM;
     drain_and_check();
+
+    // Joins in increasing order make the walk descend, so the replay choice wraps at many places.
+    host_auto = 1'b0;
+    marker_auto = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      int group[$];
+      note($sformatf("slots %0d mod 4 on one page", round));
+      for (int slot = round; slot < 256; slot += 4) group.push_back(slot);
+      sweep_round(group, round % 2 == 1);
+    end
+    drain_and_check();
+    host_auto = 1'b0;
+    marker_auto = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      int group[$];
+      note($sformatf("slots %0d to %0d on one page", round * 64, round * 64 + 63));
+      for (int slot = round * 64; slot < round * 64 + 64; slot++) group.push_back(slot);
+      sweep_round(group, round % 2 == 0);
+    end
+    drain_and_check();
+  endtask
+
+  task automatic sweep_round(int group[$], bit withhold);
+    logic [63:0] tag = new_tag();
+    logic [15:0] key;
+    foreach (group[i]) void'(push_record(group[i], tag));
+    foreach (group[i]) begin
+      push_packet(group[i], pick(2, 8));
+      if (i % 3 == 0) push_packet(group[i], 2);
+    end
+    wait_rx_taken();
+    fault_key_of(tag, key);
+    gnt_mode = withhold ? GNT_OFF : GNT_RANDOM;
+    push_ack(key);
+    wait_fault_resumes(key, group.size(), 3000);
+    cycles(20);
+    gnt_mode = GNT_RANDOM;
+    foreach (group[i]) wait_replayed(group[i]);
+
+    // another packet into each emptied list, then the markers
+    foreach (group[i]) push_packet(group[i], pick(2, 4));
+    wait_rx_taken();
+    foreach (group[i]) wait_replayed(group[i]);
+    foreach (group[i]) send_marker(group[i]);
+    wait_rx_taken();
+  endtask
+
+  // A slot that faults again before its marker arrives
+  task automatic test_overlap_hold();
+    int slot;
+    int waited;
+    logic [63:0] tag;
+    logic [63:0] second;
+    record_t delayed;
+    reset_all();
+    setup_ring(64'h0000_0000_0330_0000, 6, 4000);
+    tready_percent = 100;
+
+    note("marker behind a held packet, then a packet of the next fault whose record waits");
+    for (int k = 0; k < 14; k++) begin
+      slot = new_slot();
+      tag = new_tag();
+      void'(push_record(slot, tag));
+      push_packet(slot, pick(2, 12));
+      wait_rx_taken();
+      gnt_mode = GNT_OFF;
+      ack_tag(tag);
+      wait_resumes(slot, 1);
+      if (k % 2 == 1) push_packet(slot, pick(2, 6));
+      send_marker(slot);
+
+      // the next fault diverts a packet behind the marker while its record is held back
+      second = new_tag();
+      flush_markers(slot);
+      delayed = make_record(slot, second);
+      push_packet(slot, pick(2, 6));
+      wait_rx_taken();
+      gnt_mode = GNT_RANDOM;
+      waited = 0;
+      while (received[slot].size() > 1 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (k < 6) begin
+        wait_markers_settled(slot);
+        cycles(20 * k);
+        if (received[slot].size() != 1) fail("the packet behind a marker left before its fault was taken");
+      end else begin
+        // offer the record in each cycle around the marker's replay step
+        cycles(k - 6);
+      end
+      flt_queue.push_back(delayed);
+      wait_records_taken();
+      ack_tag(second);
+      wait_replayed(slot);
+      send_marker(slot);
+      wait_rx_taken();
+    end
+
+    note("old marker held back until the next fault has been walked");
+    for (int k = 0; k < 8; k++) begin
+      slot = new_slot();
+      tag = new_tag();
+      void'(push_record(slot, tag));
+      push_packet(slot, pick(2, 8));
+      wait_rx_taken();
+      ack_tag(tag);
+      wait_resumes(slot, 1);
+      wait_replayed(slot);
+      if (k >= 4) cycles(k * 5);
+
+      rx_paused = 1'b1;
+      second = new_tag();
+      void'(push_record(slot, second));
+      if (k % 2 == 1) push_packet(slot, pick(2, 6));
+      ack_tag(second);
+      wait_resumes(slot, 2);
+      cycles(k);
+      rx_paused = 1'b0;
+      push_packet(slot, pick(2, 6));
+      wait_rx_taken();
+      wait_replayed(slot, 600);
+      send_marker(slot);
+      wait_rx_taken();
+    end
+
+    note("stale marker of the other epoch between packets of a resumed slot");
+    for (int k = 0; k < 4; k++) begin
+      slot = new_slot();
+      tag = new_tag();
+      void'(push_record(slot, tag));
+      push_packet(slot, pick(2, 8));
+      wait_rx_taken();
+      gnt_mode = GNT_OFF;
+      ack_tag(tag);
+      wait_resumes(slot, 1);
+      push_stray_marker(slot, 4'(resume_count[slot] - 1 - k));
+      push_packet(slot, pick(2, 8));
+      wait_rx_taken();
+      gnt_mode = GNT_RANDOM;
+      wait_replayed(slot, 600);
+      send_marker(slot);
+      wait_rx_taken();
+    end
+
+    note("markers for free slots");
+    wait_markers_settled(slot);
+    cycles(4);
+    for (int k = 0; k < 6; k++) begin
+      push_stray_marker(k < 3 ? new_slot() : slot, 4'(k * 3));
+      cycles(k);
+    end
+    wait_rx_taken();
+    drain_and_check();
   endtask
 
   // Run control
@@ -2313,7 +2887,7 @@ module pollux_pfe_tb;
     reg_phase_ps = pick(200, 3800);
     reg_high_ps = reg_period_ps / 2;
     for (int slot = 0; slot < 256; slot++) begin
-      psn_next[slot] = $urandom_range(4095, 0);
+      psn_next[slot] = $urandom & 32'h00ff_ffff;
       slot_dir[slot] = mix(slot + data_salt) & 1;
       replay_starts[slot] = 0;
     end
@@ -2339,6 +2913,7 @@ module pollux_pfe_tb;
       "stale_ack":     test_stale_ack();
       "late_packet":   test_late_packet();
       "full_table":    test_full_table();
+      "overlap_hold":  test_overlap_hold();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

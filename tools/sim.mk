@@ -12,7 +12,7 @@ SIM_CELLS   := $(SIM_BUILD)/cells.sv
 
 # Runs, one name each, with their plusargs
 RUNS ?= workload coalesce qp_order join_burst ack_race reg_reset pair_conflict \
-        reset_phase stale_ack late_packet full_table
+        reset_phase stale_ack late_packet full_table overlap_hold
 RUN_workload      := +test=workload +seed=1
 RUN_coalesce      := +test=coalesce +seed=2
 RUN_qp_order      := +test=qp_order +seed=3
@@ -24,6 +24,7 @@ RUN_reset_phase   := +test=reset_phase +seed=8 +verilator+rand+reset+2 +verilato
 RUN_stale_ack     := +test=stale_ack +seed=9
 RUN_late_packet   := +test=late_packet +seed=10
 RUN_full_table    := +test=full_table +seed=11
+RUN_overlap_hold  := +test=overlap_hold +seed=12
 
 # Poppy takes the random start state as an option rather than a plusarg
 POPPY_reset_phase := --two-state=random:8 --two-state-module pollux_pfe
@@ -36,17 +37,24 @@ MODEL_BIN       := $(SIM_BUILD)/model/Vpollux_pfe_tb
 
 .PHONY: bench bench-verilator bench-poppy bench-model
 
-# Behavioural model of the clock-gate cell that the RTL instantiates; sign-off brings the kit's own.
+# Behavioural models of the kit cells that the RTL instantiates; sign-off brings the kit's own.
+# A cell without a model here stops the build.
 $(SIM_CELLS): $(SIM_RTL)
 	@mkdir -p $(SIM_BUILD)
 	@rm -f $@
-	@for cell in $$(grep -oh 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(SIM_RTL) | sort -u); do \
-	  printf '%s\n' \
-	    "module $$cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK);" \
-	    "  logic enable;" \
-	    "  always_latch if (!CLK) enable = ENA | SE;" \
-	    "  assign GCLK = CLK & enable;" \
-	    "endmodule" >> $@; \
+	@for cell in $$(grep -oh '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(SIM_RTL) | sort -u); do \
+	  case $$cell in \
+	    ICG*)  body="output logic GCLK, input logic ENA, input logic SE, input logic CLK); logic enable; always_latch if (!CLK) enable = ENA | SE; assign GCLK = CLK & enable;" ;; \
+	    INV*)  body="output logic Y, input logic A); assign Y = ~A;" ;; \
+	    BUF*)  body="output logic Y, input logic A); assign Y = A;" ;; \
+	    AND2*) body="output logic Y, input logic A, input logic B); assign Y = A & B;" ;; \
+	    OR2*)  body="output logic Y, input logic A, input logic B); assign Y = A | B;" ;; \
+	    NAND2*) body="output logic Y, input logic A, input logic B); assign Y = ~(A & B);" ;; \
+	    NOR2*) body="output logic Y, input logic A, input logic B); assign Y = ~(A | B);" ;; \
+	    AO22*) body="output logic Y, input logic A1, input logic A2, input logic B1, input logic B2); assign Y = (A1 & A2) | (B1 & B2);" ;; \
+	    *) echo "no simulation model for kit cell $$cell"; rm -f $@; exit 1 ;; \
+	  esac; \
+	  printf 'module %s (%s\nendmodule\n' "$$cell" "$$body" >> $@; \
 	done
 	@touch $@
 

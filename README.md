@@ -1,7 +1,7 @@
 # Pollux-PFE
 
 Pollux-PFE is the on-demand-paging page-fault queue and resume engine of one 200 Gb/s port of an RDMA NIC.
-It takes one fault record per cycle, coalesces faults on one page in a 32-entry fault table, writes a 32-byte
+It takes one fault record per cycle, coalesces faults on one page in a 24-entry fault table, writes a 32-byte
 descriptor per new fault to the host's event ring over AXI, holds the packets of the faulting flows in a 32 KB
 buffer of linked cells, and after the driver's doorbell sends retransmit or RNR NAK requests and replays the held
 packets in order. It is built for ASAP7 at 1.1 GHz as one flat block, `pollux_pfe`, with ten SRAM macros.
