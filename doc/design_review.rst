@@ -119,3 +119,41 @@ Second review
      - high
      - Replay eligibility is a resumed flag per slot served round-robin; the walk never waits for replay.
      - ``full_table``; protocol model
+
+Found by the protocol models
+----------------------------
+
+The Murphi models (*Pollux-PFE protocol models*) were run on the specification after the reviews and found
+the following cases. They are kept here with the reviews' cases because they changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A slot faults again before the marker of its previous resume arrives. Either a packet diverted for the new
+       fault is replayed before that fault is acknowledged, or a delayed marker ends the next resume's hold and
+       leaves the next packet held for ever.
+     - high
+     - Markers take a cell and join the slot's list in stream order; the resume request carries the slot's epoch,
+       the marker echoes it, and only the marker of the matching epoch ends the hold when replay reaches it.
+     - ``overlap_hold``; both models
+   * - M2
+     - With a one-bit epoch, a slot resumed twice before its markers arrive and then resumed a third time matches
+       its oldest marker, which ends the third hold early (also seen in the ``workload`` run).
+     - high
+     - The epoch counts resumes in four bits. The remaining limit (sixteen resumes while one marker waits) is
+       stated in the interface.
+     - ``workload``; models with a one-bit epoch and at most two records per slot
+   * - M3
+     - A second record of one diversion arrives after the first fault's walk and relists the slot; a second walk
+       resumes it. If the slot faults again after the first request but before the second reaches the receive
+       pipeline, the first marker is stale under the second epoch and a packet of the new fault is replayed early.
+     - medium
+     - None yet. The protocol model passes only when such late resumes are excluded; the case is open and listed.
+     - protocol model variant ``late_resumes`` (fails, as expected while open)
