@@ -13,7 +13,7 @@ CONFIG := signoff/pollux_pfe.toml
 .PHONY: help test ci signoff clean
 
 help:
-	@echo "make test      sign-off of the lock, design and testbench (the CI test command)"
+	@echo "make test      sign-off of the lock, design, testbench, coverage and mutants (the CI test command)"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make synth     synthesis at the slow corner"
@@ -23,7 +23,7 @@ help:
 
 # sign-off of the function group that needs only the sources
 test:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test
 
 # what CI runs after the test command
 ci: test ci-flow

@@ -30,7 +30,7 @@ You need the machine's installed tools: the synthesis, place-and-route, simulati
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run signoff/pollux_pfe.toml --only lock,design,bench` |
+| `make test` | The test command: `signoff run signoff/pollux_pfe.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | Every testbench run in the simulator and in Verilator |
 | `make ci-flow` | Synthesis through placement, early sign-off in both modes, equivalence, the floorplan, scan, Vt and withdrawn-macro checks |
 | `make signoff` | The whole flow to GDS, the hand-off views, the full sign-off run and the project's own checks |
