@@ -13,9 +13,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap pitches in um; offsets place strap centres
-set mesh_pitch 21.6
-set strap_pitch 10.8
+set top_pitch 5.4
 set stub_pitch 5.376
+
+# M5, M6 and M8 straps of VDD and VSS run in pairs 2.7 um apart, at most 10.8 um from pair to pair. The pitch
+# is fitted to the core, so that both rails have a strap within 3.5 um of every core edge: the rails end
+# there, and the port buffers and the clock root beside the edges draw the most current.
+set pair_gap 2.7
+set pair_limit 10.8
+proc pair_pitch {length offset gap limit} {
+  set span [expr {$length - 2 * $offset - $gap}]
+  return [expr {floor($span / ceil($span / $limit) / 0.004) * 0.004}]
+}
+set strap_offset 0.3
+set strap_pitch [pair_pitch [expr {[$core dx] / double($dbu)}] $strap_offset $pair_gap $pair_limit]
+set mesh_offset 0.8
+set mesh_pitch [pair_pitch [expr {[$core dy] / double($dbu)}] $mesh_offset $pair_gap $pair_limit]
 
 # M7 tracks, of which every third (from the first) is left to the top's buses.
 # Each M7 stub pair takes the two tracks between two of those, VDD first.
@@ -36,15 +49,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Sparse M5 and M6 straps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$strap_pitch / 2 - 0.12}] -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$mesh_pitch / 2 - 0.288}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$pair_gap - 0.12}] -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$pair_gap - 0.288}] -pitch $mesh_pitch -offset $mesh_offset
 
 # M7 stubs, cut back to the M8 straps after the grid is built
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] -pitch $stub_pitch -offset $stub_offset
 
 # M8 and M9 mesh; each M8 strap is centred over an M6 strap of its net
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pair_gap - 1.6}] -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$top_pitch / 2 - 1.6}] -pitch $top_pitch -offset 4.0
 
 # Vias; the cut pitches keep V6 and V8 arrays to the kit's spacing
 add_pdn_connect -grid core -layers {M1 M2}

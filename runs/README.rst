@@ -1,25 +1,40 @@
 Layout runs
-=== === ========== ======= ======================= ======== ========== ========= ========================== ====== ==========
-Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Overflow                   DRC    Area (um2)
-=== ========== ======= ======================= ======== ========== ========= ========================== ====== ==========
-1   2026-12-23 92b5e59 clock tree              -251.6   -151,721.3 -30.7     not reached                -      23,652
-2   2026-12-23 92b5e59 clock tree              +15.7    0          +5.2      not reached                -      23,652
-3   2026-12-23 92b5e59 clock tree, stopped     -        -          -         not reached                -      23,674
-4   2026-12-23 92b5e59 global route            +38.5    0          +6.6      0 (17 edges over adjusted) -      24,250
-5   2026-12-23 92b5e59 detailed route, stopped +38.5    0          +6.6      0                          12     24,250
-6   2026-12-23 92b5e59 GDS                     +68.0    0          -2.5      0 (2 edges over adjusted)  0      24,182
-7   2026-12-23 92b5e59 GDS and views           +48.6    0          +9.8      0 (6 edges over adjusted)  0      24,189
-8   2026-12-23 92b5e59 sign-off                +34.3    0          +8.1      0 (1 edge over adjusted)   0 (42) 24,323
-9   2026-12-23 92b5e59 sign-off                +44.9    0          +9.4      0                          0 (22) 25,144
-10  2026-12-24 92b5e59 GDS and project checks  +34.5    0          +5.4      0                          0      24,602
-=== ========== ======= ======================= ======== ========== ========= ========================== ====== ==========
+===========
+
+=== ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
+Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Overflow                    DRC    Area (um2)
+=== ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
+1   2026-12-23 92b5e59 clock tree              -251.6   -151,721.3 -30.7     not reached                 -      23,652
+2   2026-12-23 92b5e59 clock tree              +15.7    0          +5.2      not reached                 -      23,652
+3   2026-12-23 92b5e59 clock tree, stopped     -        -          -         not reached                 -      23,674
+4   2026-12-23 92b5e59 global route            +38.5    0          +6.6      0 (17 edges over adjusted)  -      24,250
+5   2026-12-23 92b5e59 detailed route, stopped +38.5    0          +6.6      0                           12     24,250
+6   2026-12-23 92b5e59 GDS                     +68.0    0          -2.5      0 (2 edges over adjusted)   0      24,182
+7   2026-12-23 92b5e59 GDS and views           +48.6    0          +9.8      0 (6 edges over adjusted)   0      24,189
+8   2026-12-23 92b5e59 sign-off                +34.3    0          +8.1      0 (1 edge over adjusted)    0 (42) 24,323
+9   2026-12-23 92b5e59 sign-off                +44.9    0          +9.4      0                           0 (22) 25,144
+10  2026-12-24 92b5e59 GDS and project checks  +34.5    0          +5.4      0                           0 (18) 24,602
+11  2026-12-24 84c25f3 GDS, drop               +34.4    0          +7.4      0 (192 edges over adjusted) 0      25,115
+12  2026-12-24 84c25f3 GDS, drop and deck      +50.7    0          +10.0     0 (121 edges over adjusted) 0 (0)  25,236
+13  2026-12-24 84c25f3 GDS, power stopped      +37.7    0          +9.0      0 (209 edges over adjusted) 0      24,717
+14  2026-12-24 84c25f3 GDS, power stopped      +32.3    0          +9.1      0 (133 edges over adjusted) 0      25,206
+15  2026-12-24 221bf0a sign-off                +40.0    0          +10.0     0 (77 edges over adjusted)  0 (0)  24,613
+=== ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
 
 Records: run 1 (reset constraint, hold margin), run 2 (scan paths and hold buffers, with runs 3 and
 4), run 5 (shorts between the hold-buffer halves), run 6 (hold after routing), run 8 (the first
-whole sign-off) and run 9 (the second). Run 2's area and run 1's are those after placement, since the tree step reports
-none. Runs 1 to 7 used the RTL of the commit; runs 8 to 10 used the RTL of the work tree at the time, with
-its changes to the slot table, rx intake, replay, resume and QP-state units, which kept changing
-between them. Run 10 is the rebuild that ``make signoff`` started after run 9's sign-off, once the
-RTL had changed again; the project checks ran on it.
+whole sign-off), run 9 (the second), run 11 (the power grid for the static drop, with runs 12 to 14)
+and run 15 (the sign-off of the frozen RTL). Run 2's area and run 1's are those after placement, since
+the tree step reports none. From run 11 on, the area is the final report's design area (cells and
+SRAMs, without fill), and the overflow is that at the end of global routing.
+
+Runs 1 to 7 used the RTL of the commit. Runs 8 to 14 used the RTL of the work tree at the time, which
+kept changing between them (run 14 reused run 12's netlist). Run 10 is the rebuild that ``make
+signoff`` started after run 9's sign-off, once the RTL had changed again; the project checks ran on it,
+and its deck markers were counted later, in a check of its own. Run 15 is the layout of the commit
+that froze the RTL for layout.
+
+The picture ``layout.png`` shows the final layout of run 15: the SRAMs, and the signal wires on M6
+(blue) and M7 (pink).

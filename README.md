@@ -6,7 +6,7 @@ descriptor per new fault to the host's event ring over AXI, holds the packets of
 buffer of linked cells, and after the driver's doorbell sends retransmit or RNR NAK requests and replays the held
 packets in order. It is built for ASAP7 at 1.1 GHz as one flat block, `pollux_pfe`, with ten SRAM macros.
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
 STATUS_TABLE
 
