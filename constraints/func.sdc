@@ -79,10 +79,6 @@ set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
-# The resets also gate the register-port outputs, whose 2.0 ns budget is longer than a core period.
-# Those paths get one clk_reg period instead, so that the bound leaves them time after the budget.
-set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rst_core_n rst_reg_n}] -to [get_ports reg_* -filter "direction == output"]
-
 # Scan data carries no functional path in this mode, where scan_en holds every scan multiplexer on
 # its data input. The ports take half their chain's period, as in the shift mode, and keep their hold
 # check, which the layout's repair then meets for the shift mode as well.
