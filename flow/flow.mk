@@ -41,7 +41,7 @@ CORNER_slow     := SS
 CORNER_typical  := TT
 CORNER_fast     := FF
 REPORT_CORNERS  := slow typical fast
-EQUIV_LIBS      := $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+EQUIV_LIBS      := $(call corner_libs,SS)
 
 # Barred cells: DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
