@@ -216,3 +216,16 @@ register access in flight when ``rst_reg_n`` is asserted, or a record that meets
 bench's own checks accept both and the model decides. No slot is resumed sixteen times while one of its
 markers waits, which the interface leaves to the receive pipeline, so the aliasing of the 4-bit epoch is not
 shown.
+
+Known misses
+------------
+
+The ``workload`` run fails in the simulator (it passes in Verilator, which sign-off uses, because the two
+draw different random streams). From cycle 23,552 ``rpl_req`` rises one cycle later in the design than in
+the model. The cause is in the RTL: when every cell is in use, the cell candidate of ``pfe_rx_intake``
+takes the search's empty result as its position, so after two cells are freed in one cycle the next search
+starts from the wrong place, the design allocates a different cell from the one the interface specifies,
+and a later first-beat read of the replay engine meets a receive write on its pair. The fault table's
+candidate has the same fault when the table fills, which no run reaches. Keeping the position when the
+search finds nothing makes all twelve runs pass in both simulators; the change is not in the frozen RTL
+and waits for an ECO. The run stays in the plan as a listed miss.

@@ -33,6 +33,17 @@ drc V7.M7.EN.1 markers       22               0
 The worst VSS drop is now in the south-west corner's port-buffer rows (9.1, 2.7 um), and the worst VDD drop
 is at an output buffer by the north edge (136.1, 251.4 um).
 
-When this record was written, 21 minutes into the sign-off run, the clocks, exceptions, constrained, sdc,
-goals and record checks and the project checks (floorplan, scan shift, reset unknowns) had not finished,
-so run 15's verdict and its ``runs/signoff.csv`` row are not recorded here.
+The sign-off run that was under way when this record was first written was stopped before its timing
+checks ended. It was run again on the same database, with the constraints of the next commit, in which
+the reset-to-register-output bound is dropped because the early run found that it matched no path any
+more (the kit-cell bypass blocks the port's direct path). That run gave the verdict::
+
+   PASS  slack        39 of 39 items passed, 289 s
+   PASS  exceptions   3 of 3 items passed, 1271 s
+   PASS  clocks       16 of 16 items passed, 1271 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pollux_pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup slack +46.4 ps, hold slack +10.0 ps, 61,270 placed cells, static drop 2.04 %, 90.0 mW.
+The project checks were not run on this database: the next ``make`` rebuilt the layout from the tree stage
+on, because the constraints had changed, and that layout is run 16.
