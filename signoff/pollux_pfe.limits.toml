@@ -94,3 +94,8 @@ max = 5
 [[goal]]
 figure = "bench_max_port_mismatches"
 max = 0
+
+# outline frozen with the RTL: die 172.922 x 274.275 um
+[[goal]]
+figure = "die_area_um2"
+max = 47429
