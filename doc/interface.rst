@@ -58,7 +58,8 @@ Field            Bits        Meaning
 ``psn``          143:120     PSN of the faulting packet.
 ``slot``         151:144     Flow slot of the faulting flow (requester and responder flows of one QP use different slots).
 ``dir``          152         0: requester flow (resumed through ``sch_``), 1: responder flow (resumed through ``rsp_``).
-reserved         191:153     Ignored.
+``epoch``        156:153     The slot's epoch when the receive pipeline diverted the faulting packet (see *Diversions and epochs*).
+reserved         191:157     Ignored.
 ================ =========== ============================================================
 
 The page tag of a record is ``{mkey[31:8], va[51:12]}``, 64 bits.
@@ -79,6 +80,31 @@ resume request that it answers, and its data is not stored. The receive pipeline
 each resume request of a slot, once it has stopped diverting that slot's packets for that fault. Packets
 that it diverts for a later fault of the slot follow the marker on the stream, and their fault record may
 reach ``flt_`` before or after the marker reaches ``rx_``.
+
+Diversions and epochs
+~~~~~~~~~~~~~~~~~~~~~
+
+The receive pipeline keeps a 4-bit epoch for each slot, zero after reset, which it sets to the ``epoch``
+of each resume request that it takes for the slot. A *diversion* is the run of a slot's packets that it
+diverts between two resume requests of the slot. Every fault record carries the epoch that the slot had
+when its packet was diverted, so all records of one diversion carry the same epoch, and that epoch is one
+less than the epoch of the resume request that ends the diversion. The block uses it to tell a record of
+a diversion that it has already resumed (a *late record*) from the first record of a new one.
+
+Records, markers and packets of a slot must reach the block in the order in which the receive pipeline
+made them, each on its own link: records in order on ``flt_``, and markers and packets in order on
+``rx_``. The receive pipeline must restart every slot's epoch at zero whenever ``rst_core_n`` resets the
+block.
+
+A marker stays in the block until the replay engine reaches it, and a slot must not be resumed sixteen
+times in that time, because the marker's 4-bit epoch would then match again and end a later hold. The
+receive pipeline meets this if, after it sends the marker of epoch ``e`` for a slot, it sends no fault
+record of that slot with epoch ``e - 1`` (modulo 16) until the first packet that it diverted after that
+marker has come back on the replay stream. Every resume of the slot needs a record whose epoch is the
+slot's current one, and the packets that it diverts after the marker are replayed only once the replay
+engine has passed the marker. The requirement binds only a slot that faults fifteen more times while
+its own replay is held up, for example while ``rpl_gnt`` stays low. Widening the epoch would move the
+limit but not remove it, and removing it would cost a slot tag in every cell.
 
 Replay stream (west edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,16 +129,16 @@ Scheduler and responder links (east edge, ``clk_core``)
 ``rsp_valid``, ``rsp_ready``, ``rsp_data[63:0]`` RNR NAK requests for responder flows. Both use the
 *resume request* format:
 
-=========== ========= ==============================================
-Field       Bits      Meaning
-=========== ========= ==============================================
-``slot``    7:0       Flow slot.
-``psn``     31:8      PSN of the record that put the slot on the fault's list.
-``index``   37:32     Fault-table entry (upper bits zero).
-``gen``     47:40     Generation of the entry.
-``epoch``   51:48     The slot's hold epoch after this request; it counts the resumes of the slot, modulo 16.
+=========== ============ ==============================================
+Field       Bits         Meaning
+=========== ============ ==============================================
+``slot``    7:0          Flow slot.
+``psn``     31:8         PSN of the record that put the slot on the fault's list.
+``index``   37:32        Fault-table entry (upper bits zero).
+``gen``     47:40        Generation of the entry.
+``epoch``   51:48        The slot's hold epoch after this request; it counts the resumes of the slot, modulo 16.
 zero        63:52, 39:38
-=========== ========= ==============================================
+=========== ============ ==============================================
 
 Event-ring writes (north edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +203,7 @@ Address  Name              Access Description (reset value 0 throughout)
 0x18     ``FAULTS``        RO     Entries allocated.
 0x1C     ``COALESCED``     RO     Records that hit an open entry.
 0x20     ``STALE_ACKS``    RO     Doorbells that named no open entry of that generation.
-0x24     ``JOINS_SKIPPED`` RO     Joins for a slot that was already on a fault's list.
+0x24     ``JOINS_SKIPPED`` RO     Joins that did nothing: the slot was already on a fault's list, or the record was late.
 0x28     ``RESUMED``       RO     Resume requests sent on ``sch_`` and ``rsp_``.
 0x2C     ``REPLAYED``      RO     Packets replayed (counted at the transfer of the last beat).
 0x30     ``AXI_ERRORS``    RO     Write responses other than OKAY.
@@ -230,6 +256,10 @@ its hold ends, and holds a list of received packets. A join in F3:
 
 * for a listed slot, does nothing but count in ``JOINS_SKIPPED``. A slot stays on the first fault that it
   joined, with that record's PSN, until its resume request;
+* for a late record, whose ``epoch`` differs from the slot's epoch in the block, also does nothing but
+  count in ``JOINS_SKIPPED``. A resume request of the slot has already been read for that diversion, and
+  its packets are replayed under that request. The record's entry is still allocated or joined in F1, and
+  its descriptor is still written;
 * otherwise puts the slot at the head of the entry's list, with the record's PSN and direction, and makes
   it listed and not resumed. Packets already held for the slot stay held.
 
@@ -297,8 +327,8 @@ increments; the resume request carries the new value. Markers are kept in order 
   in ``STRAY_MARKERS``. The engine is idle from the next cycle.
 * Packets behind a marker that ended the hold wait for the next fault's join and walk.
 
-The epoch counts modulo 16, so an old marker would be taken for a current one if its slot were resumed
-sixteen times while the marker waited in the slot's list. The receive pipeline must not let that happen.
+The epoch counts modulo 16. The limit that this sets on the receive pipeline is stated under
+*Diversions and epochs*.
 
 A join for a resumed slot makes it listed again and no longer resumed; a packet that the replay engine has
 taken is still sent, and the rest wait for the new fault's walk. A join or a walk read of a slot takes
@@ -333,12 +363,13 @@ Case                                                      Outcome
 ========================================================= ==============================================================
 Two records on one page in consecutive cycles             The second hits the entry that the first allocated.
 A record on a page in the cycle its entry is acknowledged The record hits (F1 is before the close); its join lands before the walk reads the list.
-A record on a page after its acknowledgement             A miss: a new entry and a new descriptor.
+A record on a page after its acknowledgement              A miss: a new entry and a new descriptor.
 Two records of one slot on different pages                The slot stays on the first page's list; the second join is skipped.
 A record and a packet of one slot in the same cycle       Independent: the packet is held; the join lists the slot.
 A packet for a resumed slot                               Queued for replay behind the slot's earlier packets.
 A packet linked in the cycle its slot's list empties      It becomes the head of the list.
-A slot faults again before its marker arrives            The marker joins the list in stream order; packets before it are replayed for the old fault, packets after it wait for the new fault; a marker of the old epoch reached under the new resume is stray.
+A late record (of a diversion already resumed)            The join is skipped and counted; the slot is not resumed again for it.
+A slot faults again before its marker arrives             The marker joins the list in stream order; packets before it are replayed for the old fault, packets after it wait for the new fault; a marker of the old epoch reached under the new resume is stray.
 A join for a slot during its replay                       The packet in progress is finished; the rest wait for the new fault.
 A doorbell repeated, or for a reused entry                Stale: counted, no effect.
 Two doorbells for one entry in consecutive cycles         The first closes it; the second is stale.
@@ -358,13 +389,13 @@ While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_re
 ``rst_core_n`` falls, and the data outputs are zero. The core leaves reset two ``clk_core`` edges after
 ``rst_core_n`` rises; in the first cycle after that, ``flt_ready``, ``rx_tready`` and ``db_ready`` are high.
 
-=================== =================== =================================================================
-Reset               Minimum length      Effect
-=================== =================== =================================================================
-``rst_core_n``      4 ``clk_core`` cycles Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
-``rst_reg_n``       4 ``clk_reg`` cycles  Resets the register port and both halves of its handshake. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
-both                the longer of the two Everything above.
-=================== =================== =================================================================
+=================== ======================= =================================================================
+Reset               Minimum length          Effect
+=================== ======================= =================================================================
+``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
+``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
+both                the longer of the two   Everything above.
+=================== ======================= =================================================================
 
 The register reset reaches the core half of the handshake through a two-stage synchronizer in
 ``clk_core``, which stops request detection within three ``clk_core`` cycles. The register half clears its
@@ -372,3 +403,4 @@ toggles only after its own two-stage synchronizer, at least two ``clk_reg`` edge
 the core never takes the cleared toggle for a request. This order holds because a ``clk_reg`` period is longer
 than three ``clk_core`` periods in functional mode. In scan mode the synchronizers are bypassed and the
 handshake is not used.
+
