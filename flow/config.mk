@@ -26,10 +26,11 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan
-export CORE_UTILIZATION  = 48
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN       = 2
+# Floorplan: the outline frozen with the RTL. It was sized for 48% starting utilization at an aspect
+# ratio of 1.6 with a 2 um margin, and the core snaps to 3,127 sites by 1,000 rows (168.858 x 270.0 um).
+# It is fixed here so that a change in the netlist cannot grow it.
+export DIE_AREA          = 0 0 172.922 274.275
+export CORE_AREA         = 2 2 170.922 272.275
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS    = $(PROJECT_ROOT)/flow/pins.tcl
 

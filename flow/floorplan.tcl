@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Record the outline derived from the synthesized cells and the SRAMs
+# Record the outline and the share of it that the synthesized cells and the SRAMs take
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

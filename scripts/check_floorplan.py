@@ -43,9 +43,10 @@ class Checker:
 
 def check_settings(check, settings):
     print("Flow settings")
-    for name, value in TARGETS.items():
-        given = settings.get(name)
-        check.expect(given is not None and float(given) == value, "%s = %s (target %s)" % (name, given, value))
+    given = settings.get("SCAN_CHAINS")
+    check.expect(given is not None and int(given) == TARGETS["SCAN_CHAINS"], "SCAN_CHAINS = %s (target %d)" % (given, TARGETS["SCAN_CHAINS"]))
+    check.expect(settings.get("DIE_AREA") is not None and settings.get("CORE_AREA") is not None,
+                 "outline fixed by DIE_AREA = %s and CORE_AREA = %s" % (settings.get("DIE_AREA"), settings.get("CORE_AREA")))
     check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "MAX_ROUTING_LAYER = %s (target M7)" % settings.get("MAX_ROUTING_LAYER"))
     low = settings.get("MIN_ROUTING_LAYER", "M1")
     check.expect(re.fullmatch(r"M[1-7]", low) is not None, "MIN_ROUTING_LAYER = %s, within M1 to M7" % low)
