@@ -258,7 +258,7 @@ names = [
   "rsp_data[54]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]",
   "rsp_data[62]", "rsp_data[63]",
 ]
-reason = "resume request bits that the request format leaves at zero; synthesis ties off those it can prove constant at FT_ENTRIES = 32, so the list follows the format and the table size"
+reason = "resume request bits 39:38 and 63:52, which the request format leaves at zero"
 
 [[allow]]
 what = "unread_input"
