@@ -150,7 +150,11 @@ module pfe_fault_table
       candidate_index <= '0;
     end else if (allocate | ~candidate_valid) begin
       candidate_valid <= search_found;
-      candidate_index <= search_index;
+
+      // Keep the old position when nothing is free, so that the next search starts after it
+      if (search_found) begin
+        candidate_index <= search_index;
+      end
     end
   end
 

@@ -172,8 +172,12 @@ module pfe_rx_intake (
       candidate_q <= '0;
       candidate_valid_q <= 1'b1;
     end else if (allocate || !candidate_valid_q) begin
-      candidate_q <= search_index;
       candidate_valid_q <= search_found;
+
+      // Keep the old position when nothing is free, so that the next search starts after it
+      if (search_found) begin
+        candidate_q <= search_index;
+      end
     end
   end
 
