@@ -211,7 +211,7 @@ reset-x: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
 # Whole flow from the sources to GDS and views, then the full sign-off run and the project's own checks
 SIGNOFF_OUT := build/signoff/full
 signoff: views
-	rm -rf $(SIGNOFF_OUT)
+	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory final-checks scan-shift reset-x || status=1; exit $$status
 
