@@ -93,16 +93,24 @@ a diversion that it has already resumed (a *late record*) from the first record 
 
 Records, markers and packets of a slot must reach the block in the order in which the receive pipeline
 made them, each on its own link: records in order on ``flt_``, and markers and packets in order on
-``rx_``. The receive pipeline must restart every slot's epoch at zero whenever ``rst_core_n`` resets the
-block.
+``rx_``. A late record is harmless: it is skipped and counted, and its packets are replayed under the
+resume request that its diversion already has.
+
+A reset of the core ends every diversion. The receive pipeline must then restart every slot's epoch at
+zero, and must send nothing after the reset that it made before it: no record (a record offered on
+``flt_`` across the reset is withdrawn), no packet and no marker, including a marker still owed for a
+request taken before the reset.
 
 A marker stays in the block until the replay engine reaches it, and a slot must not be resumed sixteen
 times in that time, because the marker's 4-bit epoch would then match again and end a later hold. The
-receive pipeline meets this if, after it sends the marker of epoch ``e`` for a slot, it sends no fault
-record of that slot with epoch ``e - 1`` (modulo 16) until the first packet that it diverted after that
-marker has come back on the replay stream. Every resume of the slot needs a record whose epoch is the
-slot's current one, and the packets that it diverts after the marker are replayed only once the replay
-engine has passed the marker. The requirement binds only a slot that faults fifteen more times while
+receive pipeline meets this if, after it sends the marker of epoch ``e`` for a slot, it holds back the
+record of any packet of that slot that it diverts after the marker with epoch ``e - 1`` (modulo 16), the
+slot's sixteenth diversion since the marker, until the first packet that it diverted after that marker
+has come back on the replay stream. Records of that slot diverted before the marker, and records of other
+slots, are not held back. Every resume of the slot needs a record whose epoch is the slot's current one,
+and the packets that it diverts after the marker are replayed only once the replay engine has passed the
+marker, so the packet waited for is ahead of the held record's diversion and is replayed while grants
+come. The requirement binds only a slot that faults fifteen more times while
 its own replay is held up, for example while ``rpl_gnt`` stays low. Widening the epoch would move the
 limit but not remove it, and removing it would cost a slot tag in every cell.
 
@@ -392,7 +400,7 @@ While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_re
 =================== ======================= =================================================================
 Reset               Minimum length          Effect
 =================== ======================= =================================================================
-``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register and counter to zero. The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
+``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register, counter and slot epoch to zero, and ends every diversion (see *Diversions and epochs*). The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
 ``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
 both                the longer of the two   Everything above.
 =================== ======================= =================================================================
