@@ -39,16 +39,16 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 VARIANTS := \
   relink walk_keeps_listed join_keeps_resumed allocate_on_hit same_generation walk_early \
   skip_moves_owner wrong_direction replay_twice replay_unresumed marker_drops_packets free_early \
-  marker_ends_empty_hold marker_ignores_epoch three_resumes late_resumes \
+  marker_ends_empty_hold marker_ignores_epoch three_resumes late_record_joins \
   pipeline_ready_one_free pipeline_candidate_unmasked pipeline_late_allocation pipeline_relink \
   pipeline_join_keeps_resumed pipeline_walk_early pipeline_head_kept \
   pipeline_walk_restarts pipeline_skip_writes_word pipeline_free_at_first_load \
   pipeline_marker_drops_packets pipeline_marker_ends_empty_hold pipeline_marker_ignores_epoch \
-  pipeline_request_old_epoch pipeline_three_resumes
+  pipeline_request_old_epoch pipeline_three_resumes pipeline_late_record_joins
 
 relink.model := pfe_protocol
-relink.from := if !slots[j.slot].listed then
-relink.to := if true then
+relink.from := if !slots[j.slot].listed & j.epoch = slots[j.slot].epoch then
+relink.to := if j.epoch = slots[j.slot].epoch then
 relink.expect := a slot is on at most one list
 
 walk_keeps_listed.model := pfe_protocol
@@ -138,24 +138,14 @@ marker_ignores_epoch.to := if true then
 marker_ignores_epoch.expect := a marker ends only its own hold
 
 three_resumes.model := pfe_protocol
-three_resumes.from := SLOT_RECORDS: 2;
-three_resumes.to := SLOT_RECORDS: 3;
+three_resumes.from := EPOCHS: SLOT_RECORDS + 1;
+three_resumes.to := EPOCHS: 2;
 three_resumes.expect := a marker ends only its own hold
 
-late_resumes.model := pfe_protocol
-define late_resumes.from
-  SLOT_RECORDS: 2;
-
-  -- Let a slot fault again while an older record of it is still on its way
-  -- through the block or its resume request is still to come. A late join can
-  -- then release the new fault's packets.
-  LATE_RESUMES: false;
-endef
-define late_resumes.to
-  SLOT_RECORDS: 3;
-  LATE_RESUMES: true;
-endef
-late_resumes.expect := replay after the slot's resume
+late_record_joins.model := pfe_protocol
+late_record_joins.from := if !slots[j.slot].listed & j.epoch = slots[j.slot].epoch then
+late_record_joins.to := if !slots[j.slot].listed then
+late_record_joins.expect := replay after the slot's resume
 
 free_early.model := pfe_protocol
 define free_early.from
@@ -184,8 +174,8 @@ pipeline_late_allocation.to := if entries[e].state = Open & entries[e].page = p 
 pipeline_late_allocation.expect := open pages are distinct
 
 pipeline_relink.model := pfe_pipeline
-pipeline_relink.from := link := f3.valid & !slots[f3.slot].listed;
-pipeline_relink.to := link := f3.valid;
+pipeline_relink.from := link := current & !slots[f3.slot].listed;
+pipeline_relink.to := link := current;
 pipeline_relink.expect := a slot is on at most one list
 
 pipeline_join_keeps_resumed.model := pfe_pipeline
@@ -265,21 +255,26 @@ pipeline_marker_ignores_epoch.expect := a marker ends only its own hold
 
 pipeline_request_old_epoch.model := pfe_pipeline
 define pipeline_request_old_epoch.from
-      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].epoch := (slots[s].epoch + 1) % EPOCHS;
       slots[s].holds := slots[s].holds + 1;
       walkEpoch := slots[s].epoch;
 endef
 define pipeline_request_old_epoch.to
       walkEpoch := slots[s].epoch;
-      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].epoch := (slots[s].epoch + 1) % EPOCHS;
       slots[s].holds := slots[s].holds + 1;
 endef
-pipeline_request_old_epoch.expect := deadlock
+pipeline_request_old_epoch.expect := replay after the slot's resume
 
 pipeline_three_resumes.model := pfe_pipeline
-pipeline_three_resumes.from := SLOT_RECORDS: 2;
-pipeline_three_resumes.to := SLOT_RECORDS: 3;
+pipeline_three_resumes.from := EPOCHS: SLOT_RECORDS + 1;
+pipeline_three_resumes.to := EPOCHS: 2;
 pipeline_three_resumes.expect := a marker ends only its own hold
+
+pipeline_late_record_joins.model := pfe_pipeline
+pipeline_late_record_joins.from := current := f3.valid & f3.epoch = slots[f3.slot].epoch;
+pipeline_late_record_joins.to := current := f3.valid;
+pipeline_late_record_joins.expect := replay after the slot's resume
 
 model-variants: $(VARIANTS:%=$(MODEL_DIR)/variants/%.log)
 

@@ -9,9 +9,10 @@ const
   STALE: 1;
   STALLS: 2;
 
-  -- Limit each slot to two records, so to two resumes. With three, a marker two
-  -- resumes old matches the one-bit epoch again.
-  SLOT_RECORDS: 2;
+  SLOT_RECORDS: 3;
+
+  -- Count epochs past the resumes of one run, as in the protocol model.
+  EPOCHS: SLOT_RECORDS + 1;
 
   -- Keep GENS above RECORDS so that a generation never wraps within one run.
   GENS: 4;
@@ -29,8 +30,9 @@ type
   Psn: 1..RECORDS;
   RecordCount: 0..RECORDS;
   Dir: 0..1;
-  Bit: 0..1;
+  Epoch: 0..EPOCHS-1;
   Hold: 0..SLOT_RECORDS;
+  Diversion: 0..SLOT_RECORDS;
   EntryState: enum { Free, Open, Closed };
   WalkState: enum { Idle, Read, Data, Load };
   ItemKind: enum { Packet, Marker };
@@ -38,7 +40,8 @@ type
   -- a packet or marker on the receive stream or in a slot's list
   Item: record
     kind: ItemKind;
-    epoch: Bit;
+    diversion: Diversion;
+    epoch: Epoch;
     hold: Hold;
   end;
 
@@ -50,6 +53,7 @@ type
     entry: Entry;
     miss: boolean;
     gen: Gen;
+    epoch: Epoch;
   end;
 
   EntryRow: record
@@ -75,13 +79,16 @@ type
   SlotRow: record
     listed: boolean;
     resumed: boolean;
-    epoch: Bit;
+    epoch: Epoch;
     holds: Hold;
     list: array [0..LIST-1] of Item;
     count: 0..LIST;
     psn: Psn;
     records: 0..SLOT_RECORDS;
     diverting: boolean;
+    rxEpoch: Epoch;
+    diversion: Diversion;
+    resumedDiversion: Diversion;
     sent: 0..PACKETS;
     stream: array [0..LIST-1] of Item;
     streamCount: 0..LIST;
@@ -94,7 +101,7 @@ type
     psn: Psn;
     entry: Entry;
     gen: Gen;
-    epoch: Bit;
+    epoch: Epoch;
     hold: Hold;
   end;
 
@@ -126,7 +133,7 @@ var
   walkEntry: Entry;
   walkSlot: Slot;
   walkPsn: Psn;
-  walkEpoch: Bit;
+  walkEpoch: Epoch;
   word: Word;
   out: array [Dir] of Request;
   markerStep: boolean;
@@ -262,6 +269,7 @@ var alloc: Index;
 var close: Index;
 var target: Index;
 var freeing: Index;
+var current: boolean;
 var link: boolean;
 var loaded: boolean;
 var next: Index;
@@ -273,12 +281,19 @@ var x: Item;
 var stray: boolean;
 var marker: Item;
 var diverts: boolean;
+var recordEpoch: Epoch;
 var f1Next: Stage;
 var f2Next: Stage;
 var f3Next: Stage;
 begin
-  -- keep a record of a diverted slot in its diversion
-  diverts := recordIn != 0 & !slots[(recordIn - 1) / PAGES].diverting;
+  -- keep a record of a diverted slot in its diversion and epoch
+  undefine recordEpoch;
+  diverts := false;
+  if recordIn != 0 then
+    s := (recordIn - 1) / PAGES;
+    diverts := !slots[s].diverting;
+    recordEpoch := slots[s].rxEpoch;
+  end;
 
   -- compare in F1 and pick the next candidate
   alloc := ENTRIES;
@@ -306,8 +321,9 @@ begin
     end;
   end;
 
-  -- decide the F3 join
-  link := f3.valid & !slots[f3.slot].listed;
+  -- decide the F3 join on the listed flag and epoch before the edge
+  current := f3.valid & f3.epoch = slots[f3.slot].epoch;
+  link := current & !slots[f3.slot].listed;
 
   -- transfer the resume requests
   for i: Dir do
@@ -356,6 +372,7 @@ begin
   if replayIn != 0 then
     s := replayIn - 1;
     if slots[s].list[0].kind = Packet then
+      assert "replay after the slot's resume" slots[s].list[0].diversion <= slots[s].resumedDiversion;
       PopHead(s);
     else
       markerStep := true;
@@ -382,6 +399,7 @@ begin
     s := divertIn - 1;
     undefine x;
     x.kind := Packet;
+    x.diversion := slots[s].diversion;
     PushStream(s, x);
     slots[s].sent := slots[s].sent + 1;
   end;
@@ -394,6 +412,7 @@ begin
     if transfer[i] then
       s := out[i].slot;
       slots[s].diverting := false;
+      slots[s].rxEpoch := out[i].epoch;
       marker.kind := Marker;
       marker.epoch := out[i].epoch;
       marker.hold := out[i].hold;
@@ -425,9 +444,10 @@ begin
       walkPsn := slots[s].psn;
       slots[s].listed := false;
       slots[s].resumed := true;
-      slots[s].epoch := 1 - slots[s].epoch;
+      slots[s].epoch := (slots[s].epoch + 1) % EPOCHS;
       slots[s].holds := slots[s].holds + 1;
       walkEpoch := slots[s].epoch;
+      slots[s].resumedDiversion := slots[s].diversion;
       walk := Data;
     end;
   case Data:
@@ -471,7 +491,7 @@ begin
   end;
 
   -- link the F3 join
-  if f3.valid then
+  if current then
     slots[f3.slot].owed := slots[f3.slot].owed + 1;
   end;
   if link then
@@ -539,9 +559,11 @@ begin
     f1Next.slot := (recordIn - 1) / PAGES;
     f1Next.page := (recordIn - 1) % PAGES;
     f1Next.psn := records;
+    f1Next.epoch := recordEpoch;
     slots[f1Next.slot].records := slots[f1Next.slot].records + 1;
     if diverts then
       slots[f1Next.slot].diverting := true;
+      slots[f1Next.slot].diversion := slots[f1Next.slot].diversion + 1;
     end;
   end;
   f1 := f1Next;
@@ -636,6 +658,9 @@ begin
     slots[s].count := 0;
     slots[s].records := 0;
     slots[s].diverting := false;
+    slots[s].rxEpoch := 0;
+    slots[s].diversion := 0;
+    slots[s].resumedDiversion := 0;
     slots[s].sent := 0;
     slots[s].streamCount := 0;
     slots[s].owed := 0;

@@ -8,14 +8,12 @@ const
   PACKETS: 2;
   STALE: 1;
 
-  -- Limit each slot to two records, so to two resumes. With three, a marker two
-  -- resumes old matches the one-bit epoch again.
-  SLOT_RECORDS: 2;
+  SLOT_RECORDS: 3;
 
-  -- Let a slot fault again while an older record of it is still on its way
-  -- through the block or its resume request is still to come. A late join can
-  -- then release the new fault's packets.
-  LATE_RESUMES: false;
+  -- Count epochs past the resumes of one run so that a marker never matches a
+  -- later hold. The design's epoch wraps at 16, a limit that the receive
+  -- pipeline must keep.
+  EPOCHS: SLOT_RECORDS + 1;
 
   -- Keep GENS above RECORDS so that a generation never wraps within one run.
   GENS: 4;
@@ -35,7 +33,7 @@ type
   Seq: 0..PACKETS;
   Diversion: 0..SLOT_RECORDS;
   Hold: 0..SLOT_RECORDS;
-  Bit: 0..1;
+  Epoch: 0..EPOCHS-1;
   Dir: 0..1;
   EntryState: enum { Free, Open, Closed };
   RxKind: enum { Packet, Marker };
@@ -44,6 +42,7 @@ type
     page: Page;
     slot: Slot;
     psn: Psn;
+    epoch: Epoch;
   end;
 
   Join: record
@@ -52,6 +51,7 @@ type
     gen: Gen;
     psn: Psn;
     fault: Fault;
+    epoch: Epoch;
   end;
 
   Descriptor: record
@@ -65,7 +65,7 @@ type
     psn: Psn;
     entry: Entry;
     gen: Gen;
-    epoch: Bit;
+    epoch: Epoch;
     hold: Hold;
   end;
 
@@ -75,7 +75,7 @@ type
     slot: Slot;
     seq: Seq;
     diversion: Diversion;
-    epoch: Bit;
+    epoch: Epoch;
     hold: Hold;
   end;
 
@@ -91,7 +91,7 @@ type
   SlotRow: record
     listed: boolean;
     resumed: boolean;
-    epoch: Bit;
+    epoch: Epoch;
     holds: Hold;
     entry: Entry;
     fault: Fault;
@@ -103,6 +103,7 @@ type
   FlowRow: record
     records: 0..SLOT_RECORDS;
     diverting: boolean;
+    epoch: Epoch;
     diversion: Diversion;
     sent: Seq;
     replayed: Seq;
@@ -195,17 +196,6 @@ begin
   return ENTRIES;
 end;
 
-function Settled(s: Slot): boolean;
-begin
-  for i: 0..RECORDS-1 do
-    if (i < recordCount & recordQueue[i].slot = s) | (i < joinCount & joinQueue[i].slot = s)
-       | (i < resumeCount[DirOf(s)] & resumeQueue[DirOf(s)][i].slot = s) then
-      return false;
-    end;
-  end;
-  return !slots[s].listed;
-end;
-
 function SlotFree(s: Slot): boolean;
 begin
   return !slots[s].listed & !slots[s].resumed & slots[s].count = 0;
@@ -227,13 +217,14 @@ begin
   undefine recordQueue[recordCount];
 end;
 
-procedure PushJoin(s: Slot; e: Entry; p: Psn);
+procedure PushJoin(r: FaultRecord; e: Entry);
 begin
-  joinQueue[joinCount].slot := s;
+  joinQueue[joinCount].slot := r.slot;
   joinQueue[joinCount].entry := e;
   joinQueue[joinCount].gen := entries[e].gen;
-  joinQueue[joinCount].psn := p;
+  joinQueue[joinCount].psn := r.psn;
   joinQueue[joinCount].fault := entries[e].fault;
+  joinQueue[joinCount].epoch := r.epoch;
   joinCount := joinCount + 1;
 end;
 
@@ -347,6 +338,7 @@ begin
     slots[s].count := 0;
     flows[s].records := 0;
     flows[s].diverting := false;
+    flows[s].epoch := 0;
     flows[s].diversion := 0;
     flows[s].sent := 0;
     flows[s].replayed := 0;
@@ -359,7 +351,6 @@ end;
 ruleset s: Slot; p: Page do
   rule "record"
     records < RECORDS & flows[s].records < SLOT_RECORDS
-    & (flows[s].diverting | LATE_RESUMES | Settled(s))
   ==>
   begin
     records := records + 1;
@@ -368,6 +359,7 @@ ruleset s: Slot; p: Page do
     recordQueue[recordCount].page := p;
     recordQueue[recordCount].slot := s;
     recordQueue[recordCount].psn := records;
+    recordQueue[recordCount].epoch := flows[s].epoch;
     recordCount := recordCount + 1;
     if !flows[s].diverting then
       flows[s].diverting := true;
@@ -394,7 +386,7 @@ rule "record hits"
 var e: Entry;
 begin
   e := HitEntry(recordQueue[0].page);
-  PushJoin(recordQueue[0].slot, e, recordQueue[0].psn);
+  PushJoin(recordQueue[0], e);
   PopRecord();
 end;
 
@@ -415,12 +407,13 @@ ruleset e: Entry do
     descQueue[descCount].gen := entries[e].gen;
     descQueue[descCount].fault := faults;
     descCount := descCount + 1;
-    PushJoin(recordQueue[0].slot, e, recordQueue[0].psn);
+    PushJoin(recordQueue[0], e);
     PopRecord();
   end;
 end;
 
--- carry out a join in F3
+-- Carry out a join in F3. A late record, whose diversion the walk has already
+-- read, is skipped, and no resume request is owed for it.
 rule "join"
   joinCount > 0
 ==>
@@ -428,8 +421,10 @@ var j: Join;
 begin
   j := joinQueue[0];
   PopJoin();
-  flows[j.slot].owed := flows[j.slot].owed + 1;
-  if !slots[j.slot].listed then
+  if j.epoch = slots[j.slot].epoch then
+    flows[j.slot].owed := flows[j.slot].owed + 1;
+  end;
+  if !slots[j.slot].listed & j.epoch = slots[j.slot].epoch then
     assert "a join lands before the walk" entries[j.entry].state != Free
       & !(walking & walkEntry = j.entry)
       & entries[j.entry].fault = j.fault;
@@ -498,7 +493,7 @@ begin
   resumeQueue[d][resumeCount[d]].psn := slots[s].psn;
   resumeQueue[d][resumeCount[d]].entry := walkEntry;
   resumeQueue[d][resumeCount[d]].gen := entries[walkEntry].gen;
-  slots[s].epoch := 1 - slots[s].epoch;
+  slots[s].epoch := (slots[s].epoch + 1) % EPOCHS;
   slots[s].holds := slots[s].holds + 1;
   resumeQueue[d][resumeCount[d]].epoch := slots[s].epoch;
   resumeQueue[d][resumeCount[d]].hold := slots[s].holds;
@@ -545,6 +540,7 @@ ruleset d: Dir do
     PopResume(d);
     assert "resume names a record of its slot" DirOf(r.slot) = d & recordSlot[r.psn] = r.slot;
     flows[r.slot].diverting := false;
+    flows[r.slot].epoch := r.epoch;
     PushMarker(r);
   end;
 end;
