@@ -8,6 +8,7 @@ CONFIG := signoff/pollux_pfe.toml
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: help test ci signoff clean
@@ -20,6 +21,7 @@ help:
 	@echo "make place     floorplan, power grid and placement"
 	@echo "make ci        everything that CI runs"
 	@echo "make signoff   the whole flow to GDS and the full sign-off run"
+	@echo "make handoff   the views for the top in build/flow/handoff; make handoff-readings prints what they say"
 
 # sign-off of the function group that needs only the sources
 test:

@@ -167,27 +167,8 @@ $(GDS_STAMP): $(ROUTE_STAMP)
 	$(call stage_report,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final,extract)
 	touch $@
 
-# Hand-off views: GDS, abstract, Liberty for each corner in a session of its own, netlist, SPEF, SDC and pin order
-VIEWS := $(FLOW_BUILD)/views
-
-# Views of one corner, $(1); the slow corner's session writes the others too
-define corner_views
-	STAGE_CORNER=$(1) STAGE_VIEWS=$(if $(filter slow,$(1)),all,lib) STAGE_SDC=$(abspath $(VIEWS))/func.model.sdc \
-	  STAGE_LIBS="$(call corner_libs,$(CORNER_$(1)))" \
-	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(VIEWS)/$(DESIGN_TOP)) > $(VIEWS)/$(1).log 2>&1 \
-	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
-	@grep -h "^Views:" $(VIEWS)/$(1).log
-
-endef
-
-views: $(GDS_STAMP)
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func.model.sdc
-	cp $(FLOW_BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP).gds
-	$(foreach corner,$(REPORT_CORNERS),$(call corner_views,$(corner)))
-	$(PYTHON) scripts/abstract_m7.py $(VIEWS)/$(DESIGN_TOP).closed.lef $(VIEWS)/$(DESIGN_TOP).exact.lef $(VIEWS)/$(DESIGN_TOP).lef
-	rm -f $(VIEWS)/$(DESIGN_TOP).closed.lef $(VIEWS)/$(DESIGN_TOP).exact.lef
-	ls -l $(VIEWS)
+# Hand-off views for the top, in $(FLOW_BUILD)/handoff (flow/handoff.mk)
+views: handoff
 
 # Project checks of the final layout: floorplan, pins, SRAMs, M7 tracks and chains, the withdrawn SRAM, the Vt mix
 final-checks: $(GDS_STAMP)
@@ -208,12 +189,13 @@ reset-x: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
 	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FLOW_BUILD)/final.v,)
 	grep -q "^RESET X PASS" $(NETLIST_SIM_BUILD)/reset_x.log
 
-# Whole flow from the sources to GDS and views, then the full sign-off run and the project's own checks
+# Whole flow from the sources to GDS, the full sign-off run, the views and the project's own checks
 SIGNOFF_OUT := build/signoff/full
-signoff: views
+# The views follow the sign-off run, so that they take the parasitics that it timed.
+signoff: $(GDS_STAMP)
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory final-checks scan-shift reset-x || status=1; exit $$status
+	  $(MAKE) --no-print-directory handoff final-checks scan-shift reset-x || status=1; exit $$status
 
 # Pictures of the placed and the final layout
 flow-image: place

@@ -1,0 +1,244 @@
+Pollux-PFE integration
+======================
+
+``pollux_pfe`` is delivered to the top as one flat hard block in ASAP7. It routes its signals on M1 to M7,
+carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and leaves every third M7 track
+free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
+250 MHz, two resets that assert asynchronously, and eight scan chains.
+
+Figures marked *run 16* were read from the views of the run 16 layout (the frozen RTL rebuilt from the clock
+tree on, die 172.828 x 274.125 um), which is not signed off. They will be replaced by those of the release run.
+
+Views
+-----
+
+``make handoff`` builds every view from the final layout into ``build/flow/handoff`` (``make signoff`` runs
+it too). ``make handoff-readings`` then reads the views back as a top would and prints what they say.
+
+============================== ===========================================================================
+File                           Contents
+============================== ===========================================================================
+``pollux_pfe.gds``             The layout, with empty SRAM cells (see *Known limits*)
+``pollux_pfe.lef``             Abstract: pins, M7 metal drawn exactly, every other layer in use closed
+``pollux_pfe.slow.lib``        Timing model at SS, 0.63 V, 100 C
+``pollux_pfe.typical.lib``     Timing model at TT, 0.70 V, 25 C
+``pollux_pfe.fast.lib``        Timing model at FF, 0.77 V, 0 C
+``pollux_pfe.v``               Netlist of the layout, without taps, fillers and decaps
+``pollux_pfe.spef``            Parasitics that sign-off extracted from the same layout and timed
+``pollux_pfe.func.sdc``        Functional constraints as read on the layout, port budgets resolved
+``pollux_pfe.shift.sdc``       Scan shift constraints, likewise
+``pollux_pfe.pins``            Pin order by edge, with layer and centre
+``pollux_pfe.chains``          Scan chains: clock, length, first and last flop
+``ORIGIN``, ``SHA256SUMS``     The sign-off run whose extraction the SPEF is, and a checksum of each view
+============================== ===========================================================================
+
+Each timing model is written in a session of its own with only that corner's libraries loaded, from
+constraints without driving cells, on sign-off's parasitics. ``make handoff`` takes the SPEF from the last
+whole sign-off run if that run read the same DEF, and otherwise runs sign-off's parasitics check alone on
+it (about 5 minutes), whose extraction is the same line for line. ASAP7 has one set of extraction rules, so
+the one SPEF serves every corner. The models cover the functional mode. For scan shift, time the netlist with
+its SPEF and ``pollux_pfe.shift.sdc``. Both SDC files name register clock pins inside the block as the
+reference of each port budget, so they time the block's own netlist and are no constraints for the top.
+
+The ten SRAMs (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_64x256``) have a typical timing view only.
+Every path that starts or ends at an SRAM uses that view at all three corners, with a 10 % derate on the
+SRAMs in the block's sign-off, and the block's power and supply drop rest on the power that their views and
+the sign-off configuration state. Treat these figures as estimates.
+
+Clocks
+------
+
+================ ========== ======================== ==========================================================
+Clock            Period     Shift period             Notes
+================ ========== ======================== ==========================================================
+``clk_core``     909 ps     10 ns                    Every unit but the register port half
+``clk_reg``      4.0 ns     10 ns                    Register port, asynchronous to ``clk_core``
+================ ========== ======================== ==========================================================
+
+Both clocks come from the top and enter on the south edge. The block was signed off with 27 ps of setup and
+8 ps of hold uncertainty on each. The crossings between the two clocks are inside the block, so you need
+no relation between them.
+
+The port budgets below count from the mean clock arrival at the block's registers. Balance the registers of
+the top that talk to the block to that arrival. The models also carry a clock tree path for each clock pin,
+whose late value lies above the mean: a tree builder that balances to it places your registers later than
+the budgets assume, which takes that difference from every input budget and adds it to every output budget.
+
+=========== ============ ======================= ======================= ======================= =============
+Clock       Corner       Mean register arrival   Tree path in the model  Sign-off, BUFx4 driver  Clock pin
+=========== ============ ======================= ======================= ======================= =============
+clk_core    slow         295.6 ps                206.0 to 328.4 ps       313.6 ps                10.65 fF
+clk_core    typical      224.5 ps                157.7 to 249.2 ps       234.3 ps                10.74 fF
+clk_core    fast         182.9 ps                129.1 to 203.1 ps       188.6 ps                10.88 fF
+clk_reg     slow         69.1 ps                 66.7 to 71.3 ps         77.8 ps                 5.69 fF
+clk_reg     typical      53.9 ps                 51.8 to 55.8 ps         58.0 ps                 5.78 fF
+clk_reg     fast         44.5 ps                 42.6 to 46.3 ps         46.4 ps                 5.92 fF
+=========== ============ ======================= ======================= ======================= =============
+
+The mean arrival and the model's tree path are read at a 20 ps transition on the clock pin with no driver,
+as the models see it. The sign-off column adds the BUFx4 driver that the block's constraints put on each
+port (run 16). The registers on port paths lie within 12 ps of the mean at every corner, and the clock skew
+over all registers is 43 ps (run 16 sign-off).
+
+Resets
+------
+
+=================== ======================= ==============================================================
+Reset               Minimum length          Release
+=================== ======================= ==============================================================
+``rst_core_n``      4 ``clk_core`` cycles   Through a two-stage synchronizer in ``clk_core``. The core leaves reset two ``clk_core`` edges after the rise, and ``flt_ready``, ``rx_tready`` and ``db_ready`` are high in the next cycle.
+``rst_reg_n``       4 ``clk_reg`` cycles    Through two-stage synchronizers: in ``clk_reg`` for the register port, and in ``clk_core`` for the core half of the register handshake.
+=================== ======================= ==============================================================
+
+Both resets are active low and assert asynchronously. The ready and valid outputs of the core fall as soon
+as ``rst_core_n`` falls. No order of release is required, and neither release needs to be aligned to a
+clock edge. At power-up, assert both and hold them for the longer of the two lengths. ``rst_core_n`` does
+not reset the register port, so an access that waits through a core reset is performed afterwards. Drop
+``reg_req`` while ``rst_reg_n`` is low, or the request is taken again after the reset. The receive pipeline
+must restart every slot's epoch at zero whenever ``rst_core_n`` resets the block.
+
+The block bounds the path from each reset pin to its synchronizers to one core period, so the top only needs
+a glitch-free reset net. In scan mode the synchronizers are bypassed, and both resets must be held high
+while the chains shift.
+
+Port budgets
+------------
+
+A budget is the part of the period that the top may spend outside the block, counted from the mean register
+arrival. For an input it holds the top's clock-to-output, wires and driver up to the pin. For an output it
+holds the wires, any logic and the setup time of the capturing register after the pin. Every port also
+keeps a hold check with no delay outside the block, so the top needs no hold delay of its own on a port
+path whose register is clocked at the mean arrival. The block was signed off with a BUFx4_ASAP7_75t_L
+driving each input and 10 fF on each output.
+
+============================== ======= ========== ========== ============= ============= =============
+Interface                      Edge    Clock      Budget     Input margin  Output margin Hold, fast
+============================== ======= ========== ========== ============= ============= =============
+Fault intake ``flt_``          north   clk_core   320 ps     301.2 ps      114.6 ps      46.9 ps
+Receive stream ``rx_``         west    clk_core   365 ps     66.4 ps       149.4 ps      41.8 ps
+Replay stream ``rpl_``         west    clk_core   365 ps     110.3 ps      131.7 ps      43.5 ps
+Scheduler ``sch_``             east    clk_core   410 ps     66.7 ps       125.0 ps      50.2 ps
+Responder ``rsp_``             east    clk_core   410 ps     68.6 ps       139.4 ps      50.2 ps
+Event-ring writes ``axi_``     north   clk_core   455 ps     170.7 ps      108.2 ps      42.3 ps
+Doorbell ``db_``               north   clk_core   455 ps     198.5 ps      111.9 ps      50.3 ps
+Register port ``reg_``         south   clk_reg    2.0 ns     1639.0 ps     1688.2 ps     14.1 ps
+Scan inputs, chains 0 to 6     south   clk_core   454.5 ps   187.3 ps                    43.0 ps
+Scan input, chain 7            south   clk_reg    2.0 ns     1887.3 ps                   16.5 ps
+============================== ======= ========== ========== ============= ============= =============
+
+The margins are what the models leave beyond each budget at the slow corner, at the worst port of the
+interface, with no driver on the inputs, 10 fF on the outputs and the top's registers at the mean arrival
+above. The hold column is the least hold margin of either direction at the fast corner (run 16). The scan
+outputs carry only a bound of one core period in the functional mode, and ``scan_en`` and ``scan_mode``
+must be held at 0 there.
+
+Some ports carry nothing. The outputs that the interface fixes (``axi_awaddr[4:0]``, ``axi_awlen``,
+``axi_awburst[1]``, ``axi_awsize[1]``, the zero bits of ``axi_wdata``, and bits 39:38 and 63:52 of ``sch_data``
+and ``rsp_data``) have no arc in the models, 131 in all. The block ignores ``db_data[63:16]``,
+``reg_addr[1:0]`` and the reserved bits of ``flt_data``.
+
+Receive pipeline
+----------------
+
+The receive pipeline of the NIC drives ``flt_`` and ``rx_`` and takes ``rpl_``, and the block's hold and
+replay are correct only if it keeps the rules of *Pollux-PFE interface*, sections *Receive stream* and
+*Diversions and epochs*:
+
+* A packet has 2 to 128 beats. Every beat but the last has all 32 bytes valid, and the last has bytes 0 to
+  ``k-1`` valid.
+* After each resume request of a slot, once it has stopped diverting that slot's packets for that fault, it
+  sends one end-of-diversion marker: a one-beat transfer that starts a packet, with ``rx_tkeep`` all zero,
+  ``rx_tuser[7:0]`` the slot and ``rx_tuser[11:8]`` the epoch of the request (``sch_data[51:48]`` or
+  ``rsp_data[51:48]``).
+* It keeps a 4-bit epoch per slot, zero after every core reset, and sets it to the epoch of each resume
+  request that it takes for the slot. Each fault record carries in ``flt_data[156:153]`` the epoch that the
+  slot had when its packet was diverted.
+* A slot's records reach ``flt_`` in the order in which it made them, and its markers and packets reach
+  ``rx_`` in theirs.
+* After it sends the marker of epoch ``e`` for a slot, it sends no fault record of that slot with epoch
+  ``e - 1`` (modulo 16) until the first packet that it diverted after that marker has come back on the replay
+  stream. This binds only a slot that faults fifteen more times while its replay is held up, for example
+  while ``rpl_gnt`` stays low.
+
+``rpl_gnt`` is read only while ``rpl_req`` is high, and the first beat of a granted packet is presented in
+the second cycle after the grant cycle.
+
+Floorplan and supply
+--------------------
+
+================ ======= ======= ======== ===============================================================
+Edge             Layer   Pins    Order    Interfaces
+================ ======= ======= ======== ===============================================================
+west             M4      648     S to N   ``rx_`` (323), ``rpl_`` (325)
+north            M5      634     W to E   ``flt_`` (194), ``db_`` (66), ``axi_`` (374)
+east             M4      132     S to N   ``sch_`` (66), ``rsp_`` (66)
+south            M5      97      W to E   clocks, resets, ``scan_`` (18), ``reg_`` (75)
+================ ======= ======= ======== ===============================================================
+
+``pollux_pfe.pins`` gives each pin's position. The abstract closes M1 to M6, M8 and M9 over the whole block
+(the M9 supply pins excepted) and draws the block's M7 metal exactly.
+
+Every third M7 track, at x = 0.016 + 0.192 k um from the block's west edge (k = 0 to 899), is kept free of
+the block's metal over the full height, and is yours for buses that cross the block north to south. Place
+the block so that its origin lies 0.016 um west of one of your M7 tracks, or these tracks fall between
+yours. In run 16, 1,049 of the 2,700 M7 tracks were free from edge to edge, all 900 kept tracks among them.
+
+========== ====== ============ ========== ==================================== ======================
+Net        Layer  Straps       Width      Centres                              Extent
+========== ====== ============ ========== ==================================== ======================
+VDD        M9     31, upright  1.6 um     x = 6.052 + 5.4 k um                 y = 2.151 to 271.899
+VSS        M9     31, upright  1.6 um     x = 8.752 + 5.4 k um                 y = 2.151 to 271.899
+VDD        M8     26, across   1.6 um     y = 2.96 + 10.616 k um               x = 2.165 to 168.875
+VSS        M8     26, across   1.6 um     y = 5.66 + 10.616 k um               x = 2.229 to 171.552
+========== ====== ============ ========== ==================================== ======================
+
+The M9 straps are the supply pins, and the M8 straps lie under them inside the block (run 16). The block's
+static drop was judged with its supply fed from a flip-chip bump array over the block: 6 by 8 bumps at
+31.2 um across and 34.4 um along, VDD and VSS alternating as on a checkerboard, so that no point of the core
+is more than 42 um from a bump of either rail. Each bump lands as a 16 um pad on the M9 straps below it and
+feeds every strap of its net under the pad at points 2 um apart (544 points for VDD, 512 for VSS). Your grid
+must deliver the supply to the M9 straps at least that densely, and its own drop adds to the block's.
+
+============== =========== ================================================ ==========
+Rail           Limit       Block's static drop                              Run
+============== =========== ================================================ ==========
+VDD            3 %         1.49 % (10.4 mV), at (136.1, 252.5) um           run 16
+VSS            3 %         1.79 % (12.5 mV), at (7.4, 2.7) um               run 16
+============== =========== ================================================ ==========
+
+The drop is at the typical corner on the testbench's workload, 89.6 mW in all (67.1 mW of it in the SRAMs,
+an estimate).
+
+Scan
+----
+
+========== ===================================== ============ ==========================
+Chain      Ports                                 Clock        Length (run 16)
+========== ===================================== ============ ==========================
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``   clk_core     2,307 or 2,308 flops each
+7          ``scan_in[7]``, ``scan_out[7]``       clk_reg      79 flops
+========== ===================================== ============ ==========================
+
+Shift at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1 and both resets held high. Each chain
+inverts, because its flip-flops have an inverting output. In shift, every port has half the shift period on
+each side. The chains are stitched by location after placement, so their order and length change with each
+layout: ``pollux_pfe.chains`` gives them for the views that you have.
+
+Known limits
+------------
+
+* The run 16 layout is not signed off: ``axi_awaddr[38]`` and ``axi_awaddr[54]`` reach logic with no buffer
+  behind their pins. Use its views for trials only.
+* The run 16 netlist predates the record epoch. It ignores ``flt_data[191:153]`` and does not skip the join
+  of a late record, so a second resume of one diversion can still release a packet of a new fault early.
+* The run 16 netlist still has one allocation fault: when every hold-buffer cell or every fault-table entry is
+  in use, the allocation candidate loses its position, and after two are freed in one cycle the block takes
+  another one than the interface specifies (in the testbench's workload, ``rpl_req`` then rose a cycle late).
+  The fix goes in as an ECO.
+* The epoch limit under *Receive pipeline* is not checked by the block.
+* The SRAMs' timing and power views are typical only, so every figure that rests on them is an estimate.
+* The kit gives the SRAMs no layout. Their cells in ``pollux_pfe.gds`` are empty, and sign-off took them
+  as black boxes with the pins of their LEF, so your GDS merge must supply their layout or keep them as
+  black boxes.
+* The timing models cover the functional mode. Their writer leaves out path exceptions with ``-to`` or
+  ``-through``, such as the bound on the scan outputs, so a model can be tighter than the block.

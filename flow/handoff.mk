@@ -1,0 +1,80 @@
+# Hand-off views for the top
+
+HANDOFF         := $(FLOW_BUILD)/handoff
+HANDOFF_WORK    := $(FLOW_BUILD)/handoff_work
+HANDOFF_PREFIX  := $(HANDOFF)/$(DESIGN_TOP)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_EXTRACT := $(FLOW_BUILD)/handoff_signoff
+
+.PHONY: handoff handoff-readings
+
+# Liberty of one corner, $(1), in a session of its own
+define handoff_lib
+	STAGE_VIEWS=lib STAGE_CORNER=$(1) STAGE_SDC=$(HANDOFF_WORK)/func.model.sdc STAGE_SPEF=$(HANDOFF_PREFIX).spef \
+	  STAGE_LIBS="$(call corner_libs,$(CORNER_$(1)))" \
+	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_PREFIX)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	@grep -h "^Views:" $(HANDOFF_WORK)/$(1).log
+
+endef
+
+# Constraints of one mode, $(1), as read on the slow corner
+define handoff_sdc
+	STAGE_VIEWS=sdc STAGE_SDC=constraints/$(1).sdc STAGE_SPEF=$(HANDOFF_PREFIX).spef \
+	  STAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
+	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_PREFIX),$(1)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	@grep -h "^Views:" $(HANDOFF_WORK)/$(1).log
+
+endef
+
+# GDS, abstract, Liberty at each corner, netlist with sign-off's SPEF, SDC of each mode, pin order and scan chains.
+# The SPEF is the one that sign-off timed: the last whole run's, if it read this DEF, or else that of a run of the
+# parasitics check alone on it. The kit has one set of extraction rules, so every corner's SPEF is the same.
+handoff: $(GDS_STAMP)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: parasitics of $(FLOW_BUILD)/final.def from sign-off"
+	$(PYTHON) scripts/signoff_extraction.py $(HANDOFF_SIGNOFF) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
+	  || $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
+	  || { signoff run $(CONFIG) --only parasitics --out $(HANDOFF_EXTRACT) > $(HANDOFF_EXTRACT).log 2>&1; \
+	       $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt; } \
+	  || { cat $(HANDOFF_WORK)/origin.txt; tail -20 $(HANDOFF_EXTRACT).log; exit 1; }
+	cat $(HANDOFF_WORK)/origin.txt
+	spef=$$(sed -n 's/^spef //p' $(HANDOFF_WORK)/origin.txt) && \
+	  cmp $$spef $$(dirname $$spef)/TT.spef && cmp $$spef $$(dirname $$spef)/FF.spef && cp $$spef $(HANDOFF_PREFIX).spef
+
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func.model.sdc
+	$(foreach corner,$(REPORT_CORNERS),$(call handoff_lib,$(corner)))
+	$(foreach mode,$(MODES),$(call handoff_sdc,$(mode)))
+
+	STAGE_VIEWS=layout STAGE_LIBS= $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_WORK)/$(DESIGN_TOP)) \
+	  > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+	@grep -h "^Views:" $(HANDOFF_WORK)/layout.log
+	mv $(HANDOFF_WORK)/$(DESIGN_TOP).v $(HANDOFF_WORK)/$(DESIGN_TOP).pins $(HANDOFF)/
+	$(PYTHON) scripts/abstract_m7.py $(HANDOFF_WORK)/$(DESIGN_TOP).closed.lef $(HANDOFF_WORK)/$(DESIGN_TOP).exact.lef $(HANDOFF_PREFIX).lef
+
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_PREFIX).gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_PREFIX).chains
+	{ echo "Parasitics"; sed 's/^/  /' $(HANDOFF_WORK)/origin.txt; } > $(HANDOFF)/ORIGIN
+	cd $(HANDOFF) && sha256sum $(DESIGN_TOP).* > SHA256SUMS
+	ls -l $(HANDOFF)
+
+# Netlist and SPEF read back at one corner, $(1), with the mean clock arrival there
+define handoff_readback
+	HANDOFF_PREFIX=$(HANDOFF_PREFIX) HANDOFF_TOP=$(DESIGN_TOP) HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(HANDOFF_SLEW) \
+	  HANDOFF_LIBS="$(call corner_libs,$(CORNER_$(1)))" sta -no_splash -exit scripts/read_handoff_spef.tcl \
+	  > $(HANDOFF_WORK)/readback.$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/readback.$(1).log; exit 1; }
+	@grep -h "^Readback" $(HANDOFF_WORK)/readback.$(1).log
+
+endef
+
+# What the views say when read as the top reads them: arcs against the port budgets, clock pins, pins by edge
+# and layer, supply pins, free M7 tracks, and the netlist with its SPEF
+HANDOFF_SLEW := 20
+handoff-readings:
+	$(foreach corner,$(REPORT_CORNERS),$(call handoff_readback,$(corner)))
+	$(PYTHON) scripts/read_handoff.py --views $(HANDOFF) --top $(DESIGN_TOP) --def $(FLOW_BUILD)/final.def --slew $(HANDOFF_SLEW) \
+	  --arrivals $(foreach corner,$(REPORT_CORNERS),$(HANDOFF_WORK)/readback.$(corner).log) \
+	  --signoff $$(sed -n 's/^run \([^ ]*\) .*/\1/p' $(HANDOFF_WORK)/origin.txt) > $(HANDOFF_WORK)/readings.txt \
+	  || { cat $(HANDOFF_WORK)/readings.txt; exit 1; }
+	cat $(HANDOFF_WORK)/readings.txt
