@@ -71,7 +71,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The resets assert asynchronously and are released through a synchronizer, so they get the crossing bound.
-# A zero delay on each reset's own clock gives the synchronizers' data pins, which the reset also feeds, a launch.
+# A zero delay on each reset's own clock gives its paths a launch: the reset pins of its synchronizer, and for
+# rst_reg_n also the data pins of the two plain synchronizers of the register handshake.
 # The delay counts from the ideal edge, not from the tree: a reset has no clock at its source, and a reference
 # pin would spend the tree's insertion delay out of the bound.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
@@ -86,5 +87,7 @@ set_input_delay {*}[at_mean_arrival clk_core] -max [expr {$core_period / 2.0}] [
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival clk_reg] -max [expr {$reg_period / 2.0}] [get_ports {scan_in[7]}]
 set_input_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports {scan_in[7]}]
+
+# The scan outputs carry nothing in this mode: they keep a bound of one core period and no hold check.
 set_max_delay $core_period -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

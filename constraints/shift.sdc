@@ -19,8 +19,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds both resets released while it shifts. Their paths through the reset gating of the
-# ready and valid outputs are timed in the functional mode, and at half the period on each side they could not meet here.
+# The tester holds both resets released while it shifts. In scan mode each reset reaches the ready and valid
+# outputs through the synchronizer's bypass and the output gating. That path is timed in the functional mode, and
+# with half the shift period at each end it would have no time left here.
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 # Drivers and loads
@@ -38,7 +39,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
-# Set a group of ports to half the shift period
+# Set a group of ports' input and output budget against the mean clock arrival
 proc set_port_budget {clock budget ports} {
   set edge [at_mean_arrival $clock]
   if {![llength [get_ports $ports]]} {
@@ -64,7 +65,7 @@ set_port_budget clk_core $port_delay {scan_out[0] scan_out[1] scan_out[2] scan_o
 # clk_reg ports
 set_port_budget clk_reg $port_delay {reg_* scan_in[7] scan_out[7]}
 
-# Bound the paths between the asynchronous clocks to one core period, as in the functional mode.
+# Bound the paths between the two clocks to one shift period, and drop their hold checks, as in the functional mode.
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -54,8 +54,11 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
-# Placement
+# Placement, with the ports buffered and kept by a hook ahead of global placement
 export PLACE_DENSITY     = 0.55
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL   = $(PROJECT_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS       = 8

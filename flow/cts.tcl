@@ -31,8 +31,10 @@ if {![llength $leaves]} {
   error "clk_core has no buffered leaf nets"
 }
 
-# Hang each SRAM clock pin on a buffer of its own beside the nearest leaf buffer, driven from the same net,
-# so that the SRAM is clocked at the depth of its neighbouring registers without loading their leaf.
+# Hang each SRAM clock pin on a buffer of its own, driven from the net one stage above the nearest leaf buffer,
+# so that the SRAM is clocked one buffer stage ahead of the registers around it. Its inputs then meet the SRAM's
+# 50 ps hold check with fewer hold buffers, and its read data gains the same time. The write inputs can spare it:
+# their worst setup slack after the tree fell from 76 to 33 ps.
 set index 0
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
@@ -48,25 +50,32 @@ foreach name $::sram_clock_pins {
       set best_distance $distance
     }
   }
+  set source [[$best findITerm A] getNet]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clk_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {$pin_x - $width - round(2 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s joins beside %s, %.1f um from its pin" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s joins %s above %s, %.1f um from its pin" $name [$source getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
 global_connect
 detailed_placement
 
-source [file join [file dirname [info script]] scan_reorder.tcl]
-
-# Repair on the propagated clocks
+# Reorder the chains on the propagated clocks, then repair. The constraints are read on estimated wires, so that
+# the port budgets count from the tree's mean arrival with wires, and the estimate is taken again for their loads.
+estimate_parasitics -placement
 source [file join [file dirname [info script]] read_constraints.tcl]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

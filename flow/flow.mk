@@ -45,7 +45,11 @@ EQUIV_LIBS      := $(call corner_libs,SS)
 
 # Barred cells: DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
-LAYOUT_DONT_USE := $(SYNTH_DONT_USE)
+
+# The layout bars the same but the HB delay cells, which *xp* also matches, so that hold repair can pad with them:
+# HB3 and HB4 give 21 and 29 ps at the fast corner, BUFx3 and BUFx4 of the same areas 10 and 16 ps.
+LAYOUT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                   O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 ifndef synth_run
 include tools/tools.mk
@@ -73,9 +77,9 @@ SHELL := /bin/bash
 
 SYNTH_HASH := $(call content_hash,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/m7_keepout.tcl,$(SYNTH_HASH) $(LAYOUT_DONT_USE))
-PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
+PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl,$(PLACE_HASH))
-GRT_HASH := $(call content_hash,flow/route.mk,$(CTS_HASH))
+GRT_HASH := $(call content_hash,flow/route.mk tools/grt_repair.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.mk tools/route_repair.tcl,$(GRT_HASH))
 GDS_HASH := $(call content_hash,flow/route.mk flow/final_prepare.tcl flow/write_views.tcl,$(ROUTE_HASH))
 
@@ -87,7 +91,7 @@ GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
 
-.PHONY: synth size floorplan place cts grt route gds views final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image
+.PHONY: synth size floorplan place cts grt route gds views final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -202,6 +206,11 @@ flow-image: place
 	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/place STAGE_IMAGE=$(abspath $(FLOW_BUILD))/place.png \
 	  openroad -exit -no_init flow/save_image.tcl \
 	  > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
+
+# Floorplan by unit and routing of the final layout, two small pictures
+layout-pictures: $(GDS_STAMP)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_pictures.py --def $(FLOW_BUILD)/final.def \
+	  --gds $(FLOW_BUILD)/final.gds --lef-dir $(PLATFORM_COPY)/lef --out $(FLOW_BUILD)/layout
 
 final-image: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/final STAGE_IMAGE=$(abspath $(FLOW_BUILD))/final.png \

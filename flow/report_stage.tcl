@@ -10,23 +10,32 @@ foreach lib $::env(STAGE_LIBS) {
 }
 read_db $database
 
-# Constraints of the mode, with the port budgets on the built tree
+# Parasitics: extracted once routed, from the guides after global routing, else estimated with clock wires on M5
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(STAGE_PARASITICS) eq "guides"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  read_guides [file join [file dirname $database] route.guide]
+} elseif {$::env(STAGE_PARASITICS) ne "extract"} {
+  set_wire_rc -clock -layer M5
+}
+proc stage_parasitics {} {
+  if {$::env(STAGE_PARASITICS) eq "extract"} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } elseif {$::env(STAGE_PARASITICS) eq "guides"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+stage_parasitics
+
+# Constraints of the mode, read on the wires as sign-off reads them: the port budgets count from the mean clock
+# arrival of the built tree, and its reference register, picked without wires, was up to 5 ps off at the fast
+# corner. The parasitics are taken again so that the constraints' output loads count.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-
-# Parasitics: extracted once routed, from the guides after global routing, else estimated with clock wires on M5
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(STAGE_PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} elseif {$::env(STAGE_PARASITICS) eq "guides"} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  read_guides [file join [file dirname $database] route.guide]
-  estimate_parasitics -global_routing
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+stage_parasitics
 
 # Slack summary
 set name "$prefix.$mode.$corner"

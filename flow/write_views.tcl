@@ -11,6 +11,10 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $prefix.v
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
   }
 }
