@@ -283,7 +283,7 @@ reason = "doorbell bits 63:16, fault record bits 191:153 (reserved) and register
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops replace the plain ones after the floorplan, are stitched by location after global placement and again in the clock tree's order after the tree; the RTL ties scan_out low"
 
 # Crossings
 [[crossing]]
