@@ -20,6 +20,8 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 14  2026-12-24 84c25f3 GDS, power stopped      +32.3    0          +9.1      0 (133 edges over adjusted) 0      25,206
 15  2026-12-24 221bf0a sign-off                +40.0    0          +10.0     0 (77 edges over adjusted)  0 (0)  24,613
 16  2026-12-24 39e33ac sign-off                +45.3    0          +9.5      not read                    0 (0)  -
+17  2026-12-24 fcf8234 sign-off (clean)        +63.2    0          +7.5      0 (124 edges over adjusted) 0 (0)  24,635
+18  2026-12-24 5f404c0 GDS, rebuilds A to F    +42.7    0          +3.5      0 (8 to 24 edges over adj.) 0      24,240
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -27,7 +29,8 @@ DRC counts the router's violations, with sign-off's deck markers in parentheses 
 Records: run 1 (reset constraint, hold margin), run 2 (scan paths and hold buffers, with runs 3 and
 4), run 5 (shorts between the hold-buffer halves), run 6 (hold after routing), run 8 (the first
 whole sign-off), run 9 (the second), run 11 (the power grid for the static drop, with runs 12 to 14)
-run 15 (the sign-off of the frozen RTL) and run 16 (its rebuild). Run 2's area and run 1's are those after placement, since
+run 15 (the sign-off of the frozen RTL), run 16 (its rebuild), run 17 (the first ``make signoff`` from a
+clean checkout), run 18 (port and hold buffers) and run 19 (the sign-off of the current RTL). Run 2's area and run 1's are those after placement, since
 the tree step reports none. From run 11 on, the area is the final report's design area (cells and
 SRAMs, without fill), and the overflow is that at the end of global routing.
 

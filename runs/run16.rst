@@ -25,3 +25,8 @@ port_buffers                 passed           2 ports
 Run 15 had every port buffered. The two AXI address outputs lost their buffers somewhere between the tree
 stage and the final database of this rebuild; which repair step removed them has not been read. The item
 stands in the pending list. Global-route overflow was not read for this run.
+
+Run 18 read the stage DEFs of this run: the constraint change had in fact started the rebuild at synthesis
+(its functional constraints are a synthesis input), and the two buffers were lost during placement, where
+timing-driven placement turned them into inverter pairs that the setup repair then folded into AND3 gates.
+The fix and its figures are in the record of run 18.
