@@ -31,12 +31,19 @@ Agent               Behaviour
 =================== ==========================================================================================
 Fault source        Offers queued records back to back and holds each until ``flt_ready``. Records on one page
                     share ``mkey[31:8]`` and ``va[51:12]``, with random bits elsewhere. Each slot's PSNs count
-                    up from a random start over the full 24 bits.
+                    up from a random start over the full 24 bits. A record carries the slot's epoch as the
+                    receive pipeline knows it (the epoch of the slot's last resume request that the bench has
+                    seen, zero after a core reset), taken when the record is made, that is when its packet is
+                    diverted. In the workload one in ten second records of a diversion is held back for 60 to
+                    600 cycles, so that most of them reach the block after the diversion's resume. A slot's
+                    records still leave in the order in which they were made.
 Receive source      Sends packets of 2 to 128 beats and end-of-diversion markers. Beat data is a hash of the
                     packet and beat number, so a replayed beat is checked without storing it. It owes one
                     marker, with the request's epoch in ``rx_tuser[11:8]``, for every resume request that it
                     sees, and sends it after a delay, or at once when the slot faults again, so that the new
-                    fault's packets follow it. A few runs also send markers that answer no request.
+                    fault's packets follow it. A slot does not fault again with epoch ``e - 1`` while its
+                    marker of epoch ``e`` waits in the block. A few runs also send markers that answer no
+                    request.
 Replay sink         Grants ``rpl_req`` at random, after a fixed number of cycles, or never, and drives
                     ``rpl_tready`` at random.
 Resume sinks        Drive ``sch_ready`` and ``rsp_ready`` at random.
@@ -64,8 +71,10 @@ Descriptors                            Each names a record that was offered and 
                                        whose previous fault was acknowledged. Its address is on the ring.
 Resume requests                        Each names an acknowledged fault, on the right link, for a record of
                                        that page taken between the fault's allocation and its
-                                       acknowledgement, and never twice for one record. Its epoch is the
-                                       number of the slot's resume requests since the core reset, modulo 16.
+                                       acknowledgement, and never twice for one record. The record must be
+                                       the first of its diversion to be taken, and its epoch one less than
+                                       the request's. The request's epoch is the number of the slot's resume
+                                       requests since the core reset, modulo 16.
 Replay latency                         At most 5 cycles from the grant to the first beat's ``rpl_tvalid``,
                                        and no beat without a grant.
 Valid until ready                      ``rpl_``, ``sch_``, ``rsp_``, write address and write data hold their
@@ -79,21 +88,31 @@ Drained state                          At the end of every run, once all traffic
                                        ``FAULTS``, ``COALESCED``, ``STALE_ACKS``, ``JOINS_SKIPPED``,
                                        ``RESUMED``, ``REPLAYED``, ``PRODUCER`` and ``AXI_ERRORS`` equal the
                                        bench's own counts, ``STRAY_MARKERS`` lies within the bench's bounds,
-                                       and every held packet has been replayed.
+                                       and every held packet has been replayed. ``JOINS_SKIPPED`` counts
+                                       every record that was not the first of its diversion, and each first
+                                       record has had exactly one resume request.
 ====================================== =====================================================================
+
+Only the first record of a diversion lists its slot. Any later record of the same diversion is skipped,
+because the slot is still listed or, for a late record, because the walk has already read the slot. The
+bench tells them apart by the number of resume requests that it had seen when it made each record, so it
+knows at the intake which records will be resumed.
 
 A marker leaves no trace at the ports, so the bench infers when the replay engine reaches it. The marker at
 the head of a resumed slot's list, with no packet ahead of it, has been reached once the round-robin choice
 of a later packet passes the slot, or once replay has been idle for longer than every listed marker could
-take. A marker is stray for certain when the slot was resumed again, or took a new record, before the marker
-was linked. When a record of the slot arrives while the marker may still wait, the outcome depends on the
-cycle and the bench counts it only in the upper bound of ``STRAY_MARKERS``. The model decides the exact value.
+take. A marker is stray for certain when the slot was resumed again, or took the first record of a new
+diversion, before the marker was linked. It is also stray for certain when a new resume request of the slot
+appears while a packet ahead of the marker has not started on ``rpl_``, because the walk read the slot
+before the replay engine could reach the marker. When the first record of a new diversion arrives while the
+marker may still wait, the outcome depends on the cycle and the bench counts it only in the upper bound of
+``STRAY_MARKERS``. The model decides the exact value.
 
 Test plan
 ---------
 
 Each run is named by its ``+test=`` plusarg. The review items are those of the design review (*Design
-review*), and the open point is the one that the protocol models raised (*Pollux-PFE protocol models*).
+review*), including the cases M1 to M3 that the protocol models found (*Protocol models*).
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +125,13 @@ review*), and the open point is the one that the protocol models raised (*Pollux
      - Receive bursts at one beat per cycle from 64 slots, records in bursts of up to 16 with back-to-back hits
        on one page, a host that keeps at most 24 faults outstanding, random grants and ready signals, write
        errors, a ring that moves during the run, random register reads, stray markers and repeated doorbells.
-       Now and then a slot faults again before its marker has arrived.
-     - R3
+       Now and then a slot faults again before its marker has arrived, and a second record of a diversion is
+       held back until after its resume (76 late records in the run with the model in place of the design).
+     - R3, M3
    * - ``coalesce``
      - Back-to-back misses on distinct pages with many, two, one and no free entries, and an entry freed in
-       each cycle around a burst of misses.
+       each cycle around a burst of misses. Then four times a full table, from which an entry above the last
+       allocation and one below it are acknowledged, followed by two misses.
      - R1, case 2
    * - ``qp_order``
      - A packet and a record of one slot in one cycle and in either order, packets of a slot during its replay,
@@ -123,6 +144,8 @@ review*), and the open point is the one that the protocol models raised (*Pollux
      - R3
    * - ``ack_race``
      - A record on an acknowledged page in each cycle from two before the doorbell to the end of the walk.
+       Then, for every entry in turn, a record on its page in the first cycle after its close, which must
+       miss. In the first loop the entries acknowledged before such a record all have odd indexes.
      - R4
    * - ``reg_reset``
      - Each reset alone in each cycle of a register write, at its minimum length, an access in the first cycle
@@ -132,7 +155,8 @@ review*), and the open point is the one that the protocol models raised (*Pollux
      - R5, case 4
    * - ``pair_conflict``
      - Grants delayed by 0 to 7 cycles against back-to-back writes on the same pairs, including 9-beat packets
-       followed by the next packet's first cell, in buffers fragmented three ways.
+       followed by the next packet's first cell, in buffers fragmented three ways. Then, after a reset each
+       time, every cell in use and two cells freed in one cycle, for eight grant delays.
      - R6, case 5
    * - ``reset_phase``
      - Each reset asserted in mid-traffic at several phases of its cycle, and both together, from a random
@@ -144,8 +168,9 @@ review*), and the open point is the one that the protocol models raised (*Pollux
      - R8
    * - ``late_packet``
      - Packets that arrive in each cycle around a slot's last replay while it is resumed, and then the end-of-
-       diversion marker.
-     - case 3
+       diversion marker. Then a second record of one diversion, offered 0 to 60 cycles after the first
+       fault's doorbell, and the slot's next fault behind the first marker.
+     - case 3, M3
    * - ``full_table``
      - 31 entries in use, one acknowledged with 40 listed slots while ``rpl_gnt`` is withheld. The walk must
        finish and free the entry. Then every slot from 0 to 255 in eight rounds of 64 slots on one page,
@@ -158,8 +183,59 @@ review*), and the open point is the one that the protocol models raised (*Pollux
        the new fault follows the marker, while the new record waits at ``flt_`` until the hold has ended or
        arrives in each cycle around it. The old marker is held back on ``rx_`` until the new fault has been
        walked, and a new packet must still be replayed. Also markers of another epoch between a resumed
-       slot's packets, and markers for free slots.
-     - open point of the protocol models
+       slot's packets, and markers for free slots. Last, twice, a marker that waits while its slot is resumed
+       fifteen more times.
+     - M1, M2
+
+The sequences for the allocation candidates, the late-record rule and the epoch limit are these. Each is a
+task of the bench, named here, and its run must end with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Sequence
+     - Run
+     - What must happen
+   * - ``double_release``
+     - ``pair_conflict``
+     - After a reset the cells are taken in order, so the early slot holds cells 0 to 9, the held slot 10 to
+       123 and the late slot 124 to 127. The early slot's packets are replayed, the held slot refills cells 0
+       to 8, and a marker for a free slot takes cell 9, the last free one. The marker follows the grant of
+       the late slot's first packet by 0 to 7 cycles. With a delay of 5 the read that frees cell 124 falls in
+       the marker's R1, where cell 9 is freed, so the next candidate must be 124 (the first free cell after
+       9), not 9. The five packets that follow land on other memory pairs if the choice is wrong, and the
+       replay of the late slot's next packets moves by a cycle.
+   * - ``full_table_release``
+     - ``coalesce``
+     - Entries on both sides of the last allocation are freed from a full table, and the misses that follow
+       take the entries that the model names. The walk frees one entry at a time (an empty list at its
+       take, or the last load of a list), and the candidate search runs in every cycle without a
+       candidate, so a full table always regains exactly one free entry first and the candidate's old
+       position never matters. This sequence cannot tell the two forms of the fault table's candidate apart,
+       and passes on both.
+   * - record after the close
+     - ``ack_race``
+     - For each of the entries, a record on the entry's page is taken in the cycle after the doorbell that
+       closes it, so its F1 is the first cycle in which the entry is closed. It must miss and write a
+       descriptor of its own.
+   * - ``late_record``
+     - ``late_packet``
+     - A slot faults on a page and its packet A is held. A second record of the same diversion (epoch 0) is
+       offered 0, 1, 2, 3, 4, 6, 12 or 60 cycles after the doorbell of the first fault. From 1 on it misses
+       the closed entry and opens a fault of its own, which is acknowledged, but its join comes after the
+       walk's read and must be skipped. The bench then sends marker 1 and packet B of the slot's next fault,
+       whose record (epoch 1) waits. Once grants resume, A is replayed and marker 1 ends the hold, and B
+       must still be held 30 cycles after the bench has seen the marker reached. The next record then opens
+       a fault whose walk resumes the slot a second time, and no more.
+   * - ``epoch_limit``
+     - ``overlap_hold``
+     - A packet of a new slot is held without a grant, and marker 1 of the slot's first resume waits behind
+       it. The slot then faults and is resumed fifteen more times, each time with a marker, a new record and
+       (every time, or every second time) a packet, which is as far as the requirement under *Diversions and
+       epochs* allows. When the grants resume, every packet must leave in order, the markers of resumes 1 to
+       15 must be stray and ``STRAY_MARKERS`` must rise by exactly 15, and the marker of resume 16 (epoch 0)
+       ends the hold.
 
 The plusargs of each run are in ``tools/sim.mk`` (``RUN_`` variables). ``reset_phase`` adds
 ``+verilator+rand+reset+2 +verilator+seed+8`` for a random start state in Verilator, and the simulator takes
@@ -201,7 +277,8 @@ the command ends with a line for each run giving its result and figures. It fail
 with ``BENCH PASS``. A run that needs debugging can be repeated with the same seed: every run is fixed by its
 plusargs.
 
-The twelve runs take about 9 s together in Verilator. Your own runs use behavioural models of the kit cells
+The twelve runs took 9.05 s together in Verilator 5.046 (the workload 2.41 s of it), in a run on the current
+RTL with the record's epoch compared in F3 as well, on a machine shared with other jobs. Your own runs use behavioural models of the kit cells
 that the RTL instantiates (the clock gate and a few logic cells), written by ``tools/sim.mk`` into
 ``build/bench/cells.sv``, and the memory models in ``tb/macros``. A kit cell without a model there stops the
 build.
@@ -213,19 +290,37 @@ The bench holds ``scan_en`` at 0, sets ``scan_mode`` only in the short phase of 
 compare ``scan_out``. It never drives a ``tkeep`` pattern that the interface leaves unsupported, and it checks
 the exact cycle of an effect only through the model. Where the interface allows two outcomes, as for a
 register access in flight when ``rst_reg_n`` is asserted, or a record that meets a marker's replay step, the
-bench's own checks accept both and the model decides. No slot is resumed sixteen times while one of its
-markers waits, which the interface leaves to the receive pipeline, so the aliasing of the 4-bit epoch is not
-shown.
+bench's own checks accept both and the model decides. The epoch limit is run up to fifteen resumes while a
+marker waits (``epoch_limit``). A sixteenth is outside the requirement on the receive pipeline, and the bench
+never sends it.
+
+The counters are 32 bits wide, and the runs never bring one near 2^27. A counter gains at most one a cycle
+(``STRAY_MARKERS`` two), and only the core reset clears it, so bit 27 needs about 134 million ``clk_core``
+cycles in one run. The workload runs at about 10,600 cycles per second in Verilator (25,571 cycles in 2.41 s
+in the run quoted under *Running the bench*), so that would take three and a half hours against a budget of
+40 s for all runs. A fault on the upper bits of a counter, such as the surviving mutant on bit 27 of the
+``JOINS_SKIPPED`` register, is therefore not found.
 
 Known misses
 ------------
 
-The ``workload`` run fails in the simulator (it passes in Verilator, which sign-off uses, because the two
-draw different random streams). From cycle 23,552 ``rpl_req`` rises one cycle later in the design than in
-the model. The cause is in the RTL: when every cell is in use, the cell candidate of ``pfe_rx_intake``
-takes the search's empty result as its position, so after two cells are freed in one cycle the next search
-starts from the wrong place, the design allocates a different cell from the one the interface specifies,
-and a later first-beat read of the replay engine meets a receive write on its pair. The fault table's
-candidate has the same fault when the table fills, which no run reaches. Keeping the position when the
-search finds nothing makes all twelve runs pass in both simulators; the change is not in the frozen RTL
-and waits for an ECO. The run stays in the plan as a listed miss.
+The RTL does not yet compare a record's epoch with its slot's (the rule for late records under *Joins and the
+QP lists*), so a late record lists its slot again and the slot is resumed a second time for one diversion.
+Three runs make late records and fail on the current RTL in both simulators, with these port mismatches:
+
+================ ========== ========== ====================================================================
+Run              Verilator  Simulator  First failure (cycle in Verilator, in the simulator)
+================ ========== ========== ====================================================================
+``workload``     2,002      2,002      A second resume request for one diversion on ``sch_`` (745, 804)
+``reset_phase``  2,001      1,452      ``rsp_valid`` (4,274, 2,044), then a second resume for one diversion
+``late_packet``  374        417        ``rpl_req`` in ``late_record`` with offset 1 (1,373 in both)
+================ ========== ========== ====================================================================
+
+The runs stop after 2,000 mismatches, so the larger counts are a floor. The other nine runs pass in both
+simulators. With the epoch carried from F0 to F3 and compared where the listed flag is read, all twelve pass
+in both.
+
+The candidate of the hold buffer no longer misses. On the frozen RTL, which takes the search's empty result as
+the candidate's position, ``double_release`` fails with 62 port mismatches in both simulators, from the delay
+of 5 on. The current RTL keeps the position and passes it in both. The same change in the fault table cannot
+be seen at the ports (see ``full_table_release``).

@@ -129,6 +129,7 @@ module pfe_ref_model #(
   logic [7:0]   f3_gen;
   logic [23:0]  f3_psn;
   logic         f3_dir;
+  logic [3:0]   f3_epoch;
 
   // doorbell check
   logic         doorbell_valid;
@@ -613,10 +614,12 @@ module pfe_ref_model #(
       f3_gen <= entry_gen[f2_entry];
       f3_psn <= f2_record[143:120];
       f3_dir <= f2_record[152];
+      f3_epoch <= f2_record[156:153];
 
       // link the slot at the head of the entry's list in F3
-      qp_write = f3_valid && !listed[f3_slot];
-      if (f3_valid && listed[f3_slot])
+      // A late record, of a diversion whose resume has been read, is skipped like a listed slot's.
+      qp_write = f3_valid && !listed[f3_slot] && f3_epoch == epoch[f3_slot];
+      if (f3_valid && !qp_write)
         count_joins_skipped <= count_joins_skipped + 1;
       if (qp_write) begin
         qp_word[f3_slot] <= make_qp_word(f3_entry, f3_gen, entry_head[f3_entry], entry_head_valid[f3_entry],
@@ -1021,7 +1024,8 @@ module pfe_ref_model #(
       if (link && !r1_marker)
         $display("%t model: slot %0d links cells %0d..%0d", $time, r1_slot, r1_first_cell, r1_last_cell);
       if (f3_valid)
-        $display("%t model: join for slot %0d %s", $time, f3_slot, qp_write ? "lists it" : "skipped");
+        $display("%t model: join for slot %0d, epoch %0d, %s", $time, f3_slot, f3_epoch,
+                 qp_write ? "lists it" : (listed[f3_slot] ? "skipped, listed" : "skipped, late"));
       if (marker_free)
         $display("%t model: marker for free slot %0d", $time, r1_slot);
       if (marker_step)

@@ -22,6 +22,8 @@ module pollux_pfe_tb;
 
   localparam int CELLS = 128;
   localparam int DRIVE_PS = 20;
+  localparam int LATE_RECORD_OFFSETS[8] = '{0, 1, 2, 3, 4, 6, 12, 60};
+  localparam int RELEASE_DELAYS = 8;
   localparam int WORKLOAD_CYCLES = 24000;
 
   // Slot phases as the bench sees them
@@ -48,7 +50,8 @@ module pollux_pfe_tb;
   localparam int GNT_OFF = 2;
 
   typedef struct packed {
-    logic [38:0] reserved;
+    logic [34:0] reserved;
+    logic [3:0]  epoch;
     logic        dir;
     logic [7:0]  slot;
     logic [23:0] psn;
@@ -124,6 +127,7 @@ module pollux_pfe_tb;
     longint      cycle;
     logic        described;
     logic        resumed;
+    logic        lists;
   } record_info_t;
 
   typedef struct packed {
@@ -281,6 +285,8 @@ module pollux_pfe_tb;
 
   // Bench view of the block, cleared by the core reset
   record_t      flt_queue[$];
+  record_t      late_records[$];
+  longint       late_due[$];
   record_info_t records[logic [31:0]];
   fault_info_t  faults[logic [15:0]];
   logic [15:0]  fault_of_tag[logic [63:0]];
@@ -296,16 +302,16 @@ module pollux_pfe_tb;
 
   // Hold epochs and markers, cleared by the core reset
   int           resume_count[256];
+  int           made_at[logic [31:0]];
+  int           joined_at[256];
   int           markers_taken[256];
   int           markers_in_flight[256];
   int           markers_open[256];
-  longint       last_record_cycle[256];
   int           owed[256][$];
   int           slot_markers[256][$];
   marker_t      marker_log[$];
   listed_marker_t in_list[256][$];
   longint       watch_from[256];
-  longint       safe_before[256];
   bit           hold_ended[256];
   int           listed_markers = 0;
   early_replay_t early_replays[$];
@@ -364,6 +370,7 @@ module pollux_pfe_tb;
 
   // Counts that the registers must show
   longint       records_accepted = 0;
+  longint       records_listing = 0;
   longint       descriptors = 0;
   longint       open_faults = 0;
   longint       resumes = 0;
@@ -552,6 +559,7 @@ module pollux_pfe_tb;
   endfunction
 
   // Fault records
+  // The record is made when its packet is diverted, with the epoch of the last resume request seen.
   function automatic record_t make_record(int slot, logic [63:0] tag);
     record_t record;
     record.va = {12'($urandom), tag[39:0], 12'($urandom)};
@@ -560,17 +568,45 @@ module pollux_pfe_tb;
     record.psn = psn_next[slot];
     record.slot = slot;
     record.dir = slot_dir[slot];
+    record.epoch = 4'(resume_count[slot]);
     record.reserved = {$urandom, $urandom};
+    made_at[{record.slot, record.psn}] = resume_count[slot];
     psn_next[slot] = (psn_next[slot] + 1) % (1 << 24);
     return record;
   endfunction
 
   function automatic logic [31:0] push_record(int slot, logic [63:0] tag);
     record_t record;
+    release_late_records(slot);
     flush_markers(slot);
     record = make_record(slot, tag);
     flt_queue.push_back(record);
     return {record.slot, record.psn};
+  endfunction
+
+  function automatic void offer_late_record(int index);
+    logic [63:0] tag = tag_of(late_records[index]);
+    if (pages.exists(tag)) begin
+      page_t page = pages[tag];
+      page.in_queue++;
+      pages[tag] = page;
+    end
+    flt_queue.push_back(late_records[index]);
+    late_records.delete(index);
+    late_due.delete(index);
+  endfunction
+
+  // Offer the held-back records that are due, or at once all of one slot to keep its records in order
+  function automatic void release_late_records(int slot = -1);
+    int index = 0;
+    if (slot < 0) begin
+      while (late_records.size() > 0 && late_due[0] <= core_cycle) offer_late_record(0);
+      return;
+    end
+    while (index < late_records.size()) begin
+      if (late_records[index].slot == slot) offer_late_record(index);
+      else index++;
+    end
   endfunction
 
   function automatic logic [63:0] new_tag();
@@ -589,21 +625,30 @@ module pollux_pfe_tb;
     return 0;
   endfunction
 
+  // Only the first record of a diversion lists the slot. Any other is skipped, as the slot is
+  // still listed for that diversion or its resume has already been read.
   function automatic void accept_record(record_t record);
     record_info_t info;
     logic [63:0] tag = tag_of(record);
+    logic [31:0] key = {record.slot, record.psn};
+    int made = made_at.exists(key) ? made_at[key] : resume_count[record.slot];
     info.tag = tag;
     info.record = record;
     info.cycle = core_cycle;
     info.described = 1'b0;
     info.resumed = 1'b0;
-    if (records.exists({record.slot, record.psn})) fail("a record was offered twice");
-    records[{record.slot, record.psn}] = info;
+    info.lists = made > joined_at[record.slot];
+    if (records.exists(key)) fail("a record was offered twice");
+    records[key] = info;
     records_accepted++;
-    record_after_markers(record.slot);
-    if (slot_phase[record.slot] != FAULTING) begin
-      slot_phase[record.slot] = FAULTING;
-      slot_tag[record.slot] = tag;
+    if (info.lists) begin
+      joined_at[record.slot] = made;
+      records_listing++;
+      record_after_markers(record.slot);
+      if (slot_phase[record.slot] != FAULTING) begin
+        slot_phase[record.slot] = FAULTING;
+        slot_tag[record.slot] = tag;
+      end
     end
     if (pages.exists(tag)) begin
       page_t page = pages[tag];
@@ -711,7 +756,7 @@ module pollux_pfe_tb;
     marker_log[index] = info;
   endfunction
 
-  function automatic void new_marker(int slot, logic [3:0] epoch, logic [15:0] key);
+  function automatic void new_marker(int slot, logic [3:0] epoch);
     marker_t info;
     info.slot = slot;
     info.epoch = epoch;
@@ -725,16 +770,12 @@ module pollux_pfe_tb;
     owed[slot].push_back(marker_log.size() - 1);
     slot_markers[slot].push_back(marker_log.size() - 1);
     markers_open[slot]++;
-    // A record taken from just before the acknowledgement on may follow the walk's read and list the slot again.
-    safe_before[slot] = faults[key].ack_cycle - 1;
     hold_ended[slot] = 1'b0;
-    if (last_record_cycle[slot] >= safe_before[slot]) set_marker_state(marker_log.size() - 1, MARKER_UNSURE);
   endfunction
 
   // A record of the slot can list it again before the replay engine reaches its marker.
   function automatic void record_after_markers(int slot);
-    last_record_cycle[slot] = core_cycle;
-    foreach (slot_markers[slot][i]) begin
+    for (int i = 0; i < slot_markers[slot].size(); i++) begin
       int index = slot_markers[slot][i];
       marker_t info = marker_log[index];
       if (info.first_record < 0) begin
@@ -781,9 +822,9 @@ module pollux_pfe_tb;
       slot_phase[slot] = ENDING;
   endfunction
 
-  // The slot is surely resumed: no record has been taken since its last walk could have read it.
+  // The slot is surely resumed: no record has listed it again since its last resume request.
   function automatic bit slot_resumed(int slot);
-    return resume_count[slot] > 0 && last_record_cycle[slot] < safe_before[slot] && !hold_ended[slot];
+    return resume_count[slot] > 0 && joined_at[slot] < resume_count[slot] && !hold_ended[slot];
   endfunction
 
   // The replay engine has taken the marker at the head of the slot's list.
@@ -798,6 +839,15 @@ module pollux_pfe_tb;
     end else begin
       set_marker_state(entry.answer, MARKER_STRAY);
     end
+  endfunction
+
+  // A marker behind a packet that has not started is reached only after the read of a new resume
+  // request, so it is stray.
+  function automatic void markers_overtaken(int slot);
+    if (received[slot].size() == 0 || (rpl_active && rpl_packet.id == received[slot][0].id)) return;
+    for (int i = 0; i < in_list[slot].size(); i++)
+      if (in_list[slot][i].answer >= 0 && in_list[slot][i].id > received[slot][0].id)
+        set_marker_state(in_list[slot][i].answer, MARKER_STRAY);
   endfunction
 
   // A replayed packet shows that every marker ahead of it in the list was reached.
@@ -836,7 +886,7 @@ module pollux_pfe_tb;
   function automatic void settle_all();
     for (int slot = 0; slot < 256; slot++) begin
       while (in_list[slot].size() > 0) marker_reached(slot);
-      foreach (slot_markers[slot][i])
+      for (int i = 0; i < slot_markers[slot].size(); i++)
         if (marker_log[slot_markers[slot][i]].state == MARKER_OPEN)
           set_marker_state(slot_markers[slot][i], MARKER_ENDS);
       if (slot_phase[slot] == ENDING && received[slot].size() == 0) slot_phase[slot] = IDLE;
@@ -989,14 +1039,20 @@ module pollux_pfe_tb;
       fail($sformatf("slot %0d resumed by fault (%0d, %0d), which its record could not join",
                      slot, request.index, request.gen));
     if (info.resumed) fail($sformatf("slot %0d resumed twice for one record", slot));
+    if (!info.lists)
+      fail($sformatf("slot %0d resumed for a record of a diversion that it had already joined", slot));
+    if (info.record.epoch != request.epoch - 4'd1)
+      fail($sformatf("slot %0d resumed with epoch %0d for a record of epoch %0d", slot, request.epoch,
+                     info.record.epoch));
     info.resumed = 1'b1;
     records[record_key] = info;
     fault.resumes++;
     faults[key] = fault;
     check_early_replays(slot, key);
+    markers_overtaken(slot);
 
     // the receive pipeline owes one marker for every resume request
-    new_marker(slot, request.epoch, key);
+    new_marker(slot, request.epoch);
     if (slot_phase[slot] == FAULTING) slot_phase[slot] = RESUMING;
     if (pages.exists(fault.tag)) begin
       page_t page = pages[fault.tag];
@@ -1247,6 +1303,16 @@ module pollux_pfe_tb;
     return page.open && !(page.described && core_cycle >= page.close_at);
   endfunction
 
+  // A record of epoch e - 1 must wait while the slot's marker of epoch e still waits in the block.
+  function automatic bit epoch_wraps(int slot);
+    logic [3:0] next = 4'(resume_count[slot] + 1);
+    for (int i = 0; i < in_list[slot].size(); i++)
+      if (in_list[slot][i].answer >= 0 && marker_log[in_list[slot][i].answer].epoch == next) return 1'b1;
+    foreach (rx_queue[i])
+      if (rx_queue[i].marker && rx_queue[i].slot == slot && rx_queue[i].epoch == next) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void generate_record();
     logic [63:0] tag;
     bit have = 1'b0;
@@ -1281,7 +1347,7 @@ module pollux_pfe_tb;
     // now and then a slot faults again before its last hold has ended
     if (chance(6)) begin
       int again = pool_slot(RESUMING + $urandom % 3, '0, 1'b0);
-      if (again >= 0) slot = again;
+      if (again >= 0 && !epoch_wraps(again)) slot = again;
     end
     if (slot < 0) return;
     page = pages[tag];
@@ -1289,6 +1355,11 @@ module pollux_pfe_tb;
       page.joined++;
       slot_phase[slot] = FAULTING;
       slot_tag[slot] = tag;
+    end else if (chance(10)) begin
+      // a second record of the diversion, which may reach the block after the resume
+      late_records.push_back(make_record(slot, tag));
+      late_due.push_back(core_cycle + pick(60, 600));
+      return;
     end
     page.in_queue++;
     pages[tag] = page;
@@ -1299,6 +1370,7 @@ module pollux_pfe_tb;
     int slot;
     for (int i = open_pages.size() - 1; i >= 0; i--)
       if (!page_open(open_pages[i])) open_pages.delete(i);
+    release_late_records();
 
     if (workload_generate) begin
       if (burst_left == 0 && chance(burst_start_percent)) begin
@@ -1598,7 +1670,10 @@ module pollux_pfe_tb;
 
   function automatic void flush_core_state();
     flt_queue.delete();
+    late_records.delete();
+    late_due.delete();
     records.delete();
+    made_at.delete();
     faults.delete();
     fault_of_tag.delete();
     fault_order.delete();
@@ -1619,12 +1694,11 @@ module pollux_pfe_tb;
       markers_taken[slot] = 0;
       markers_in_flight[slot] = 0;
       markers_open[slot] = 0;
-      last_record_cycle[slot] = -1;
+      joined_at[slot] = -1;
       owed[slot].delete();
       slot_markers[slot].delete();
       in_list[slot].delete();
       watch_from[slot] = -1;
-      safe_before[slot] = 0;
       hold_ended[slot] = 1'b0;
     end
     rx_beat = 0;
@@ -1641,6 +1715,7 @@ module pollux_pfe_tb;
     burst_left = 0;
     rx_burst_left = 0;
     records_accepted = 0;
+    records_listing = 0;
     descriptors = 0;
     open_faults = 0;
     resumes = 0;
@@ -1876,10 +1951,10 @@ module pollux_pfe_tb;
   endfunction
 
   function automatic bit block_busy();
-    return markers_owed() || flt_queue.size() > 0 || rx_queue.size() > 0 || db_queue.size() > 0 ||
-           held_packets > 0 || host_pending.size() > 0 || open_faults > 0 || aw_done || w_done || b_pending ||
-           rpl_active || grant_pending || d_rpl_req === 1'b1 || d_sch_valid === 1'b1 || d_rsp_valid === 1'b1 ||
-           d_axi_awvalid === 1'b1 || d_axi_wvalid === 1'b1;
+    return markers_owed() || flt_queue.size() > 0 || late_records.size() > 0 || rx_queue.size() > 0 ||
+           db_queue.size() > 0 || held_packets > 0 || host_pending.size() > 0 || open_faults > 0 || aw_done ||
+           w_done || b_pending || rpl_active || grant_pending || d_rpl_req === 1'b1 || d_sch_valid === 1'b1 ||
+           d_rsp_valid === 1'b1 || d_axi_awvalid === 1'b1 || d_axi_wvalid === 1'b1;
   endfunction
 
   task automatic check_register(logic [7:0] addr, string name, longint expected);
@@ -1939,7 +2014,7 @@ module pollux_pfe_tb;
     check_register(FAULTS, "FAULTS", descriptors);
     check_register(COALESCED, "COALESCED", records_accepted - descriptors);
     check_register(STALE_ACKS, "STALE_ACKS", stale_expected);
-    check_register(JOINS_SKIPPED, "JOINS_SKIPPED", records_accepted - resumes);
+    check_register(JOINS_SKIPPED, "JOINS_SKIPPED", records_accepted - records_listing);
     check_register(RESUMED, "RESUMED", resumes);
     check_register(REPLAYED, "REPLAYED", replayed);
     check_register(PRODUCER, "PRODUCER", b_responses);
@@ -1948,6 +2023,8 @@ module pollux_pfe_tb;
     if (value < stray_certain || value > stray_certain + stray_possible)
       fail($sformatf("STRAY_MARKERS reads %0d, expected %0d to %0d", value, stray_certain,
                      stray_certain + stray_possible));
+    if (resumes != records_listing)
+      fail($sformatf("%0d resume requests for %0d records that listed their slot", resumes, records_listing));
     if (early_replays.size() > 0)
       fail($sformatf("%0d packets of slot %0d left before the resume that they waited for", early_replays.size(),
                      early_replays[0].slot));
@@ -2062,7 +2139,41 @@ module pollux_pfe_tb;
       wait_records_taken(600);
       cycles(20);
     end
+
+    note("a full table, then entries freed on either side of the last one allocated");
+    for (int k = 0; k < 4; k++) full_table_release();
     drain_and_check();
+  endtask
+
+  // The walk frees one entry at a time, so the candidate of a full table always finds a single
+  // free entry. The descriptors show which entries the misses take.
+  task automatic full_table_release();
+    logic [31:0] status;
+    logic [15:0] chosen[$];
+    int last;
+    longint base;
+    set_free(2);
+    base = descriptors;
+    repeat (2) void'(push_record(new_slot(), new_tag()));
+    wait_descriptors(base + 2);
+    cycles(4);
+    reg_read(STATUS, status);
+    if (status[5:0] != 0) fail($sformatf("STATUS shows %0d free entries in a full table", status[5:0]));
+
+    // acknowledge the first open entry above the last allocation, and one below it
+    last = fault_order[fault_order.size() - 1][15:8];
+    foreach (fault_order[i])
+      if (!fault_acked(fault_order[i]) && fault_order[i][15:8] > last && chosen.size() == 0)
+        chosen.push_back(fault_order[i]);
+    foreach (fault_order[i])
+      if (!fault_acked(fault_order[i]) && fault_order[i][15:8] < last && chosen.size() < 2)
+        chosen.push_back(fault_order[i]);
+    foreach (chosen[i]) push_ack(chosen[i]);
+    cycles(30);
+    base = descriptors;
+    repeat (2) void'(push_record(new_slot(), new_tag()));
+    wait_records_taken(600);
+    wait_descriptors(base + 2);
   endtask
 
   // Packets, records and joins of one slot (R2, case 1)
@@ -2224,6 +2335,7 @@ module pollux_pfe_tb;
     int late;
     logic [63:0] tag;
     logic [15:0] key;
+    logic [63:0] covered;
     reset_all();
     setup_ring(64'h0000_0000_0010_0000, 4, 4000);
     aw_percent = 100;
@@ -2257,6 +2369,40 @@ module pollux_pfe_tb;
       wait_replayed(members[5]);
       send_marker(late);
     end
+    drain_and_check();
+
+    // Above, the entries closed just before a record on their page all have odd indexes. Here an
+    // entry already covered is acknowledged alone, which moves the next allocation on by one.
+    note("a record on each entry's page in the cycle after its close");
+    host_auto = 1'b0;
+    marker_auto = 1'b0;
+    covered = '0;
+    for (int round = 0; round < 4 * entries && covered != (64'd1 << entries) - 64'd1; round++) begin
+      tag = new_tag();
+      members[0] = new_slot();
+      void'(push_record(members[0], tag));
+      fault_key_of(tag, key);
+      push_ack(key);
+      if (covered[key[15:8]]) begin
+        wait_fault_resumes(key, 1);
+        send_marker(members[0]);
+        continue;
+      end
+      covered[key[15:8]] = 1'b1;
+      late = new_slot();
+      cycles(1);
+      void'(push_record(late, tag));
+      cycles(40);
+      if (fault_of_tag[tag] == key)
+        fail($sformatf("a record in the cycle after the close joined entry %0d", key[15:8]));
+      else
+        push_ack(fault_of_tag[tag]);
+      wait_resumes(late, 1);
+      send_marker(members[0]);
+      send_marker(late);
+      wait_rx_taken();
+    end
+    if (covered != (64'd1 << entries) - 64'd1) fail("a record after the close did not meet every entry");
     drain_and_check();
   endtask
 
@@ -2513,6 +2659,67 @@ module pollux_pfe_tb;
       send_marker(freed);
     end
     drain_and_check();
+
+    note("every cell in use, then two cells freed in one cycle");
+    for (int delay = 0; delay < RELEASE_DELAYS; delay++) double_release(delay);
+    drain_and_check();
+  endtask
+
+  // After a reset the cells are taken in order: cells 0 to 9 for the early slot, 10 to 123 for the
+  // held slot and 124 to 127 for the late slot. The early slot's replay frees cells 0 to 9, the held
+  // slot takes cells 0 to 8 again, and a stray marker takes cell 9, the last free one. The grant of
+  // the late slot's first packet comes before the marker, so that for some delay the read that frees
+  // cell 124 falls in the marker's R1, where cell 9 is freed. The next cell is then 124, the first
+  // free one after 9; taking cell 9 instead moves the later writes onto other memory pairs. The five
+  // packets after the marker fit the cells that are free by then, and the next reset clears the rest.
+  task automatic double_release(int delay);
+    int early;
+    int held;
+    int late;
+    logic [63:0] early_tag;
+    logic [63:0] held_tag;
+    logic [63:0] late_tag;
+    reset_all();
+    setup_ring(64'h0000_0000_0500_0000, 6, 4000);
+    host_auto = 1'b0;
+    marker_auto = 1'b0;
+    tready_percent = 100;
+    gnt_mode = GNT_OFF;
+    gnt_percent = 100;
+    early = new_slot();
+    held = new_slot();
+    late = new_slot();
+    early_tag = new_tag();
+    held_tag = new_tag();
+    late_tag = new_tag();
+    void'(push_record(early, early_tag));
+    void'(push_record(held, held_tag));
+    void'(push_record(late, late_tag));
+    ack_tag(early_tag);
+    wait_resumes(early, 1);
+
+    // fill every cell, then free the early slot's cells
+    repeat (10) push_packet(early, 2);
+    repeat (114) push_packet(held, 2);
+    repeat (4) push_packet(late, 8);
+    wait_rx_taken();
+    gnt_mode = GNT_RANDOM;
+    wait_replayed(early);
+    gnt_mode = GNT_OFF;
+    ack_tag(late_tag);
+    wait_resumes(late, 1);
+    cycles(8);
+
+    // refill cells 0 to 8, then grant and let the marker take cell 9 after the delay
+    repeat (9) push_packet(held, 2);
+    wait_rx_taken();
+    cycles(4);
+    gnt_mode = GNT_RANDOM;
+    cycles(delay);
+    push_stray_marker(new_slot(), 4'($urandom));
+    for (int i = 0; i < 5; i++) push_packet(held, 2 + i * 3 % 7);
+    wait_rx_taken();
+    wait_replayed(late);
   endtask
 
   // Resets in mid-traffic at several phases (R7)
@@ -2650,7 +2857,68 @@ module pollux_pfe_tb;
       wait_rx_taken();
     end
     gnt_mode = GNT_RANDOM;
+
+    note("a second record of one diversion after its resume, then the next fault");
+    foreach (LATE_RECORD_OFFSETS[i]) late_record(LATE_RECORD_OFFSETS[i]);
     drain_and_check();
+  endtask
+
+  // A late record may miss the closed entry and open a fault of its own, which is acknowledged but
+  // must not resume the slot again. The marker of the first resume then ends the hold, and the packet
+  // behind it waits for the next fault.
+  task automatic late_record(int offset);
+    int slot = new_slot();
+    logic [63:0] tag = new_tag();
+    logic [15:0] key;
+    logic [15:0] next_key;
+    record_t second;
+    record_t next;
+    longint base;
+    int waited;
+    gnt_mode = GNT_OFF;
+    void'(push_record(slot, tag));
+    second = make_record(slot, tag);
+    push_packet(slot, pick(2, 8));
+    fault_key_of(tag, key);
+    wait_rx_taken();
+    push_ack(key);
+    cycles(offset);
+    flt_queue.push_back(second);
+    wait_records_taken();
+    cycles(40);
+    if (fault_of_tag[tag] != key) push_ack(fault_of_tag[tag]);
+    wait_resumes(slot, 1);
+
+    // marker 1, then the next fault's packet behind it while its record waits
+    flush_markers(slot);
+    next = make_record(slot, tag);
+    push_packet(slot, pick(2, 8));
+    wait_rx_taken();
+    cycles(40);
+    gnt_mode = GNT_RANDOM;
+    waited = 0;
+    while (received[slot].size() > 1 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_markers_settled(slot, 1000);
+    cycles(30);
+    if (received[slot].size() != 1) fail("the packet behind the first marker left before its own fault was taken");
+
+    // the next fault resumes the slot once
+    base = descriptors;
+    flt_queue.push_back(next);
+    wait_records_taken();
+    wait_descriptors(base + 1);
+    next_key = fault_of_tag[tag];
+    push_ack(next_key);
+    wait_resumes(slot, 2);
+    wait_replayed(slot, 600);
+    send_marker(slot);
+    wait_rx_taken();
+    cycles(40);
+    if (resume_count[slot] != 2) fail($sformatf("slot %0d saw %0d resume requests for two faults", slot,
+                                                resume_count[slot]));
   endtask
 
   // Forty-slot walk with replay withheld and the table nearly full (case 6)
@@ -2848,7 +3116,45 @@ module pollux_pfe_tb;
       cycles(k);
     end
     wait_rx_taken();
+
+    note("a marker that waits while its slot is resumed fifteen more times");
+    for (int k = 0; k < 2; k++) epoch_limit(k + 1);
     drain_and_check();
+  endtask
+
+  // The first packet waits for its grant, so the marker of resume 1 waits behind it while the slot is
+  // resumed up to epoch 0. That marker and the next fourteen are stray, and the marker of resume 16
+  // ends the hold.
+  task automatic epoch_limit(int spacing);
+    int slot = new_slot();
+    logic [63:0] tag = new_tag();
+    longint replayed_before = replayed;
+    logic [31:0] stray_before;
+    logic [31:0] stray_after;
+    gnt_mode = GNT_OFF;
+    void'(push_record(slot, tag));
+    push_packet(slot, pick(2, 8));
+    wait_rx_taken();
+    ack_tag(tag);
+    wait_resumes(slot, 1);
+    reg_read(STRAY_MARKERS, stray_before);
+    for (int resume = 1; resume < 16; resume++) begin
+      tag = new_tag();
+      void'(push_record(slot, tag));
+      if (resume % spacing == 0) push_packet(slot, pick(2, 6));
+      ack_tag(tag);
+      wait_resumes(slot, resume + 1);
+    end
+    flush_markers(slot);
+    wait_rx_taken();
+    cycles(20);
+    if (replayed != replayed_before) fail("a packet was replayed without a grant");
+    gnt_mode = GNT_RANDOM;
+    wait_replayed(slot, 3000);
+    wait_markers_settled(slot, 1000);
+    reg_read(STRAY_MARKERS, stray_after);
+    if (stray_after - stray_before != 15)
+      fail($sformatf("STRAY_MARKERS rose by %0d for fifteen markers of past epochs", stray_after - stray_before));
   endtask
 
   // Run control
