@@ -149,11 +149,85 @@ the following cases. They are kept here with the reviews' cases because they cha
      - high
      - The epoch counts resumes in four bits. The remaining limit (sixteen resumes while one marker waits) is
        stated in the interface.
-     - ``workload``; models with a one-bit epoch and at most two records per slot
+     - ``workload``; model variants ``three_resumes`` and ``pipeline_three_resumes`` (a one-bit epoch fails)
    * - M3
      - A second record of one diversion arrives after the first fault's walk and relists the slot; a second walk
        resumes it. If the slot faults again after the first request but before the second reaches the receive
        pipeline, the first marker is stale under the second epoch and a packet of the new fault is replayed early.
      - medium
-     - None yet. The protocol model passes only when such late resumes are excluded; the case is open and listed.
-     - protocol model variant ``late_resumes`` (fails, as expected while open)
+     - Every fault record carries the slot's epoch as the receive pipeline knew it when it diverted the packet, and
+       a join whose record epoch differs from the slot's is skipped (a late record), so a diversion is resumed
+       once. The epoch wrap is a stated requirement on the receive pipeline (interface, *Diversions and epochs*).
+       This changed the architecture and was reviewed again (below).
+     - protocol model with late resumes allowed, variant ``late_resumes``; testbench sequences named in
+       *Pollux-PFE verification*
+
+Found by the simulator
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every cell in use, then two cells freed in one cycle: the cell candidate had taken the empty search's
+       result as its position, so the next search started from the wrong place and allocated another cell than
+       the interface specifies; a later first-beat read met a receive write on its pair and ``rpl_req`` rose a
+       cycle late. The fault table's candidate had the same fault, which the ports cannot show, because the
+       walk frees one entry at a time.
+     - medium
+     - Both candidates keep their position when the search finds nothing.
+     - the simulator's ``workload`` run; directed sequences named in *Pollux-PFE verification*
+
+Review of the record epoch
+--------------------------
+
+The late-record rule changes the fault record and the receive pipeline's obligations, so it was reviewed
+by a reader who had no part in it and worked from the requirements, the specification and the RTL change.
+The reader settled M3 in a directed simulation (one resume request per diversion with the late record in
+F3 from three cycles before to three cycles after the walk read of its slot, against a second request on
+the frozen RTL) and reported these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first wording of the wrap requirement held back every record of epoch ``e - 1`` after marker ``e``.
+       A late record of the old diversion, queued in the receive pipeline, was then held until a packet of a
+       later diversion was replayed, which needs a record queued behind it: a deadlock in ordinary traffic.
+     - high
+     - The requirement holds back only the record of a packet diverted after the marker (the slot's sixteenth
+       diversion since it); late records are harmless and are skipped.
+     - the testbench's receive agent follows the requirement; run at the limit in *Pollux-PFE verification*
+   * - E2
+     - A core reset in mid-traffic: a record of epoch 1 offered across the reset is taken afterwards as late and
+       its slot is never resumed; a marker owed from before the reset can match a new epoch.
+     - medium
+     - A core reset ends every diversion: the receive pipeline restarts its epochs and sends nothing made before
+       the reset (interface, *Diversions and epochs* and *Resets*).
+     - ``reset_phase``
+   * - E3
+     - A receive pipeline that leaves the old reserved bits at zero, or a bench that fills them at random, sees
+       its slots' joins skipped.
+     - medium
+     - Bits 156:153 are now a field of the record. The testbench fills it, and the integration notes name it.
+     - every testbench run
+   * - E4
+     - The 256-to-1 epoch select and compare in F3 lengthen the path to the QP-state memory's enable (link
+       arrival 475 ps to 567 ps at global routing, enable slack +212 ps to +90 ps).
+     - low
+     - None needed while the path meets; computing the late flag in F2 with a bypass for a walk read is the
+       fallback.
+     - sign-off timing of the layout run that carries the change
+

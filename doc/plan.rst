@@ -75,8 +75,9 @@ psn        55:32    PSN of the joining record
 ========== ======== =======================================
 
 The per-slot flags (listed, resumed, epoch) are flip-flops in the slot table, so a join decides in one cycle whether it
-links: a join for a listed slot is skipped, and any other writes the whole word, so no field is ever read
-back and written from a stale copy. A join therefore costs one memory write, and the walk one read per
+links: a join for a listed slot is skipped, and so is a late record, whose epoch (carried from
+``flt_data`` through F0 and F2) differs from the slot's epoch flip-flops. Any other join writes the whole
+word, so no field is ever read back and written from a stale copy. A join therefore costs one memory write, and the walk one read per
 slot. Joins take priority over the walk.
 
 Port demand, per event, at one record per cycle (the intake's limit) and at line rate:
@@ -86,6 +87,7 @@ Event                             Memory accesses         Rate
 ================================= ======================= ===========================================
 record of a slot not yet listed   1 write                 at most 1 per cycle
 record of a listed slot           none                    at most 1 per cycle
+late record                       none                    at most 1 per cycle
 resume of one slot (walk)         1 read                  1 per 3 cycles while a walk runs
 packet received or replayed       none                    up to 1 beat per cycle
 ================================= ======================= ===========================================
@@ -136,10 +138,15 @@ packet held for ever. In stream order, with the epoch, each marker ends the hold
 
 The epoch has four bits. A one-bit epoch was found too short by the testbench's workload: a slot resumed
 twice before its two markers arrived, then joined and resumed a third time, matched its oldest marker and
-ended the third hold early. With four bits an old marker can be mistaken for a current one only if its
-slot is resumed sixteen times while the marker waits in the slot's list; this is a stated limit of the
-design, not checked by the block. Each resume needs a fault, its acknowledgement and its walk, while the
-marker waits only for the replay of the packets ahead of it.
+ended the third hold early. That trace needed a second record of one diversion to resume the slot again,
+which the late-record rule now stops: a slot is resumed once a diversion. With four bits an old marker
+can be mistaken for a current one only if its slot is resumed sixteen times while the marker waits in the
+slot's list. The interface states this as a requirement on the receive pipeline (*Pollux-PFE interface*,
+section *Diversions and epochs*), which the block does not check. Each resume needs a fault, its
+acknowledgement and its walk, while the marker waits only for the replay of the packets ahead of it.
+
+The late-record compare sits in F3 beside the listed flag: a 256-to-1 select of the slot's four epoch
+bits and a 4-bit compare, in front of the QP-state memory's enable and the walk's grant.
 
 Each lockstep pair shares address, enable and write enable; the low macro holds ``tdata[127:0]`` and the
 high macro ``tdata[255:128]``, so a pair acts as a 256x256 memory with the port timing of one macro.

@@ -304,9 +304,10 @@ in the run quoted under *Running the bench*), so that would take three and a hal
 Known misses
 ------------
 
-The RTL does not yet compare a record's epoch with its slot's (the rule for late records under *Joins and the
-QP lists*), so a late record lists its slot again and the slot is resumed a second time for one diversion.
-Three runs make late records and fail on the current RTL in both simulators, with these port mismatches:
+None of the twelve runs fails on the current RTL. Before the RTL compared a record's epoch with its slot's
+(the rule for late records under *Joins and the QP lists*), a late record listed its slot again and the slot
+was resumed a second time for one diversion. Three runs make late records and failed on that RTL in both
+simulators, with these port mismatches:
 
 ================ ========== ========== ====================================================================
 Run              Verilator  Simulator  First failure (cycle in Verilator, in the simulator)
@@ -316,11 +317,13 @@ Run              Verilator  Simulator  First failure (cycle in Verilator, in the
 ``late_packet``  374        417        ``rpl_req`` in ``late_record`` with offset 1 (1,373 in both)
 ================ ========== ========== ====================================================================
 
-The runs stop after 2,000 mismatches, so the larger counts are a floor. The other nine runs pass in both
-simulators. With the epoch carried from F0 to F3 and compared where the listed flag is read, all twelve pass
-in both.
+The runs stop after 2,000 mismatches, so the larger counts are a floor. With the epoch carried from F0 to
+F3 and compared where the listed flag is read, all twelve pass in both.
 
-The candidate of the hold buffer no longer misses. On the frozen RTL, which takes the search's empty result as
-the candidate's position, ``double_release`` fails with 62 port mismatches in both simulators, from the delay
-of 5 on. The current RTL keeps the position and passes it in both. The same change in the fault table cannot
-be seen at the ports (see ``full_table_release``).
+On the frozen RTL, which takes the search's empty result as the cell candidate's position,
+``double_release`` fails with 62 port mismatches in both simulators, from the delay of 5 on. The current
+RTL keeps the position and passes it in both. The same change in the fault table cannot be seen at the ports
+(see ``full_table_release``).
+
+The counters' upper bits are not reached (see above), so the surviving mutant on bit 27 of a counter has no
+test that kills it within the run budget.

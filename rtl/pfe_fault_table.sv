@@ -28,6 +28,7 @@ module pfe_fault_table
   output logic [7:0]                     join_gen,
   output logic [23:0]                    join_psn,
   output logic                           join_dir,
+  output logic [3:0]                     join_epoch,
 
   // list head of the entry joined in F3
   output logic [7:0]                     join_head_slot,
@@ -75,7 +76,9 @@ module pfe_fault_table
 
   // F0 register
   logic          f0_valid;
+  fault_record_t record_in;
   fault_fields_t f0_fields;
+  logic [3:0]    f0_epoch;
   logic [TAG_BITS-1:0] f0_tag;
 
   // F1 compare
@@ -87,6 +90,7 @@ module pfe_fault_table
   logic                  f2_valid;
   logic                  f2_hit;
   fault_fields_t         f2_fields;
+  logic [3:0]            f2_epoch;
   logic [FT_ENTRIES-1:0] f2_mask;
   logic [FT_ENTRIES-1:0] f3_mask;
   logic [INDEX_BITS-1:0] f2_index;
@@ -109,8 +113,11 @@ module pfe_fault_table
     end
   end
 
+  assign record_in = fault_record_t'(flt_data);
+
   always_ff @(posedge clk) begin
     f0_fields <= fault_fields_t'(flt_data[$bits(fault_fields_t)-1:0]);
+    f0_epoch <= record_in.epoch;
   end
 
   assign f0_tag = page_tag(f0_fields.mkey[31:8], f0_fields.va[51:12]);
@@ -259,6 +266,7 @@ module pfe_fault_table
 
   always_ff @(posedge clk) begin
     f2_fields <= f0_fields;
+    f2_epoch <= f0_epoch;
   end
 
   // Encode the F2 entry and read its generation
@@ -298,6 +306,7 @@ module pfe_fault_table
   assign join_gen = f2_gen;
   assign join_psn = f2_fields.psn;
   assign join_dir = f2_fields.dir;
+  assign join_epoch = f2_epoch;
 
   // Entry state
   assign entry_open = entry_open_q;

@@ -18,7 +18,8 @@ package pfe_pkg;
 
   // fault record, flt_data
   typedef struct packed {
-    logic [38:0] reserved;
+    logic [34:0] reserved;
+    logic [3:0]  epoch;
     logic        dir;
     logic [7:0]  slot;
     logic [23:0] psn;

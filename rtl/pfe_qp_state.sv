@@ -16,6 +16,7 @@ module pfe_qp_state
   input  logic [7:0]            join_gen,
   input  logic [23:0]           join_psn,
   input  logic                  join_dir,
+  input  logic [3:0]            join_epoch,
 
   // list head of the F3 entry, and its update
   input  logic [7:0]            join_head_slot,
@@ -26,6 +27,7 @@ module pfe_qp_state
   // slot flags
   output logic [7:0]            query_slot,
   input  logic                  query_listed,
+  input  logic [3:0]            query_epoch,
   output logic                  resume_valid,
   output logic [7:0]            resume_slot,
   input  logic [3:0]            resume_epoch,
@@ -53,6 +55,8 @@ module pfe_qp_state
   logic [7:0]            f3_gen;
   logic [23:0]           f3_psn;
   logic                  f3_dir;
+  logic [3:0]            f3_epoch;
+  logic                  f3_late;
 
   qp_word_t    join_word;
   qp_word_t    read_word;
@@ -75,13 +79,17 @@ module pfe_qp_state
     f3_gen <= join_gen;
     f3_psn <= join_psn;
     f3_dir <= join_dir;
+    f3_epoch <= join_epoch;
   end
 
-  // Link unless the slot is already listed
+  // Link unless the slot is already listed or the record is late
+  // A record whose epoch is behind the slot's belongs to a diversion that an earlier walk read has
+  // already resumed, so linking it would resume the slot a second time for the same packets.
   assign query_slot = f3_slot;
-  assign link_valid = f3_valid & ~query_listed;
+  assign f3_late = f3_epoch != query_epoch;
+  assign link_valid = f3_valid & ~query_listed & ~f3_late;
   assign link_slot = f3_slot;
-  assign join_skipped_event = f3_valid & query_listed;
+  assign join_skipped_event = f3_valid & (query_listed | f3_late);
 
   // Put the slot in front of the entry's list
   always_comb begin

@@ -13,6 +13,7 @@ module pfe_slot_table (
   output logic [3:0]   resume_epoch,
   input  logic [7:0]   query_slot,
   output logic         query_listed,
+  output logic [3:0]   query_epoch,
 
   // packets and markers from rx intake
   input  logic         packet_valid,
@@ -57,6 +58,7 @@ module pfe_slot_table (
 
   // Look up the rows named by each requester
   assign query_listed = listed_q[query_slot];
+  assign query_epoch = epoch_q[query_slot];
   assign resume_epoch = epoch_q[resume_slot] + 4'd1;
   assign packet_append = filled_q[packet_slot];
   assign packet_tail = tail[packet_slot];

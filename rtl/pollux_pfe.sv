@@ -101,6 +101,7 @@ module pollux_pfe #(
   logic [7:0]                         join_gen;
   logic [23:0]                        join_psn;
   logic                               join_dir;
+  logic [3:0]                         join_epoch;
   logic [7:0]                         join_head_slot;
   logic                               join_head_valid;
   logic                               link_valid;
@@ -129,6 +130,7 @@ module pollux_pfe #(
   // slot flags
   logic [7:0]                         query_slot;
   logic                               query_listed;
+  logic [3:0]                         query_epoch;
   logic                               resume_valid;
   logic [7:0]                         resume_slot;
   logic [3:0]                         resume_epoch;
@@ -254,6 +256,7 @@ module pollux_pfe #(
     .join_gen           (join_gen),
     .join_psn           (join_psn),
     .join_dir           (join_dir),
+    .join_epoch         (join_epoch),
     .join_head_slot     (join_head_slot),
     .join_head_valid    (join_head_valid),
     .link_valid         (link_valid),
@@ -312,12 +315,14 @@ module pollux_pfe #(
     .join_gen           (join_gen),
     .join_psn           (join_psn),
     .join_dir           (join_dir),
+    .join_epoch         (join_epoch),
     .join_head_slot     (join_head_slot),
     .join_head_valid    (join_head_valid),
     .link_valid         (link_valid),
     .link_slot          (link_slot),
     .query_slot         (query_slot),
     .query_listed       (query_listed),
+    .query_epoch        (query_epoch),
     .resume_valid       (resume_valid),
     .resume_slot        (resume_slot),
     .resume_epoch       (resume_epoch),
@@ -419,6 +424,7 @@ module pollux_pfe #(
     .resume_epoch       (resume_epoch),
     .query_slot         (query_slot),
     .query_listed       (query_listed),
+    .query_epoch        (query_epoch),
     .packet_valid       (packet_valid),
     .packet_slot        (packet_slot),
     .packet_first       (packet_first),

@@ -269,14 +269,14 @@ names = [
   "db_data[40]", "db_data[41]", "db_data[42]", "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]",
   "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]",
   "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]",
-  "flt_data[153]", "flt_data[154]", "flt_data[155]", "flt_data[156]", "flt_data[157]", "flt_data[158]", "flt_data[159]", "flt_data[160]",
+  "flt_data[157]", "flt_data[158]", "flt_data[159]", "flt_data[160]",
   "flt_data[161]", "flt_data[162]", "flt_data[163]", "flt_data[164]", "flt_data[165]", "flt_data[166]", "flt_data[167]", "flt_data[168]",
   "flt_data[169]", "flt_data[170]", "flt_data[171]", "flt_data[172]", "flt_data[173]", "flt_data[174]", "flt_data[175]", "flt_data[176]",
   "flt_data[177]", "flt_data[178]", "flt_data[179]", "flt_data[180]", "flt_data[181]", "flt_data[182]", "flt_data[183]", "flt_data[184]",
   "flt_data[185]", "flt_data[186]", "flt_data[187]", "flt_data[188]", "flt_data[189]", "flt_data[190]", "flt_data[191]", "reg_addr[0]",
   "reg_addr[1]",
 ]
-reason = "doorbell bits 63:16, fault record bits 191:153 (reserved) and register address bits 1:0 are ignored by the interface"
+reason = "doorbell bits 63:16, fault record bits 191:157 (reserved) and register address bits 1:0 are ignored by the interface"
 
 # Scan
 [[inserted]]
