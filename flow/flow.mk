@@ -91,7 +91,7 @@ GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
 
-.PHONY: synth size floorplan place cts grt route gds views final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
+.PHONY: synth size floorplan place cts grt route gds views risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -199,7 +199,15 @@ SIGNOFF_OUT := build/signoff/full
 signoff: $(GDS_STAMP)
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory handoff final-checks scan-shift reset-x || status=1; exit $$status
+	  $(MAKE) --no-print-directory handoff risk-paths final-checks scan-shift reset-x || status=1; exit $$status
+
+# Slack of the plan's risk paths at the slow corner, on the parasitics of the last sign-off run
+risk-paths: $(GDS_STAMP)
+	test -s $(SIGNOFF_OUT)/parasitics/SS.spef
+	STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
+	  $(call pnr_script,flow/report_risks.tcl,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final) > $(FLOW_BUILD)/final.risks.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final.risks.log; exit 1; }
+	cat $(FLOW_BUILD)/final.risks.txt
 
 # Pictures of the placed and the final layout
 flow-image: place
