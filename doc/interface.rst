@@ -85,8 +85,9 @@ Diversions and epochs
 ~~~~~~~~~~~~~~~~~~~~~
 
 The receive pipeline keeps a 4-bit epoch for each slot, zero after reset, which it sets to the ``epoch``
-of each resume request that it takes for the slot. A *diversion* is the run of a slot's packets that it
-diverts between two resume requests of the slot. Every fault record carries the epoch that the slot had
+of each resume request of the slot when it sends that request's marker. A *diversion* is the run of a
+slot's packets that it diverts between two such markers, so a packet that it still diverts after taking a
+request and before sending its marker belongs to the old diversion, and so does its record. Every fault record carries the epoch that the slot had
 when its packet was diverted, so all records of one diversion carry the same epoch, and that epoch is one
 less than the epoch of the resume request that ends the diversion. The block uses it to tell a record of
 a diversion that it has already resumed (a *late record*) from the first record of a new one.
@@ -267,7 +268,8 @@ its hold ends, and holds a list of received packets. A join in F3:
 * for a late record, whose ``epoch`` differs from the slot's epoch in the block, also does nothing but
   count in ``JOINS_SKIPPED``. A resume request of the slot has already been read for that diversion, and
   its packets are replayed under that request. The record's entry is still allocated or joined in F1, and
-  its descriptor is still written;
+  its descriptor is still written, so the driver acknowledges a fault whose list may be empty as it does
+  any other;
 * otherwise puts the slot at the head of the entry's list, with the record's PSN and direction, and makes
   it listed and not resumed. Packets already held for the slot stay held.
 
