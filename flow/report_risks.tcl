@@ -31,12 +31,12 @@ proc risk {report name args} {
 foreach pair {0 1 2 3} {
   risk $report "receive write data to pair $pair" \
     -to [get_pins "u_hold.u_pair$pair.u_low.u_macro/wd_in* u_hold.u_pair$pair.u_high.u_macro/wd_in*"]
-  risk $report "receive address and enables to pair $pair" \
+  risk $report "address and enables (receive and replay) to pair $pair" \
     -to [get_pins "u_hold.u_pair$pair.u_low.u_macro/addr_in* u_hold.u_pair$pair.u_low.u_macro/ce_in u_hold.u_pair$pair.u_low.u_macro/we_in u_hold.u_pair$pair.u_high.u_macro/addr_in* u_hold.u_pair$pair.u_high.u_macro/ce_in u_hold.u_pair$pair.u_high.u_macro/we_in"]
 }
 
-# Read data across the pair select to the replay output register
-risk $report "hold-buffer read data to the replay output" -from [get_pins u_hold.*.u_macro/rd_out*]
+# Read data across the pair select to the replay registers
+risk $report "hold-buffer read data across the pair select to the replay FIFO" -from [get_pins u_hold.*.u_macro/rd_out*]
 
 # Fault-table compare to its hit register
 risk $report "F1 tag compare to the F2 hit and entry registers" \
