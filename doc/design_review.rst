@@ -159,8 +159,8 @@ the following cases. They are kept here with the reviews' cases because they cha
        a join whose record epoch differs from the slot's is skipped (a late record), so a diversion is resumed
        once. The epoch wrap is a stated requirement on the receive pipeline (interface, *Diversions and epochs*).
        This changed the architecture and was reviewed again (below).
-     - protocol model with late resumes allowed, variant ``late_resumes``; testbench sequences named in
-       *Pollux-PFE verification*
+     - both protocol models with late resumes allowed, variants ``late_record_joins`` and
+       ``pipeline_late_record_joins``; sequence ``late_record`` in ``late_packet``, late records in ``workload``
 
 Found by the simulator
 ----------------------
@@ -182,7 +182,8 @@ Found by the simulator
        walk frees one entry at a time.
      - medium
      - Both candidates keep their position when the search finds nothing.
-     - the simulator's ``workload`` run; directed sequences named in *Pollux-PFE verification*
+     - ``double_release`` in ``pair_conflict`` (fails on the frozen RTL); ``full_table_release`` in ``coalesce``;
+       the simulator's ``workload`` run
 
 Review of the record epoch
 --------------------------
@@ -209,25 +210,26 @@ the frozen RTL) and reported these cases.
      - high
      - The requirement holds back only the record of a packet diverted after the marker (the slot's sixteenth
        diversion since it); late records are harmless and are skipped.
-     - the testbench's receive agent follows the requirement; run at the limit in *Pollux-PFE verification*
+     - the testbench's receive agent follows the requirement; ``epoch_limit`` in ``overlap_hold`` (fifteen
+       resumes while a marker waits)
    * - E2
      - A core reset in mid-traffic: a record of epoch 1 offered across the reset is taken afterwards as late and
        its slot is never resumed; a marker owed from before the reset can match a new epoch.
      - medium
      - A core reset ends every diversion: the receive pipeline restarts its epochs and sends nothing made before
        the reset (interface, *Diversions and epochs* and *Resets*).
-     - ``reset_phase``
+     - ``reset_phase`` (the bench's agents drop every record, packet and marker made before a core reset)
    * - E3
      - A receive pipeline that leaves the old reserved bits at zero, or a bench that fills them at random, sees
        its slots' joins skipped.
      - medium
      - Bits 156:153 are now a field of the record. The testbench fills it, and the integration notes name it.
-     - every testbench run
+     - every testbench run; the integration notes, *Receive pipeline*
    * - E4
      - The 256-to-1 epoch select and compare in F3 lengthen the path to the QP-state memory's enable (link
        arrival 475 ps to 567 ps at global routing, enable slack +212 ps to +90 ps).
      - low
      - None needed while the path meets; computing the late flag in F2 with a bypass for a walk read is the
        fallback.
-     - sign-off timing of the layout run that carries the change
+     - run 19: the F3 path to the QP-state write keeps +106.1 ps at SS (``make risk-paths``)
 
