@@ -1,13 +1,13 @@
 Pollux-PFE integration
 ======================
 
-``pollux_pfe`` is delivered to the top as one flat hard block in ASAP7. It routes its signals on M1 to M7,
+``pollux_pfe`` is delivered to the top as one flat hard block in ASAP7. It routes its signals on M2 to M7,
 carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and leaves every third M7 track
 free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
 250 MHz, two resets that assert asynchronously, and eight scan chains.
 
-Figures marked *run 16* were read from the views of the run 16 layout (the frozen RTL rebuilt from the clock
-tree on, die 172.828 x 274.125 um), which is not signed off. They will be replaced by those of the release run.
+Figures marked *run 19* come from run 19, the signed-off layout of commit 9d6b607 (die 172.922 x 274.275 um).
+They were read from its views with ``make handoff-readings`` and from its sign-off report.
 
 Views
 -----
@@ -67,18 +67,18 @@ the budgets assume, which takes that difference from every input budget and adds
 =========== ============ ======================= ======================= ======================= =============
 Clock       Corner       Mean register arrival   Tree path in the model  Sign-off, BUFx4 driver  Clock pin
 =========== ============ ======================= ======================= ======================= =============
-clk_core    slow         295.6 ps                206.0 to 328.4 ps       313.6 ps                10.65 fF
-clk_core    typical      224.5 ps                157.7 to 249.2 ps       234.3 ps                10.74 fF
-clk_core    fast         182.9 ps                129.1 to 203.1 ps       188.6 ps                10.88 fF
-clk_reg     slow         69.1 ps                 66.7 to 71.3 ps         77.8 ps                 5.69 fF
-clk_reg     typical      53.9 ps                 51.8 to 55.8 ps         58.0 ps                 5.78 fF
-clk_reg     fast         44.5 ps                 42.6 to 46.3 ps         46.4 ps                 5.92 fF
+clk_core    slow         291.4 ps                219.6 to 323.1 ps       308.0 ps                9.46 fF
+clk_core    typical      219.9 ps                166.8 to 244.2 ps       228.7 ps                9.55 fF
+clk_core    fast         178.4 ps                135.5 to 198.8 ps       183.5 ps                9.69 fF
+clk_reg     slow         82.7 ps                 80.3 to 85.3 ps         98.2 ps                 11.46 fF
+clk_reg     typical      66.4 ps                 64.5 to 68.6 ps         74.6 ps                 11.55 fF
+clk_reg     fast         56.1 ps                 54.5 to 58.2 ps         61.0 ps                 11.69 fF
 =========== ============ ======================= ======================= ======================= =============
 
-The mean arrival and the model's tree path are read at a 20 ps transition on the clock pin with no driver,
-as the models see it. The sign-off column adds the BUFx4 driver that the block's constraints put on each
-port (run 16). The registers on port paths lie within 12 ps of the mean at every corner, and the clock skew
-over all registers is 43 ps (run 16 sign-off).
+The table gives the figures of run 19. The mean arrival and the model's tree path are read at a 20 ps
+transition on the clock pin with no driver, as the models see it. The sign-off column adds the BUFx4 driver
+that the block's constraints put on each port. The registers on port paths lie within 22.1 ps of the mean at
+every corner, and the clock skew over all registers is 45.2 ps (run 19 sign-off).
 
 Resets
 ------
@@ -94,8 +94,9 @@ Both resets are active low and assert asynchronously. The ready and valid output
 as ``rst_core_n`` falls. No order of release is required, and neither release needs to be aligned to a
 clock edge. At power-up, assert both and hold them for the longer of the two lengths. ``rst_core_n`` does
 not reset the register port, so an access that waits through a core reset is performed afterwards. Drop
-``reg_req`` while ``rst_reg_n`` is low, or the request is taken again after the reset. The receive pipeline
-must restart every slot's epoch at zero whenever ``rst_core_n`` resets the block.
+``reg_req`` while ``rst_reg_n`` is low, or the request is taken again after the reset. A core reset ends
+every diversion: the receive pipeline must restart every slot's epoch at zero, and must send nothing after
+the reset that it made before it (no record, packet or marker, and no marker still owed).
 
 The block bounds the path from each reset pin to its synchronizers to one core period, so the top only needs
 a glitch-free reset net. In scan mode the synchronizers are bypassed, and both resets must be held high
@@ -114,23 +115,23 @@ driving each input and 10 fF on each output.
 ============================== ======= ========== ========== ============= ============= =============
 Interface                      Edge    Clock      Budget     Input margin  Output margin Hold, fast
 ============================== ======= ========== ========== ============= ============= =============
-Fault intake ``flt_``          north   clk_core   320 ps     301.2 ps      114.6 ps      46.9 ps
-Receive stream ``rx_``         west    clk_core   365 ps     66.4 ps       149.4 ps      41.8 ps
-Replay stream ``rpl_``         west    clk_core   365 ps     110.3 ps      131.7 ps      43.5 ps
-Scheduler ``sch_``             east    clk_core   410 ps     66.7 ps       125.0 ps      50.2 ps
-Responder ``rsp_``             east    clk_core   410 ps     68.6 ps       139.4 ps      50.2 ps
-Event-ring writes ``axi_``     north   clk_core   455 ps     170.7 ps      108.2 ps      42.3 ps
-Doorbell ``db_``               north   clk_core   455 ps     198.5 ps      111.9 ps      50.3 ps
-Register port ``reg_``         south   clk_reg    2.0 ns     1639.0 ps     1688.2 ps     14.1 ps
-Scan inputs, chains 0 to 6     south   clk_core   454.5 ps   187.3 ps                    43.0 ps
-Scan input, chain 7            south   clk_reg    2.0 ns     1887.3 ps                   16.5 ps
+Fault intake ``flt_``          north   clk_core   320 ps     387.0 ps      188.5 ps      20.7 ps
+Receive stream ``rx_``         west    clk_core   365 ps     112.3 ps      173.0 ps      20.5 ps
+Replay stream ``rpl_``         west    clk_core   365 ps     98.1 ps       126.4 ps      29.4 ps
+Scheduler ``sch_``             east    clk_core   410 ps     73.5 ps       136.6 ps      29.4 ps
+Responder ``rsp_``             east    clk_core   410 ps     74.5 ps       146.1 ps      33.2 ps
+Event-ring writes ``axi_``     north   clk_core   455 ps     168.6 ps      117.0 ps      23.1 ps
+Doorbell ``db_``               north   clk_core   455 ps     254.4 ps      169.5 ps      25.4 ps
+Register port ``reg_``         south   clk_reg    2.0 ns     1644.4 ps     1695.8 ps     25.3 ps
+Scan inputs, chains 0 to 6     south   clk_core   454.5 ps   232.5 ps                    19.0 ps
+Scan input, chain 7            south   clk_reg    2.0 ns     1884.2 ps                   18.4 ps
 ============================== ======= ========== ========== ============= ============= =============
 
 The margins are what the models leave beyond each budget at the slow corner, at the worst port of the
 interface, with no driver on the inputs, 10 fF on the outputs and the top's registers at the mean arrival
-above. The hold column is the least hold margin of either direction at the fast corner (run 16). The scan
-outputs carry only a bound of one core period in the functional mode, and ``scan_en`` and ``scan_mode``
-must be held at 0 there.
+above. The hold column is the least hold margin of either direction at the fast corner. The margins are
+those of run 19. The scan outputs carry only a bound of one core period in the functional mode, and
+``scan_en`` and ``scan_mode`` must be held at 0 there.
 
 Some ports carry nothing. The outputs that the interface fixes (``axi_awaddr[4:0]``, ``axi_awlen``,
 ``axi_awburst[1]``, ``axi_awsize[1]``, the zero bits of ``axi_wdata``, and bits 39:38 and 63:52 of ``sch_data``
@@ -151,14 +152,18 @@ replay are correct only if it keeps the rules of *Pollux-PFE interface*, section
   ``rx_tuser[7:0]`` the slot and ``rx_tuser[11:8]`` the epoch of the request (``sch_data[51:48]`` or
   ``rsp_data[51:48]``).
 * It keeps a 4-bit epoch per slot, zero after every core reset, and sets it to the epoch of each resume
-  request that it takes for the slot. Each fault record carries in ``flt_data[156:153]`` the epoch that the
-  slot had when its packet was diverted.
+  request of the slot when it sends that request's marker. Each fault record carries in
+  ``flt_data[156:153]`` the epoch that the slot had when its packet was diverted.
 * A slot's records reach ``flt_`` in the order in which it made them, and its markers and packets reach
   ``rx_`` in theirs.
-* After it sends the marker of epoch ``e`` for a slot, it sends no fault record of that slot with epoch
-  ``e - 1`` (modulo 16) until the first packet that it diverted after that marker has come back on the replay
-  stream. This binds only a slot that faults fifteen more times while its replay is held up, for example
-  while ``rpl_gnt`` stays low.
+* A record of a diversion that the block has already resumed (a late record) is skipped and counted in
+  ``JOINS_SKIPPED``, so a receive pipeline built to the earlier interface, which left bits 156:153 reserved
+  and at zero, has its slots' joins skipped from their second fault on. These bits are now a field.
+* After it sends the marker of epoch ``e`` for a slot, it holds back the record of a packet of that slot
+  that it diverted after the marker with epoch ``e - 1`` (modulo 16), the slot's sixteenth diversion since
+  the marker, until the first packet that it diverted after that marker has come back on the replay stream.
+  Records diverted before the marker, and other slots' records, are not held back. This binds only a slot
+  that faults fifteen more times while its replay is held up, for example while ``rpl_gnt`` stays low.
 
 ``rpl_gnt`` is read only while ``rpl_req`` is high, and the first beat of a granted packet is presented in
 the second cycle after the grant cycle.
@@ -178,21 +183,22 @@ south            M5      97      W to E   clocks, resets, ``scan_`` (18), ``reg_
 ``pollux_pfe.pins`` gives each pin's position. The abstract closes M1 to M6, M8 and M9 over the whole block
 (the M9 supply pins excepted) and draws the block's M7 metal exactly.
 
-Every third M7 track, at x = 0.016 + 0.192 k um from the block's west edge (k = 0 to 899), is kept free of
+Every third M7 track, at x = 0.016 + 0.192 k um from the block's west edge (k = 0 to 900), is kept free of
 the block's metal over the full height, and is yours for buses that cross the block north to south. Place
 the block so that its origin lies 0.016 um west of one of your M7 tracks, or these tracks fall between
-yours. In run 16, 1,049 of the 2,700 M7 tracks were free from edge to edge, all 900 kept tracks among them.
+yours. In run 19, 1,082 of the 2,702 M7 tracks (40.0 %) are free from edge to edge, all 901 kept tracks among
+them.
 
 ========== ====== ============ ========== ==================================== ======================
 Net        Layer  Straps       Width      Centres                              Extent
 ========== ====== ============ ========== ==================================== ======================
-VDD        M9     31, upright  1.6 um     x = 6.052 + 5.4 k um                 y = 2.151 to 271.899
-VSS        M9     31, upright  1.6 um     x = 8.752 + 5.4 k um                 y = 2.151 to 271.899
-VDD        M8     26, across   1.6 um     y = 2.96 + 10.616 k um               x = 2.165 to 168.875
-VSS        M8     26, across   1.6 um     y = 5.66 + 10.616 k um               x = 2.229 to 171.552
+VDD        M9     31, upright  1.6 um     x = 6.052 + 5.4 k um                 y = 2.151 to 272.169
+VSS        M9     31, upright  1.6 um     x = 8.752 + 5.4 k um                 y = 2.151 to 272.169
+VDD        M8     26, across   1.6 um     y = 2.96 + 10.628 k um               x = 2.165 to 168.875
+VSS        M8     26, across   1.6 um     y = 5.66 + 10.628 k um               x = 2.229 to 171.552
 ========== ====== ============ ========== ==================================== ======================
 
-The M9 straps are the supply pins, and the M8 straps lie under them inside the block (run 16). The block's
+The M9 straps are the supply pins, and the M8 straps lie under them inside the block (run 19). The block's
 static drop was judged with its supply fed from a flip-chip bump array over the block: 6 by 8 bumps at
 31.2 um across and 34.4 um along, VDD and VSS alternating as on a checkerboard, so that no point of the core
 is more than 42 um from a bump of either rail. Each bump lands as a 16 um pad on the M9 straps below it and
@@ -202,40 +208,38 @@ must deliver the supply to the M9 straps at least that densely, and its own drop
 ============== =========== ================================================ ==========
 Rail           Limit       Block's static drop                              Run
 ============== =========== ================================================ ==========
-VDD            3 %         1.49 % (10.4 mV), at (136.1, 252.5) um           run 16
-VSS            3 %         1.79 % (12.5 mV), at (7.4, 2.7) um               run 16
+VDD            3 %         1.77 % (12.4 mV), at (19.1, 2.4) um              run 19
+VSS            3 %         2.28 % (16.0 mV), at (8.9, 2.7) um               run 19
 ============== =========== ================================================ ==========
 
-The drop is at the typical corner on the testbench's workload, 89.6 mW in all (67.1 mW of it in the SRAMs,
-an estimate).
+The drop is at the typical corner on the testbench's workload, 89.2 mW in all in run 19 (67.1 mW of it in the
+SRAMs, an estimate).
 
 Scan
 ----
 
 ========== ===================================== ============ ==========================
-Chain      Ports                                 Clock        Length (run 16)
+Chain      Ports                                 Clock        Length (run 19)
 ========== ===================================== ============ ==========================
-0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``   clk_core     2,307 or 2,308 flops each
+0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``   clk_core     2,309 flops each
 7          ``scan_in[7]``, ``scan_out[7]``       clk_reg      79 flops
 ========== ===================================== ============ ==========================
 
-Shift at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1 and both resets held high. Each chain
-inverts, because its flip-flops have an inverting output. In shift, every port has half the shift period on
-each side. The chains are stitched by location after placement, so their order and length change with each
-layout: ``pollux_pfe.chains`` gives them for the views that you have.
+Shift at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1 and both resets held high. Every scan
+flip-flop drives the next from an inverting output, so a chain returns its input inverted once per flop. Every
+chain of run 19 has an odd length and therefore inverts. In shift, every port has half the shift period on
+each side. The chains are stitched by location after placement and put in the order of the clock tree once it
+is built, so their order and length change with each layout. ``pollux_pfe.chains`` gives them for the views
+that you have.
 
 Known limits
 ------------
 
-* The run 16 layout is not signed off: ``axi_awaddr[38]`` and ``axi_awaddr[54]`` reach logic with no buffer
-  behind their pins. Use its views for trials only.
-* The run 16 netlist predates the record epoch. It ignores ``flt_data[191:153]`` and does not skip the join
-  of a late record, so a second resume of one diversion can still release a packet of a new fault early.
-* The run 16 netlist still has one allocation fault: when every hold-buffer cell or every fault-table entry is
-  in use, the allocation candidate loses its position, and after two are freed in one cycle the block takes
-  another one than the interface specifies (in the testbench's workload, ``rpl_req`` then rose a cycle late).
-  The fix goes in as an ECO.
 * The epoch limit under *Receive pipeline* is not checked by the block.
+* The hold margin inside the block is small at the fast corner. In the run 19 sign-off the worst hold path
+  kept +4.5 ps at FF in either mode (the shift hop from ``u_rx.g_row[89].eop_q`` to the scan input of
+  ``u_rx.g_row[102].eop_q``). Flat timing at the top reads hold a few ps worse than the block alone, so check
+  the block's hold paths at the fast corner in your flat run.
 * The SRAMs' timing and power views are typical only, so every figure that rests on them is an estimate.
 * The kit gives the SRAMs no layout. Their cells in ``pollux_pfe.gds`` are empty, and sign-off took them
   as black boxes with the pins of their LEF, so your GDS merge must supply their layout or keep them as
