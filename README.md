@@ -63,6 +63,8 @@ interface). The outline frozen with the RTL did not grow: the flow now gives it 
   beyond the bench's 40-second budget, so it has no test. The mutants bar passes.
 - Hold margins inside the block are small (+4.5 ps at FF). Flat timing at the top reads hold a few ps worse
   than the block alone, so the top should time the block flat.
+- Sign-off's DRC reads a sample of the die: three samples of 101 of its 504 windows (run 19's, and two
+  more seeds on the release layout) passed; the windows that none drew were not read.
 - The SRAMs have typical-only timing and power views and no layout in the kit, so every figure that rests
   on them is an estimate, and their cells in the GDS are empty.
 
