@@ -12,9 +12,9 @@ packets in order. It is built for ASAP7 at 1.1 GHz as one flat block, `pollux_pf
 
 This README describes release 1.0, the layout of run 19: `make signoff` from a clean checkout of commit
 9d6b607 gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) and every project check passed. The release
-run, `signoff run signoff/pollux_pfe.toml --release` on the same layout, gave **SIGNOFF PASS** with every release bar (29 checks passed, 5 not applicable; its `record`
-check found the figures within 2 % of run 19's). Later commits
-change documents, run records and reports only. Figures below are from run 19's sign-off report
+run, `signoff run signoff/pollux_pfe.toml --release` on the same layout, gave **SIGNOFF PASS** with every release bar (29 checks
+passed, 5 not applicable; its `record` check found the figures within 2 % of run 19's). Later commits change
+documents, run records, the risk-path report and CI's defaults only; CI passed on a clean clone of them. Figures below are from run 19's sign-off report
 (`runs/signoff.csv`) unless a row says otherwise; the run table is in [runs/README.rst](runs/README.rst), and
 the record of the run in [runs/run19.rst](runs/run19.rst), and the release record in
 [runs/release-1.0.rst](runs/release-1.0.rst).
