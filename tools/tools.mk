@@ -15,15 +15,16 @@ define synth_run
 	grep -E "FLOW-04[0-6]" $(1)/synth.log || true
 endef
 
-# Stock layout flow on the router: $(1) is the list of steps. The repair after global routing runs in
-# grt_repair.tcl, for the router's option that stops hold padding. The routed design gets the router's own repair
-# on extracted parasitics (route_repair.tcl), since its plain repair_timing times a routed design on estimates.
+# Stock layout flow on the router: $(1) is the list of steps, $(2) settings that replace the defaults (the ECO
+# gives its own work folder and variant). The repair after global routing runs in grt_repair.tcl, for the
+# router's option that stops hold padding. The routed design gets the router's own repair on extracted parasitics
+# (route_repair.tcl), since its plain repair_timing times a routed design on estimates.
 define layout_run
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  OPENROAD_EXE=$(PNR_EXE) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(abspath tools/grt_repair.tcl) \
-	  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) $(1)
+	  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) $(2) $(1)
 endef
 
 # One script on the router: $(1) the script, $(2) the stage database, $(3) the prefix of its outputs, $(4) the mode
