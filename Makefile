@@ -21,7 +21,7 @@ help:
 	@echo "make place     floorplan, power grid and placement"
 	@echo "make ci        everything that CI runs"
 	@echo "make signoff   the whole flow to GDS and the full sign-off run"
-	@echo "make handoff   the views for the top in build/flow/handoff; make handoff-readings prints what they say"
+	@echo "make handoff   the views for the top in build/eco/handoff; make handoff-readings prints what they say"
 
 # sign-off of the function group that needs only the sources
 test:

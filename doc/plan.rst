@@ -221,6 +221,29 @@ Clock gates with a test enable from ``scan_en`` are instantiated only through ``
 register rows written as a whole (fault-table entries, cell metadata rows, slot rows). Scan flip-flops
 are inserted after synthesis: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``.
 
+Timing margins
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS, TT and FF, on parasitics extracted from the layout,
+in the functional and the shift mode. Every margin below comes on top of the cells' own timing.
+
+===================== ====================== ==========================================================
+Margin                Value                  Reason
+===================== ====================== ==========================================================
+setup uncertainty     27 ps on each clock    jitter and skew that the block cannot see
+hold uncertainty      8 ps on each clock     the same, for the early edge
+on-chip variation     5 % on every delay     late paths slowed, early paths sped up
+SRAM derate           10 % more on delays    the SRAMs have a typical view only
+                      and checks
+hold slack            at least +10 ps at     the top cannot pad a path inside the hard block
+                      every corner and mode
+===================== ====================== ==========================================================
+
+The hold slack is counted after the 8 ps of hold uncertainty. The top times the block flat, with its own
+clock tree driving the block's clock pins, and there a hold path inside the block can read a few picoseconds
+worse than in the block alone. Only the block can add delay to such a path, so the block keeps 10 ps of hold
+slack of its own at every corner, and the sign-off configuration holds the run's worst hold slack to it.
+
 Memories
 --------
 

@@ -91,7 +91,13 @@ GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
 
-.PHONY: synth size floorplan place cts grt route gds views risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
+# The hold-margin ECO on the routed database of release 1.0 (flow/eco.mk) gives the layout that is signed off
+include flow/eco.mk
+FINAL_BUILD   := $(ECO_BUILD)
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_STAMP   := $(ECO_STAMP)
+
+.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -171,43 +177,54 @@ $(GDS_STAMP): $(ROUTE_STAMP)
 	$(call stage_report,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final,extract)
 	touch $@
 
-# Hand-off views for the top, in $(FLOW_BUILD)/handoff (flow/handoff.mk)
+# Hand-off views for the top, in $(FINAL_BUILD)/handoff (flow/handoff.mk)
 views: handoff
 
 # Project checks of the final layout: floorplan, pins, SRAMs, M7 tracks and chains, the withdrawn SRAM, the Vt mix
-final-checks: $(GDS_STAMP)
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --config flow/config.mk \
+final-checks: $(FINAL_STAMP)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_BUILD)/final.def --config flow/config.mk \
 	  --netlist $(FLOW_BUILD)/synth/$(DESIGN_TOP).v --lef-dir $(PLATFORM_COPY)/lef
 	$(PYTHON) scripts/check_withdrawn.py $(FLOW_BUILD)
-	$(PYTHON) scripts/check_vt.py $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_withdrawn.py $(FINAL_BUILD)
+	$(PYTHON) scripts/check_vt.py $(FINAL_BUILD)/final.def
 
 # Scan shift through every chain of the final netlist, each chain as long as the stitch recorded it
-scan-shift: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
-	test -s $(FLOW_RESULTS)/scan_chains.txt
-	$(call netlist_sim,scan_shift,tests/netlist/scan_shift_tb.sv,scan_shift_tb,$(FLOW_BUILD)/final.v,\
-	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(FLOW_RESULTS)/scan_chains.txt))
+scan-shift: $(FINAL_STAMP) $(NETLIST_SIM_CELLS)
+	test -s $(FINAL_RESULTS)/scan_chains.txt
+	$(call netlist_sim,scan_shift,tests/netlist/scan_shift_tb.sv,scan_shift_tb,$(FINAL_BUILD)/final.v,\
+	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(FINAL_RESULTS)/scan_chains.txt))
 	grep -q "^SCAN PASS" $(NETLIST_SIM_BUILD)/scan_shift.log
 
 # No unknown output after reset, on the final netlist from X
-reset-x: $(GDS_STAMP) $(NETLIST_SIM_CELLS)
-	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FLOW_BUILD)/final.v,)
+reset-x: $(FINAL_STAMP) $(NETLIST_SIM_CELLS)
+	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FINAL_BUILD)/final.v,)
 	grep -q "^RESET X PASS" $(NETLIST_SIM_BUILD)/reset_x.log
 
-# Whole flow from the sources to GDS, the full sign-off run, the views and the project's own checks
+# Whole flow from the sources to GDS, the ECO, the full sign-off run, the views and the project's own checks.
+# The run compares its figures with runs/signoff.csv. The views follow it, so that they take the parasitics
+# that it timed.
 SIGNOFF_OUT := build/signoff/full
-# The views follow the sign-off run, so that they take the parasitics that it timed.
-signoff: $(GDS_STAMP)
+signoff: $(FINAL_STAMP)
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory handoff risk-paths final-checks scan-shift reset-x || status=1; exit $$status
 
+# Figures of the layout into runs/signoff.csv, once the release's sign-off run has passed; commit the file.
+# Only the timing and layout checks run, and only their figures are renewed.
+RECORD_OUT := build/signoff/record
+record: $(FINAL_STAMP)
+	rm -rf $(RECORD_OUT) && mkdir -p $(dir $(RECORD_OUT))
+	signoff run $(CONFIG) --only timing,layout --record --out $(RECORD_OUT) -j 8 > $(RECORD_OUT).log 2>&1 \
+	  || { tail -40 $(RECORD_OUT).log; exit 1; }
+	tail -5 $(RECORD_OUT).log
+
 # Slack of the plan's risk paths at the slow corner, on the parasitics of the last sign-off run
-risk-paths: $(GDS_STAMP)
+risk-paths: $(FINAL_STAMP)
 	test -s $(SIGNOFF_OUT)/parasitics/SS.spef
 	STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
-	  $(call pnr_script,flow/report_risks.tcl,$(FLOW_RESULTS)/6_final.odb,$(FLOW_BUILD)/final) > $(FLOW_BUILD)/final.risks.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/final.risks.log; exit 1; }
-	cat $(FLOW_BUILD)/final.risks.txt
+	  $(call pnr_script,flow/report_risks.tcl,$(FINAL_RESULTS)/6_final.odb,$(FINAL_BUILD)/final) > $(FINAL_BUILD)/final.risks.log 2>&1 \
+	  || { tail -20 $(FINAL_BUILD)/final.risks.log; exit 1; }
+	cat $(FINAL_BUILD)/final.risks.txt
 
 # Pictures of the placed and the final layout
 flow-image: place
@@ -216,9 +233,9 @@ flow-image: place
 	  > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
 # Floorplan by unit and routing of the final layout, two small pictures
-layout-pictures: $(GDS_STAMP)
-	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_pictures.py --def $(FLOW_BUILD)/final.def \
-	  --gds $(FLOW_BUILD)/final.gds --lef-dir $(PLATFORM_COPY)/lef --out $(FLOW_BUILD)/layout
+layout-pictures: $(FINAL_STAMP)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_pictures.py --def $(FINAL_BUILD)/final.def \
+	  --gds $(FINAL_BUILD)/final.gds --lef-dir $(PLATFORM_COPY)/lef --out $(FINAL_BUILD)/layout
 
 final-image: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/final STAGE_IMAGE=$(abspath $(FLOW_BUILD))/final.png \

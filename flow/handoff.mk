@@ -1,10 +1,10 @@
 # Hand-off views for the top
 
-HANDOFF         := $(FLOW_BUILD)/handoff
-HANDOFF_WORK    := $(FLOW_BUILD)/handoff_work
+HANDOFF         := $(FINAL_BUILD)/handoff
+HANDOFF_WORK    := $(FINAL_BUILD)/handoff_work
 HANDOFF_PREFIX  := $(HANDOFF)/$(DESIGN_TOP)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_EXTRACT := $(FLOW_BUILD)/handoff_signoff
+HANDOFF_EXTRACT := $(FINAL_BUILD)/handoff_signoff
 
 .PHONY: handoff handoff-readings
 
@@ -12,7 +12,7 @@ HANDOFF_EXTRACT := $(FLOW_BUILD)/handoff_signoff
 define handoff_lib
 	STAGE_VIEWS=lib STAGE_CORNER=$(1) STAGE_SDC=$(HANDOFF_WORK)/func.model.sdc STAGE_SPEF=$(HANDOFF_PREFIX).spef \
 	  STAGE_LIBS="$(call corner_libs,$(CORNER_$(1)))" \
-	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_PREFIX)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  $(call pnr_script,flow/write_handoff.tcl,$(FINAL_RESULTS)/6_final.odb,$(HANDOFF_PREFIX)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 	@grep -h "^Views:" $(HANDOFF_WORK)/$(1).log
 
@@ -22,7 +22,7 @@ endef
 define handoff_sdc
 	STAGE_VIEWS=sdc STAGE_SDC=constraints/$(1).sdc STAGE_SPEF=$(HANDOFF_PREFIX).spef \
 	  STAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
-	  $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_PREFIX),$(1)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  $(call pnr_script,flow/write_handoff.tcl,$(FINAL_RESULTS)/6_final.odb,$(HANDOFF_PREFIX),$(1)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 	@grep -h "^Views:" $(HANDOFF_WORK)/$(1).log
 
@@ -31,13 +31,13 @@ endef
 # GDS, abstract, Liberty at each corner, netlist with sign-off's SPEF, SDC of each mode, pin order and scan chains.
 # The SPEF is the one that sign-off timed: the last whole run's, if it read this DEF, or else that of a run of the
 # parasitics check alone on it. The kit has one set of extraction rules, so every corner's SPEF is the same.
-handoff: $(GDS_STAMP)
+handoff: $(FINAL_STAMP)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	@echo "handoff: parasitics of $(FLOW_BUILD)/final.def from sign-off"
-	$(PYTHON) scripts/signoff_extraction.py $(HANDOFF_SIGNOFF) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
-	  || $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
+	@echo "handoff: parasitics of $(FINAL_BUILD)/final.def from sign-off"
+	$(PYTHON) scripts/signoff_extraction.py $(HANDOFF_SIGNOFF) $(FINAL_BUILD)/final.def $(FINAL_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
+	  || $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FINAL_BUILD)/final.def $(FINAL_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt \
 	  || { signoff run $(CONFIG) --only parasitics --out $(HANDOFF_EXTRACT) > $(HANDOFF_EXTRACT).log 2>&1; \
-	       $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt; } \
+	       $(PYTHON) scripts/signoff_extraction.py $(HANDOFF_EXTRACT) $(FINAL_BUILD)/final.def $(FINAL_BUILD)/final.gds > $(HANDOFF_WORK)/origin.txt; } \
 	  || { cat $(HANDOFF_WORK)/origin.txt; tail -20 $(HANDOFF_EXTRACT).log; exit 1; }
 	cat $(HANDOFF_WORK)/origin.txt
 	spef=$$(sed -n 's/^spef //p' $(HANDOFF_WORK)/origin.txt) && \
@@ -47,14 +47,14 @@ handoff: $(GDS_STAMP)
 	$(foreach corner,$(REPORT_CORNERS),$(call handoff_lib,$(corner)))
 	$(foreach mode,$(MODES),$(call handoff_sdc,$(mode)))
 
-	STAGE_VIEWS=layout STAGE_LIBS= $(call pnr_script,flow/write_handoff.tcl,$(FLOW_RESULTS)/6_final.odb,$(HANDOFF_WORK)/$(DESIGN_TOP)) \
+	STAGE_VIEWS=layout STAGE_LIBS= $(call pnr_script,flow/write_handoff.tcl,$(FINAL_RESULTS)/6_final.odb,$(HANDOFF_WORK)/$(DESIGN_TOP)) \
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	@grep -h "^Views:" $(HANDOFF_WORK)/layout.log
 	mv $(HANDOFF_WORK)/$(DESIGN_TOP).v $(HANDOFF_WORK)/$(DESIGN_TOP).pins $(HANDOFF)/
 	$(PYTHON) scripts/abstract_m7.py $(HANDOFF_WORK)/$(DESIGN_TOP).closed.lef $(HANDOFF_WORK)/$(DESIGN_TOP).exact.lef $(HANDOFF_PREFIX).lef
 
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_PREFIX).gds
-	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_PREFIX).chains
+	cp $(FINAL_BUILD)/final.gds $(HANDOFF_PREFIX).gds
+	cp $(FINAL_RESULTS)/scan_chains.txt $(HANDOFF_PREFIX).chains
 	{ echo "Parasitics"; sed 's/^/  /' $(HANDOFF_WORK)/origin.txt; } > $(HANDOFF)/ORIGIN
 	cd $(HANDOFF) && sha256sum $(DESIGN_TOP).* > SHA256SUMS
 	ls -l $(HANDOFF)
@@ -73,7 +73,7 @@ endef
 HANDOFF_SLEW := 20
 handoff-readings:
 	$(foreach corner,$(REPORT_CORNERS),$(call handoff_readback,$(corner)))
-	$(PYTHON) scripts/read_handoff.py --views $(HANDOFF) --top $(DESIGN_TOP) --def $(FLOW_BUILD)/final.def --slew $(HANDOFF_SLEW) \
+	$(PYTHON) scripts/read_handoff.py --views $(HANDOFF) --top $(DESIGN_TOP) --def $(FINAL_BUILD)/final.def --slew $(HANDOFF_SLEW) \
 	  --arrivals $(foreach corner,$(REPORT_CORNERS),$(HANDOFF_WORK)/readback.$(corner).log) \
 	  --signoff $$(sed -n 's/^run \([^ ]*\) .*/\1/p' $(HANDOFF_WORK)/origin.txt) > $(HANDOFF_WORK)/readings.txt \
 	  || { cat $(HANDOFF_WORK)/readings.txt; exit 1; }

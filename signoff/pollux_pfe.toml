@@ -3,10 +3,25 @@
 include = "signoff/pollux_pfe.limits.toml"
 design = "design.json"
 
+# The layout is release 1.0's routed database with the hold-margin ECO (flow/eco.mk), which may only add hold
+# buffers and change sizes. The start is release 1.0's final DEF, which the unchanged flow rebuilds. The ECO reads
+# sign-off's extraction of that start from a run with layout = build/flow.
+[vars]
+layout = "build/eco"
+
 [files]
 synth = "build/flow/synth/pollux_pfe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+
+# Hold margin that the block keeps for the top, after the 8 ps of hold uncertainty (design plan, Timing margins)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 # Supply feed points: the bumps of a flip-chip array over the block, 6 by 8 at 31.2 um across and 34.4 um along,
 # with VDD and VSS alternating as on a checkerboard, so that each rail has a bump every 2,000 um2 or so and no point
