@@ -20,7 +20,9 @@ help:
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     floorplan, power grid and placement"
 	@echo "make ci        everything that CI runs"
-	@echo "make signoff   the whole flow to GDS and the full sign-off run"
+	@echo "make signoff   release 1.0's flow to GDS, the hold ECO on it and the full sign-off run of the ECO layout"
+	@echo "make record    the layout's figures into runs/signoff.csv (after a passing sign-off run)"
+	@echo "make eco-report what the ECO changed, and the hold ends under the margin by path class"
 	@echo "make handoff   the views for the top in build/eco/handoff; make handoff-readings prints what they say"
 
 # sign-off of the function group that needs only the sources

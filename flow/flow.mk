@@ -97,7 +97,7 @@ FINAL_BUILD   := $(ECO_BUILD)
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_STAMP   := $(ECO_STAMP)
 
-.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures
+.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -225,6 +225,19 @@ risk-paths: $(FINAL_STAMP)
 	  $(call pnr_script,flow/report_risks.tcl,$(FINAL_RESULTS)/6_final.odb,$(FINAL_BUILD)/final) > $(FINAL_BUILD)/final.risks.log 2>&1 \
 	  || { tail -20 $(FINAL_BUILD)/final.risks.log; exit 1; }
 	cat $(FINAL_BUILD)/final.risks.txt
+
+# What the ECO changed (cells by class and size, the touched nets and their wire near the crowded gcells), and the
+# hold ends under the block's margin by path class in a sign-off run (HOLD_RUN, the last full run by default)
+HOLD_RUN ?= $(SIGNOFF_OUT)
+HOLD_DEF ?= $(FINAL_BUILD)/final.def
+eco-report: $(ECO_STAMP)
+	$(PYTHON) scripts/eco_cells.py --start $(FLOW_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef-dir $(PLATFORM_COPY)/lef --congestion $(ECO_CONGESTION) > $(ECO_BUILD)/eco_cells.txt
+	cat $(ECO_BUILD)/eco_cells.txt
+	test -s $(HOLD_RUN)/timing/func/FF/sta.tsv
+	$(PYTHON) scripts/hold_margin.py --run $(HOLD_RUN) --def $(HOLD_DEF) --lef-dir $(PLATFORM_COPY)/lef \
+	  --congestion $(ECO_CONGESTION) > $(ECO_BUILD)/hold_margin.txt
+	cat $(ECO_BUILD)/hold_margin.txt
 
 # Pictures of the placed and the final layout
 flow-image: place
