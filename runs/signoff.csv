@@ -4,16 +4,16 @@ pollux_pfe,bench_fault_records_per_cycle,1
 pollux_pfe,bench_intake_beats_per_cycle,1
 pollux_pfe,bench_port_mismatches,0
 pollux_pfe,bench_replay_latency_cycles,2
-pollux_pfe,cell_area_um2,10708.4
+pollux_pfe,cell_area_um2,10733.8
 pollux_pfe,core_area_um2,45591.7
 pollux_pfe,die_area_um2,47428.2
 pollux_pfe,excepted_endpoints,622
 pollux_pfe,exceptions,17
-pollux_pfe,hold_slack_ns,0.004471
+pollux_pfe,hold_slack_ns,0.011939
 pollux_pfe,max_delays_ns,10.909
 pollux_pfe,period_ns,0.909
-pollux_pfe,power_mw,89.2275
-pollux_pfe,setup_slack_ns,0.052402
+pollux_pfe,power_mw,89.2452
+pollux_pfe,setup_slack_ns,0.050634
 pollux_pfe,synth_cells,49122
 pollux_pfe,timed_endpoints,70701
-pollux_pfe,wire_length_um,693109
+pollux_pfe,wire_length_um,693398
