@@ -6,13 +6,19 @@ carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and
 free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
 250 MHz, two resets that assert asynchronously, and eight scan chains.
 
-Figures marked *run 19* come from run 19, the signed-off layout of commit 9d6b607 (die 172.922 x 274.275 um).
+This is release 1.1. Its layout is that of release 1.0 (run 19, commit 9d6b607) with 437 hold buffers added
+by an ECO on the routed database, so that the block keeps at least +10 ps of hold slack at every corner in
+both modes. The ECO changed no function, pin, pin order, outline, supply grid or clock tree, moved no cell of
+release 1.0 and left every M7 track kept for the top free; what moved is listed under *Changes from release
+1.0*.
+
+Figures marked *run 20* come from run 20, the signed-off layout of commit 2f7a384 (die 172.922 x 274.275 um).
 They were read from its views with ``make handoff-readings`` and from its sign-off report.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout into ``build/flow/handoff`` (``make signoff`` runs
+``make handoff`` builds every view from the final layout, the ECO's, into ``build/eco/handoff`` (``make signoff`` runs
 it too). ``make handoff-readings`` then reads the views back as a top would and prints what they say.
 
 ============================== ===========================================================================
@@ -68,17 +74,17 @@ the budgets assume, which takes that difference from every input budget and adds
 Clock       Corner       Mean register arrival   Tree path in the model  Sign-off, BUFx4 driver  Clock pin
 =========== ============ ======================= ======================= ======================= =============
 clk_core    slow         291.4 ps                219.6 to 323.1 ps       308.0 ps                9.46 fF
-clk_core    typical      219.9 ps                166.8 to 244.2 ps       228.7 ps                9.55 fF
+clk_core    typical      220.0 ps                166.8 to 244.2 ps       228.7 ps                9.55 fF
 clk_core    fast         178.4 ps                135.5 to 198.8 ps       183.5 ps                9.69 fF
 clk_reg     slow         82.7 ps                 80.3 to 85.3 ps         98.2 ps                 11.46 fF
 clk_reg     typical      66.4 ps                 64.5 to 68.6 ps         74.6 ps                 11.55 fF
 clk_reg     fast         56.1 ps                 54.5 to 58.2 ps         61.0 ps                 11.69 fF
 =========== ============ ======================= ======================= ======================= =============
 
-The table gives the figures of run 19. The mean arrival and the model's tree path are read at a 20 ps
+The table gives the figures of run 20. The mean arrival and the model's tree path are read at a 20 ps
 transition on the clock pin with no driver, as the models see it. The sign-off column adds the BUFx4 driver
 that the block's constraints put on each port. The registers on port paths lie within 22.1 ps of the mean at
-every corner, and the clock skew over all registers is 45.2 ps (run 19 sign-off).
+every corner, and the clock skew over all registers is 45.2 ps (run 20 sign-off).
 
 Resets
 ------
@@ -115,22 +121,22 @@ driving each input and 10 fF on each output.
 ============================== ======= ========== ========== ============= ============= =============
 Interface                      Edge    Clock      Budget     Input margin  Output margin Hold, fast
 ============================== ======= ========== ========== ============= ============= =============
-Fault intake ``flt_``          north   clk_core   320 ps     387.0 ps      188.5 ps      20.7 ps
-Receive stream ``rx_``         west    clk_core   365 ps     112.3 ps      173.0 ps      20.5 ps
-Replay stream ``rpl_``         west    clk_core   365 ps     98.1 ps       126.4 ps      29.4 ps
+Fault intake ``flt_``          north   clk_core   320 ps     381.1 ps      188.5 ps      27.5 ps
+Receive stream ``rx_``         west    clk_core   365 ps     112.3 ps      173.0 ps      26.7 ps
+Replay stream ``rpl_``         west    clk_core   365 ps     98.1 ps       126.4 ps      29.5 ps
 Scheduler ``sch_``             east    clk_core   410 ps     73.5 ps       136.6 ps      29.4 ps
 Responder ``rsp_``             east    clk_core   410 ps     74.5 ps       146.1 ps      33.2 ps
-Event-ring writes ``axi_``     north   clk_core   455 ps     168.6 ps      117.0 ps      23.1 ps
-Doorbell ``db_``               north   clk_core   455 ps     254.4 ps      169.5 ps      25.4 ps
+Event-ring writes ``axi_``     north   clk_core   455 ps     168.6 ps      117.0 ps      30.2 ps
+Doorbell ``db_``               north   clk_core   455 ps     248.9 ps      169.5 ps      26.0 ps
 Register port ``reg_``         south   clk_reg    2.0 ns     1644.4 ps     1695.8 ps     25.3 ps
-Scan inputs, chains 0 to 6     south   clk_core   454.5 ps   232.5 ps                    19.0 ps
+Scan inputs, chains 0 to 6     south   clk_core   454.5 ps   232.6 ps                    32.5 ps
 Scan input, chain 7            south   clk_reg    2.0 ns     1884.2 ps                   18.4 ps
 ============================== ======= ========== ========== ============= ============= =============
 
 The margins are what the models leave beyond each budget at the slow corner, at the worst port of the
 interface, with no driver on the inputs, 10 fF on the outputs and the top's registers at the mean arrival
 above. The hold column is the least hold margin of either direction at the fast corner. The margins are
-those of run 19. The scan outputs carry only a bound of one core period in the functional mode, and
+those of run 20. The scan outputs carry only a bound of one core period in the functional mode, and
 ``scan_en`` and ``scan_mode`` must be held at 0 there.
 
 Some ports carry nothing. The outputs that the interface fixes (``axi_awaddr[4:0]``, ``axi_awlen``,
@@ -186,7 +192,7 @@ south            M5      97      W to E   clocks, resets, ``scan_`` (18), ``reg_
 Every third M7 track, at x = 0.016 + 0.192 k um from the block's west edge (k = 0 to 900), is kept free of
 the block's metal over the full height, and is yours for buses that cross the block north to south. Place
 the block so that its origin lies 0.016 um west of one of your M7 tracks, or these tracks fall between
-yours. In run 19, 1,082 of the 2,702 M7 tracks (40.0 %) are free from edge to edge, all 901 kept tracks among
+yours. In run 20, 1,082 of the 2,702 M7 tracks (40.0 %) are free from edge to edge, all 901 kept tracks among
 them.
 
 ========== ====== ============ ========== ==================================== ======================
@@ -198,7 +204,7 @@ VDD        M8     26, across   1.6 um     y = 2.96 + 10.628 k um               x
 VSS        M8     26, across   1.6 um     y = 5.66 + 10.628 k um               x = 2.229 to 171.552
 ========== ====== ============ ========== ==================================== ======================
 
-The M9 straps are the supply pins, and the M8 straps lie under them inside the block (run 19). The block's
+The M9 straps are the supply pins, and the M8 straps lie under them inside the block (run 20). The block's
 static drop was judged with its supply fed from a flip-chip bump array over the block: 6 by 8 bumps at
 31.2 um across and 34.4 um along, VDD and VSS alternating as on a checkerboard, so that no point of the core
 is more than 42 um from a bump of either rail. Each bump lands as a 16 um pad on the M9 straps below it and
@@ -208,18 +214,18 @@ must deliver the supply to the M9 straps at least that densely, and its own drop
 ============== =========== ================================================ ==========
 Rail           Limit       Block's static drop                              Run
 ============== =========== ================================================ ==========
-VDD            3 %         1.77 % (12.4 mV), at (19.1, 2.4) um              run 19
-VSS            3 %         2.28 % (16.0 mV), at (8.9, 2.7) um               run 19
+VDD            3 %         1.77 % (12.4 mV), at (136.1, 250.8) um           run 20
+VSS            3 %         2.28 % (15.9 mV), at (8.9, 2.7) um               run 20
 ============== =========== ================================================ ==========
 
-The drop is at the typical corner on the testbench's workload, 89.2 mW in all in run 19 (67.1 mW of it in the
+The drop is at the typical corner on the testbench's workload, 89.2 mW in all in run 20 (67.1 mW of it in the
 SRAMs, an estimate).
 
 Scan
 ----
 
 ========== ===================================== ============ ==========================
-Chain      Ports                                 Clock        Length (run 19)
+Chain      Ports                                 Clock        Length (run 20)
 ========== ===================================== ============ ==========================
 0 to 6     ``scan_in[6:0]``, ``scan_out[6:0]``   clk_core     2,309 flops each
 7          ``scan_in[7]``, ``scan_out[7]``       clk_reg      79 flops
@@ -227,19 +233,51 @@ Chain      Ports                                 Clock        Length (run 19)
 
 Shift at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1 and both resets held high. Every scan
 flip-flop drives the next from an inverting output, so a chain returns its input inverted once per flop. Every
-chain of run 19 has an odd length and therefore inverts. In shift, every port has half the shift period on
+chain of run 20 has an odd length and therefore inverts. In shift, every port has half the shift period on
 each side. The chains are stitched by location after placement and put in the order of the clock tree once it
 is built, so their order and length change with each layout. ``pollux_pfe.chains`` gives them for the views
 that you have.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 replaces every view of release 1.0; read the figures below against run 19 (release 1.0) and
+run 20 (release 1.1), each from its sign-off report and ``make handoff-readings``.
+
+================================ ===================== =====================
+Figure                           Release 1.0 (run 19)  Release 1.1 (run 20)
+================================ ===================== =====================
+Worst hold slack, FF / TT / SS   +4.5 / 9.4 / 22.1 ps  +11.9 / 19.0 / 32.7 ps
+Worst setup slack, SS            +52.4 ps              +50.6 ps
+Hold buffers                     1,278                 1,715
+Netlist instances, nets          57,722, 59,750        58,159, 60,187
+Cell area                        10,708.4 um2          10,733.8 um2
+Power (workload, TT)             89.23 mW              89.25 mW
+Least hold margin of a port      18.4 ps               18.4 ps (``scan_in[7]``)
+================================ ===================== =====================
+
+* The new cells are hold buffers placed in free sites beside their loads; no cell of release 1.0 moved or
+  changed size, and only the nets that the new cells touch, and two beside them, were routed again.
+* The pin order file and the scan chain file are the same, byte for byte, as those of release 1.0, and so
+  are the abstract's pins. The abstract's exact M7 metal has 11,404 shapes where release 1.0 had 11,406;
+  every kept M7 track is still free.
+* The port hold margins at the fast corner rose where the ECO padded an input path (``flt_`` 20.7 to
+  27.5 ps, ``rx_`` 20.5 to 26.7, ``axi_`` 23.1 to 30.2, ``db_`` 25.4 to 26.0, ``scan_in[6:0]`` 19.0 to 32.5),
+  and the input setup margin at the slow corner fell by 5.9 ps on ``flt_`` and 5.5 ps on ``db_``. Every
+  other margin and every clock figure of the models is within 0.1 ps of release 1.0.
+* The SDC files hold the same constraints; they differ only in the register clock pin that they name as the
+  reference of the port budgets.
 
 Known limits
 ------------
 
 * The epoch limit under *Receive pipeline* is not checked by the block.
-* The hold margin inside the block is small at the fast corner. In the run 19 sign-off the worst hold path
-  kept +4.5 ps at FF in either mode (the shift hop from ``u_rx.g_row[89].eop_q`` to the scan input of
-  ``u_rx.g_row[102].eop_q``). Flat timing at the top reads hold a few ps worse than the block alone, so check
-  the block's hold paths at the fast corner in your flat run.
+* The block keeps at least +10 ps of hold slack, after 8 ps of hold uncertainty, at every corner in both
+  modes; in run 20 the worst hold path kept +11.9 ps at FF in either mode (``u_fault.f2_fields[133]`` to the
+  write-data input ``wd_in[133]`` of the descriptor SRAM ``u_desc.u_ram.u_macro``). Flat timing at the top
+  can read hold a few ps worse than the block alone; the margin is there to take that, but it is a margin
+  of this layout and of sign-off's extraction, not a bound, so keep the block's hold paths at the fast corner
+  in your flat run.
 * The SRAMs' timing and power views are typical only, so every figure that rests on them is an estimate.
 * The kit gives the SRAMs no layout. Their cells in ``pollux_pfe.gds`` are empty, and sign-off took them
   as black boxes with the pins of their LEF, so your GDS merge must supply their layout or keep them as
