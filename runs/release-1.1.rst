@@ -33,7 +33,8 @@ descriptor SRAMs) undecided within its effort; 64 random runs of 20,000 cycles f
 The project's own equivalence run (``make equiv``, in CI) gives the placed netlist of release 1.0's flow
 equivalent to the RTL, with a certificate that its checker accepted (scan enable held at 0; seen again in
 CI on commit 5a126d1), and sign-off's ``equiv`` check proved the ECO layout's netlist
-equal to the synthesized netlist at every point. DRC read 101 of the die's 504 windows.
+equal to the synthesized netlist at every point. DRC read 101 of the die's 504 windows, the same draw as run
+20's; the two further seeds on the same layout are in run 20's record.
 
 Hand-off views: readings
 ------------------------

@@ -177,5 +177,10 @@ Not checked in this run
 The margin of the ECO rests on the new nets' estimated wires being within 2 ps of sign-off's extraction;
 run 20 read the result at +11.9 ps, so the endpoints padded to 12 ps by estimate lost at most 0.1 ps, but the
 figure is this layout's and not a bound. The ECO adds no test of its own: its function is checked by
-sign-off's equivalence, rtl and gate-level checks, which passed. DRC is sampled by sign-off as in run 19.
+sign-off's equivalence, rtl and gate-level checks, which passed. DRC is sampled by sign-off as in run 19: the deck read
+101 of the die's 504 windows of 10 um. Two more runs of the DRC check alone on the ECO layout, with
+``--seed 2`` and ``--seed 3`` (four threads each, 15 minutes each), passed as well; the three samples
+together read 204 distinct windows, and 350 of the 437 new cells stand in one of them (165 in run 20's own
+sample), counted by the extent of each window's shapes. The other 87 new cells and the windows that no
+sample drew were not read by the deck.
 The SRAM paths rest on typical-only views, so their hold figures are estimates.

@@ -80,8 +80,9 @@ function, and sign-off's equivalence, RTL and gate-level checks passed on its ne
   beyond the bench's 40-second budget, so it has no test. The mutants bar passes.
 - The hold margin is this layout's reading on sign-off's extraction, not a bound: the ECO padded to 12 ps on
   estimated wires of its new nets, and flat timing at the top can read a few ps worse.
-- Sign-off's DRC reads a sample of the die: 101 of its 504 windows in each run (run 20's, the release run's,
-  and, for release 1.0, two more seeds); the windows that no sample drew were not read.
+- Sign-off's DRC reads a sample of the die: 101 of its 504 windows in each run. On the ECO layout, run 20's
+  sample (the release run drew the same) and two more seeds passed, 204 distinct windows holding 350 of the
+  437 new cells; the windows that no sample drew were not read.
 - The SRAMs have typical-only timing and power views and no layout in the kit, so every figure that rests
   on them is an estimate, and their cells in the GDS are empty.
 - The pin order and the Liberty models are not committed, so no `[[rebuilt]]` entry compares them with a
