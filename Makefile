@@ -3,7 +3,18 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-CONFIG := signoff/pollux_pfe.toml
+# Speed grade: 1100 builds release 1.1, 1200 the 1.2 GHz grade with its own configuration, design file and build
+# folder. The constraints read the grade from PFE_SPEED_GRADE at every step.
+SPEED_GRADE ?= 1100
+ifeq ($(SPEED_GRADE),1100)
+CONFIG      := signoff/pollux_pfe.toml
+GRADE_BUILD := build
+else
+CONFIG      := signoff/pollux_pfe_$(SPEED_GRADE).toml
+DESIGN_JSON := designs/pollux_pfe_$(SPEED_GRADE).json
+GRADE_BUILD := build/grade$(SPEED_GRADE)
+endif
+export PFE_SPEED_GRADE := $(SPEED_GRADE)
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -11,7 +22,7 @@ CONFIG := signoff/pollux_pfe.toml
 -include flow/handoff.mk
 -include model/model.mk
 
-.PHONY: help test ci signoff clean
+.PHONY: help test test-1200 ci signoff clean
 
 help:
 	@echo "make test      sign-off of the lock, design, testbench, coverage and mutants (the CI test command)"
@@ -24,13 +35,19 @@ help:
 	@echo "make record    the layout's figures into runs/signoff.csv (after a passing sign-off run)"
 	@echo "make eco-report what the ECO changed, and the hold ends under the margin by path class"
 	@echo "make handoff   the views for the top in build/eco/handoff; make handoff-readings prints what they say"
+	@echo "make signoff-1200, record-1200, handoff-1200, handoff-readings-1200"
+	@echo "               the same for the 1.2 GHz grade, in build/grade1200 (SPEED_GRADE=1200 with any other target)"
 
 # sign-off of the function group that needs only the sources
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test
 
+# The 1.2 GHz grade's design and testbench checks, the bench at its core period
+test-1200:
+	signoff run signoff/pollux_pfe_1200.toml --only design,bench -j 4 --out build/grade1200/signoff/test
+
 # what CI runs after the test command
-ci: test ci-flow
+ci: test test-1200 ci-flow
 
 clean:
 	rm -rf build/*

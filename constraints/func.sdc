@@ -2,7 +2,20 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 909
+# Speed grades: the core period and the clk_core interface budgets, in ps. The 1.2 GHz grade keeps each
+# interface's share of the period (35.3, 40.2, 45.2 and 50.1 %), rounded up to the next ps. The flow and
+# sign-off choose the grade by PFE_SPEED_GRADE, and release 1.1's 1.1 GHz is the default.
+set speed_grades {
+  1100 {core_period 909 flt_budget 320 rx_budget 365 sch_budget 410 axi_budget 455}
+  1200 {core_period 833 flt_budget 295 rx_budget 335 sch_budget 377 axi_budget 418}
+}
+set speed_grade 1100
+if {[info exists ::env(PFE_SPEED_GRADE)]} {
+  set speed_grade $::env(PFE_SPEED_GRADE)
+}
+foreach {name value} [dict get $speed_grades $speed_grade] {
+  set $name $value
+}
 set reg_period 4000
 
 # clk_core
@@ -53,13 +66,13 @@ proc set_port_budget {clock budget pattern} {
 }
 
 # clk_core interfaces
-set_port_budget clk_core 320 flt_*
-set_port_budget clk_core 365 rx_*
-set_port_budget clk_core 365 rpl_*
-set_port_budget clk_core 410 sch_*
-set_port_budget clk_core 410 rsp_*
-set_port_budget clk_core 455 axi_*
-set_port_budget clk_core 455 db_*
+set_port_budget clk_core $flt_budget flt_*
+set_port_budget clk_core $rx_budget rx_*
+set_port_budget clk_core $rx_budget rpl_*
+set_port_budget clk_core $sch_budget sch_*
+set_port_budget clk_core $sch_budget rsp_*
+set_port_budget clk_core $axi_budget axi_*
+set_port_budget clk_core $axi_budget db_*
 
 # clk_reg interface
 set_port_budget clk_reg 2000 reg_*

@@ -244,6 +244,68 @@ clock tree driving the block's clock pins, and there a hold path inside the bloc
 worse than in the block alone. Only the block can add delay to such a path, so the block keeps 10 ps of hold
 slack of its own at every corner, and the sign-off configuration holds the run's worst hold slack to it.
 
+Speed grade: 1.2 GHz
+--------------------
+
+The 1.2 GHz grade, ``pollux_pfe_1200``, is the same RTL in the same outline, with the same pins, pin order,
+M7 keep-out and supply pins as release 1.1, so that it drops into the same place in the top's floorplan. Only
+``clk_core`` and its interface budgets change. Each interface keeps its share of the core period, because the
+top closes its side of the port at the same clock, and the budgets are rounded up to the next picosecond:
+
+=================== =============== ===============
+Item                1.1 GHz         1.2 GHz
+=================== =============== ===============
+``clk_core``        909 ps          833 ps
+``flt_``            320 ps          295 ps
+``rx_``, ``rpl_``   365 ps          335 ps
+``sch_``, ``rsp_``  410 ps          377 ps
+``axi_``, ``db_``   455 ps          418 ps
+crossing bound      909 ps          833 ps
+=================== =============== ===============
+
+``clk_reg``, the shift clock, the ``reg_`` budgets, the uncertainties and the +10 ps hold margin do not
+change. The constraints hold both grades, and ``PFE_SPEED_GRADE`` chooses one at every step. Synthesis,
+placement, repair, the stage reports, the views and sign-off all read the grade from the same make variable,
+``SPEED_GRADE``, whose default (1100) builds release 1.1. The grade has its own build folder, and its flow
+places the pins from release 1.1's committed pin placement before the pin placer runs, so the placer finds
+none left to place.
+
+Release 1.1's routed layout was timed at 833 ps with the grade's constraints on sign-off's extraction, to
+see what the grade has to close. Only the slow corner of the functional mode misses:
+
+====================================== ========= ========= ========= ============================================
+Class (start to end)                   Failing   Worst ps  Total ps  What it needs
+====================================== ========= ========= ========= ============================================
+``u_regs`` counters                    5         -16.9     -52.7     64-bit increment: SLVT and sizing on the
+                                                                     carry logic
+``u_fault`` tag compare                13        -10.9     -56.5     record field fanned out to every row: buffering
+                                                                     and SLVT
+``u_replay`` to ``u_slots`` gates      21        -8.4      -50.6     cell index to 256 clock-gate enables, which
+                                                                     see an early clock: buffering, sizing
+``u_rx`` candidate search              6         -6.9      -18.3     first-set search: SLVT
+``u_desc`` to ``u_regs`` read data     1         -5.6      -5.6      north to south-east: placement, buffering
+core reset to ``u_desc`` credits       1         -2.3      -2.3      reset fanout: buffering
+register-port crossing bound           1         -0.2      -0.2      26-level read mux: SLVT and sizing
+inputs, outputs, SRAM paths, shift     0                             ``sch_`` input keeps +7.6 ps, SRAM inputs
+                                                                     +26.6 ps
+====================================== ========= ========= ========= ============================================
+
+All 48 failing endpoints are core-to-core or crossing paths on logic depth, fanout and one long wire, not on
+SRAM pins or ports, and the worst misses by 16.9 ps with SLVT on 2.4 % of instances. The grade's flow is
+therefore release 1.1's flow at the new period: synthesis at 833 ps restructures the counters and the
+compare for it, and the placement and post-route repairs have both Vt flavours, sizing and buffering, as at
+1.1 GHz. No useful skew is planned: the tree keeps its 30 ps skew bound, since the clock-gate paths are
+the only class that skew would help and they have fanout to remove first. A class that these steps leave
+open is looked at from its paths at placement or global routing before another run.
+
+The crowded M6 band of release 1.0's global routing (1,272 of its 1,312 crowded gcells lie between x = 20
+and 80 um and y = 40 and 140 um, all of them horizontal) carries the hold buffer's own buses. By gcells
+crossed, 21 % are ``u_rx`` nets, 18 % ``u_replay`` nets, 16 % the gated clocks of ``u_rx``'s metadata
+rows, 12 % read data from the pair select to replay, 11 % inside the pair select, 8 % SRAM read data and
+7 % write data into the SRAMs. None of the failing classes above runs through it except the ``u_rx``
+search, so the faster grade should add few repeaters there. The SRAM paths keep more than 26 ps at 833 ps.
+Global routing's overflow and the band's gcells are read again on the grade's first run.
+
 Memories
 --------
 

@@ -66,3 +66,8 @@ export SCAN_CHAINS       = 8
 # Clock tree, routing and finishing
 include $(PROJECT_ROOT)/flow/cts.mk
 include $(PROJECT_ROOT)/flow/route.mk
+
+# Settings of the 1.2 GHz grade, which release 1.1 does not read
+ifeq ($(PFE_SPEED_GRADE),1200)
+include $(PROJECT_ROOT)/flow/grade1200.mk
+endif

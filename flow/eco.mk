@@ -1,6 +1,6 @@
-# Hold-margin ECO on the routed database of release 1.0
+# Hold-margin ECO on the routed database of the flow: release 1.0 for release 1.1, or the faster grade's own
 
-ECO_BUILD   := build/eco
+ECO_BUILD   := $(GRADE_BUILD)/eco
 ECO_VARIANT := eco
 ECO_WORK    := $(ECO_BUILD)/work
 ECO_RESULTS := $(ECO_WORK)/results/asap7/pollux_pfe/$(ECO_VARIANT)

@@ -1,7 +1,9 @@
 # Layout flow targets: synthesis to placement, early sign-off, equivalence and checks
 
 DESIGN_JSON     ?= design.json
-FLOW_BUILD      ?= build/flow
+SPEED_GRADE     ?= 1100
+GRADE_BUILD     ?= build
+FLOW_BUILD      ?= $(GRADE_BUILD)/flow
 FLOW_WORK       := $(FLOW_BUILD)/work
 FLOW_RESULTS    := $(FLOW_WORK)/results/asap7/pollux_pfe/base
 FLOW_LOGS       := $(FLOW_WORK)/logs/asap7/pollux_pfe/base
@@ -58,6 +60,10 @@ include tools/netlist_sim.mk
 
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
+
+# Release 1.1: the checksums of its layout, and its pin placement, from which the faster grade places its pins
+RELEASE_MANIFEST := release/1.1/layout.sha256
+export RELEASE_PINS := $(CURDIR)/release/1.1/pollux_pfe.pin_placement.tcl
 export PLATFORM_DIR := $(abspath $(PLATFORM_COPY))
 export PLACE_LIBS   := $(call corner_libs,SS)
 
@@ -75,8 +81,11 @@ endef
 content_hash = $(firstword $(shell cat $(1) /dev/null | cat - <(echo '$(2)') | sha256sum))
 SHELL := /bin/bash
 
-SYNTH_HASH := $(call content_hash,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+SYNTH_HASH := $(call content_hash,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SPEED_GRADE))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/m7_keepout.tcl,$(SYNTH_HASH) $(LAYOUT_DONT_USE))
+ifneq ($(SPEED_GRADE),1100)
+FLOORPLAN_HASH := $(call content_hash,flow/grade$(SPEED_GRADE).mk flow/pins_release.tcl $(RELEASE_PINS),$(FLOORPLAN_HASH))
+endif
 PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl,$(PLACE_HASH))
 GRT_HASH := $(call content_hash,flow/route.mk tools/grt_repair.tcl,$(CTS_HASH))
@@ -97,7 +106,8 @@ FINAL_BUILD   := $(ECO_BUILD)
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_STAMP   := $(ECO_STAMP)
 
-.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report
+.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
+        release-check release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -200,18 +210,41 @@ reset-x: $(FINAL_STAMP) $(NETLIST_SIM_CELLS)
 	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FINAL_BUILD)/final.v,)
 	grep -q "^RESET X PASS" $(NETLIST_SIM_BUILD)/reset_x.log
 
-# Whole flow from the sources to GDS, the ECO, the full sign-off run, the views and the project's own checks.
-# The run compares its figures with runs/signoff.csv. The views follow it, so that they take the parasitics
-# that it timed.
-SIGNOFF_OUT := build/signoff/full
-signoff: $(FINAL_STAMP)
+# Release 1.1's layout, rebuilt, against its manifest: a change to a shared flow file may not move it
+release-check:
+ifeq ($(SPEED_GRADE),1100)
+	$(MAKE) --no-print-directory $(FINAL_STAMP)
+	sha256sum --strict --check $(RELEASE_MANIFEST)
+else
+	$(MAKE) --no-print-directory SPEED_GRADE=1100 release-check
+endif
+
+# Whole flow from the sources to GDS, the ECO, the views, the full sign-off run and the project's own checks.
+# The run compares its figures with runs/signoff.csv and the committed views with those just built. The views
+# take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. The grade's
+# frozen check starts from release 1.1's layout, so that is rebuilt and checked first.
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff/full
+signoff: $(FINAL_STAMP) release-check
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
+	$(MAKE) --no-print-directory handoff
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
-	  $(MAKE) --no-print-directory handoff risk-paths final-checks scan-shift reset-x || status=1; exit $$status
+	  $(MAKE) --no-print-directory risk-paths final-checks scan-shift reset-x || status=1; exit $$status
+
+# The 1.2 GHz grade: release 1.1's layout and the grade's are built side by side, four threads each, then the
+# target runs on the grade
+signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200:
+	$(MAKE) --no-print-directory -j 2 release-layout grade-layout-1200
+	$(MAKE) --no-print-directory SPEED_GRADE=1200 $(@:-1200=)
+
+release-layout:
+	$(MAKE) --no-print-directory SPEED_GRADE=1100 release-check
+
+grade-layout-1200:
+	$(MAKE) --no-print-directory SPEED_GRADE=1200 eco
 
 # Figures of the layout into runs/signoff.csv, once the release's sign-off run has passed; commit the file.
 # Only the timing and layout checks run, and only their figures are renewed.
-RECORD_OUT := build/signoff/record
+RECORD_OUT := $(GRADE_BUILD)/signoff/record
 record: $(FINAL_STAMP)
 	rm -rf $(RECORD_OUT) && mkdir -p $(dir $(RECORD_OUT))
 	signoff run $(CONFIG) --only timing,layout --record --out $(RECORD_OUT) -j 8 > $(RECORD_OUT).log 2>&1 \
@@ -257,7 +290,7 @@ final-image: $(GDS_STAMP)
 
 # Constraints and taps of the placed design, in every mode
 early: place
-	signoff run signoff/pollux_pfe.toml --early $(FLOW_BUILD)/place.def --out $(FLOW_BUILD)/early
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out $(FLOW_BUILD)/early
 
 # Placed netlist against the RTL
 equiv: place

@@ -50,7 +50,7 @@ handoff: $(FINAL_STAMP)
 	STAGE_VIEWS=layout STAGE_LIBS= $(call pnr_script,flow/write_handoff.tcl,$(FINAL_RESULTS)/6_final.odb,$(HANDOFF_WORK)/$(DESIGN_TOP)) \
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	@grep -h "^Views:" $(HANDOFF_WORK)/layout.log
-	mv $(HANDOFF_WORK)/$(DESIGN_TOP).v $(HANDOFF_WORK)/$(DESIGN_TOP).pins $(HANDOFF)/
+	mv $(HANDOFF_WORK)/$(DESIGN_TOP).v $(HANDOFF_WORK)/$(DESIGN_TOP).pins $(HANDOFF_WORK)/$(DESIGN_TOP).pin_placement.tcl $(HANDOFF)/
 	$(PYTHON) scripts/abstract_m7.py $(HANDOFF_WORK)/$(DESIGN_TOP).closed.lef $(HANDOFF_WORK)/$(DESIGN_TOP).exact.lef $(HANDOFF_PREFIX).lef
 
 	cp $(FINAL_BUILD)/final.gds $(HANDOFF_PREFIX).gds

@@ -66,6 +66,8 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef -bloat_occupied_layers $out.closed.lef
 write_abstract_lef -bloat_factor 0 $out.exact.lef
+put_banner $out.closed.lef "# $banner"
+put_banner $out.exact.lef "# $banner"
 
 # Write the pin order: each edge in turn, west and east from south to north, north and south from west to east
 set die [$block getDieArea]
@@ -91,6 +93,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
+
+# Write the pin placement, each pin's layer, centre and size, as commands that place it again
+set file [open $out.pin_placement.tcl w]
+puts $file "# $banner"
+foreach row [lsort -index 2 $rows] {
+  lassign $row edge key name layer x y
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  puts $file [format "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" \
+    $name $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+}
+close $file
+
 set file [open $out.pins w]
 puts $file "# $banner"
 puts $file "# edge order pin layer x_um y_um"
@@ -103,4 +119,4 @@ foreach edge {west north east south} {
   }
 }
 close $file
-puts "Views: $out.v, $out.closed.lef, $out.exact.lef, $out.pins"
+puts "Views: $out.v, $out.closed.lef, $out.exact.lef, $out.pins, $out.pin_placement.tcl"
