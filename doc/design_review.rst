@@ -233,3 +233,61 @@ the frozen RTL) and reported these cases.
        fallback.
      - run 19: the F3 path to the QP-state write keeps +106.1 ps at SS (``make risk-paths``)
 
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan's *Speed grade: 1.2 GHz* section was reviewed by a reader who had the requirements, the plan and
+release 1.1, and who traced the grade against its budgets. The port shares, the limits, the slack
+projections and the static drop at the faster clock were recomputed and held (VSS about 2.5 %, port-register
+skew allowance 41.7 ps against 22 ps measured). The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Only the grade's design file held 833 ps. Synthesis, placement, repair and the reports read the
+       functional SDC with 909 ps written in it and the 1.1 GHz budgets, so the grade would be built at 909 ps
+       and fail the ``sdc`` check, and editing that SDC instead would rebuild release 1.1 differently and fail
+       its ``record`` check.
+     - high
+     - The functional constraints hold both grades' periods and budgets, and ``SPEED_GRADE`` (default 1100)
+       chooses one for every step through ``PFE_SPEED_GRADE``. Release 1.1's rebuilt DEFs are checked against
+       a committed manifest of their checksums in ``make signoff``.
+     - run 23 (``make signoff`` from a clean checkout: manifest, ``record`` and ``rebuilt`` pass); the grade's
+       ``sdc`` check in runs 22 and 24
+   * - G2
+     - The pin placer places pins within their edge regions after global placement, so a netlist synthesized
+       at 833 ps moves them; release 1.1 kept release 1.0's pins only because its ECO moved no cell. The grade
+       would fail ``pins`` and ``pin_order`` and be no drop-in.
+     - high
+     - Release 1.1's pin placement is committed, and the grade's flow places every pin from it, fixed, before
+       the pin placer runs.
+     - the grade's ``frozen`` check (ports, pins, pin order, outline) in runs 22 and 24
+   * - G3
+     - The flow repairs hold to 5 ps, and a fresh build (run 19) gave +4.5 ps at FF with 172 ends under
+       10 ps. Release 1.1's margin came from an ECO wired to release 1.0's database, so the grade's hold goal
+       had no mechanism.
+     - high
+     - The grade's routed database goes through the same hold ECO on sign-off's extraction with a 12 ps
+       margin, and setup on the padded input ports is read after it.
+     - the grade's ``goals`` check (``hold_slack_ns``) in runs 22 and 24
+   * - G4
+     - A core-to-core path left 25 ps short after three attempts makes the block an 858 ps part, and a
+       release run fails with any row open.
+     - high
+     - The grade is released only on a ``--release`` pass at 833 ps. Otherwise release 1.1 stays the product
+       and the grade's record states the shortest period reached and the RTL change that would close it.
+     - the grade's release run (*Release 1.2* record)
+   * - G5
+     - With the outline fixed, a netlist synthesized at 833 ps has only about 456 um2 of cell area before it
+       leaves the 48 +/- 1 % band of the floorplan check (a risk, not shown).
+     - low
+     - The grade's starting utilization is measured and reported, and the outline stays release 1.1's.
+     - the grade's floorplan check: 48.31 % against release 1.1's 48.20 % (runs 22 and 24)

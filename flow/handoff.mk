@@ -61,12 +61,15 @@ handoff: $(FINAL_STAMP)
 
 # Netlist and SPEF read back at one corner, $(1), with the mean clock arrival there
 define handoff_readback
-	HANDOFF_PREFIX=$(HANDOFF_PREFIX) HANDOFF_TOP=$(DESIGN_TOP) HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(HANDOFF_SLEW) \
+	HANDOFF_PREFIX=$(HANDOFF_PREFIX) HANDOFF_TOP=$(DESIGN_TOP) HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(HANDOFF_SLEW) HANDOFF_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	  HANDOFF_LIBS="$(call corner_libs,$(CORNER_$(1)))" sta -no_splash -exit scripts/read_handoff_spef.tcl \
 	  > $(HANDOFF_WORK)/readback.$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/readback.$(1).log; exit 1; }
 	@grep -h "^Readback" $(HANDOFF_WORK)/readback.$(1).log
 
 endef
+
+# Core period of the design file, in ps
+CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))' 2>/dev/null)
 
 # What the views say when read as the top reads them: arcs against the port budgets, clock pins, pins by edge
 # and layer, supply pins, free M7 tracks, and the netlist with its SPEF

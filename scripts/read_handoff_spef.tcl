@@ -18,7 +18,7 @@ puts "Readback: $corner SPEF $prefix.spef read"
 
 # Mean clock arrival at the registers, which the port budgets count from. The clock ports get a transition
 # and no driving cell, as the timing models have them.
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period $::env(HANDOFF_CORE_PERIOD) [get_ports clk_core]
 create_clock -name clk_reg -period 4000 [get_ports clk_reg]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
