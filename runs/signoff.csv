@@ -17,3 +17,21 @@ pollux_pfe,setup_slack_ns,0.050634
 pollux_pfe,synth_cells,49122
 pollux_pfe,timed_endpoints,70701
 pollux_pfe,wire_length_um,693398
+pollux_pfe_1200,bench_cycles,25562
+pollux_pfe_1200,bench_fault_records_per_cycle,1
+pollux_pfe_1200,bench_intake_beats_per_cycle,1
+pollux_pfe_1200,bench_port_mismatches,0
+pollux_pfe_1200,bench_replay_latency_cycles,2
+pollux_pfe_1200,cell_area_um2,10726
+pollux_pfe_1200,core_area_um2,45591.7
+pollux_pfe_1200,die_area_um2,47428.2
+pollux_pfe_1200,excepted_endpoints,622
+pollux_pfe_1200,exceptions,17
+pollux_pfe_1200,hold_slack_ns,0.011541
+pollux_pfe_1200,max_delays_ns,10.833
+pollux_pfe_1200,period_ns,0.833
+pollux_pfe_1200,power_mw,97.4768
+pollux_pfe_1200,setup_slack_ns,0.046083
+pollux_pfe_1200,synth_cells,49542
+pollux_pfe_1200,timed_endpoints,70701
+pollux_pfe_1200,wire_length_um,705079
