@@ -6,7 +6,11 @@ carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and
 free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
 250 MHz, two resets that assert asynchronously, and eight scan chains.
 
-This is release 1.1. Its layout is that of release 1.0 (run 19, commit 9d6b607) with 437 hold buffers added
+This is release 1.2. It holds two parts that take the same place in your floorplan: the 1.1 GHz block,
+unchanged from release 1.1, and a faster grade, ``pollux_pfe_1200``, with ``clk_core`` at 1.2 GHz, which is
+described under *1.2 GHz grade*. Everything above that section is the 1.1 GHz block.
+
+The 1.1 GHz block's layout is that of release 1.0 (run 19, commit 9d6b607) with 437 hold buffers added
 by an ECO on the routed database, so that the block keeps at least +10 ps of hold slack at every corner in
 both modes. The ECO changed no function, pin, pin order, outline, supply grid or clock tree, moved no cell of
 release 1.0 and left every M7 track kept for the top free; what moved is listed under *Changes from release
@@ -267,6 +271,75 @@ Least hold margin of a port      18.4 ps               18.4 ps (``scan_in[7]``)
   other margin and every clock figure of the models is within 0.1 ps of release 1.0.
 * The SDC files hold the same constraints; they differ only in the register clock pin that they name as the
   reference of the port budgets.
+
+1.2 GHz grade
+-------------
+
+``pollux_pfe_1200`` is the same RTL, outline, pins, pin order, M7 keep-out and M9 supply pins as the 1.1 GHz
+block, laid out again at an 833 ps ``clk_core`` (run 24, commit listed in the README). Swap its views for the
+1.1 GHz block's and keep the block where it is. ``make handoff-1200`` builds them into
+``build/grade1200/eco/handoff`` under the same file names, and ``make handoff-readings-1200`` reads them back.
+The pin order file and the pin placement are byte for byte those of release 1.1, and so are the 1,513 pins
+of the abstract; the abstract's exact M7 metal differs, and every kept M7 track is still free (1,024 of the
+2,702 tracks are free from edge to edge).
+
+What changes for you:
+
+==================================== ======================= =======================
+Item                                 1.1 GHz block           1.2 GHz grade
+==================================== ======================= =======================
+``clk_core`` period                  909 ps                  833 ps
+``flt_`` budget                      320 ps                  295 ps
+``rx_``, ``rpl_`` budget             365 ps                  335 ps
+``sch_``, ``rsp_`` budget            410 ps                  377 ps
+``axi_``, ``db_`` budget             455 ps                  418 ps
+``reg_`` budget, ``clk_reg``, shift  2.0 ns, 4.0 ns, 10 ns   unchanged
+``clk_core`` mean arrival, slow      291.4 ps                297.2 ps
+``clk_core`` mean arrival, fast      178.4 ps                184.7 ps
+``clk_reg`` mean arrival, slow       82.7 ps                 68.9 ps
+``clk_reg`` mean arrival, fast       56.1 ps                 45.1 ps
+Power (workload, TT)                 89.2 mW                 97.5 mW
+Static drop, VDD / VSS               1.77 / 2.28 %           1.88 / 2.39 %
+==================================== ======================= =======================
+
+Each interface keeps its share of the core period, rounded up to the next picosecond. The arrivals are read
+from the models at a 20 ps transition, as in *Clocks*; balance your registers that talk to the grade to its
+own figures, since its tree is not the 1.1 GHz block's. The static drop was judged with the same bump array,
+with the SRAMs at 4.4 mW and 2.2 mW (their 1.1 GHz figures scaled by the clock). The models per corner:
+
+=========== ======== ======================= ======================= =============
+Clock       Corner   Mean register arrival   Tree path in the model  Clock pin
+=========== ======== ======================= ======================= =============
+clk_core    slow     297.2 ps                219.2 to 332.6 ps       9.38 fF
+clk_core    typical  226.3 ps                166.6 to 254.9 ps       9.47 fF
+clk_core    fast     184.7 ps                135.7 to 209.7 ps       9.61 fF
+clk_reg     slow     68.9 ps                 66.7 to 71.0 ps         7.50 fF
+clk_reg     typical  54.2 ps                 52.4 to 55.9 ps         7.59 fF
+clk_reg     fast     45.1 ps                 43.6 to 46.5 ps         7.72 fF
+=========== ======== ======================= ======================= =============
+
+The margins against the grade's budgets, read as in *Port budgets*:
+
+============================== ========== ============= ============= =============
+Interface                      Budget     Input margin  Output margin Hold, fast
+============================== ========== ============= ============= =============
+Fault intake ``flt_``          295 ps     326.4 ps      115.3 ps      24.4 ps
+Receive stream ``rx_``         335 ps     103.2 ps      133.2 ps      18.9 ps
+Replay stream ``rpl_``         335 ps     90.3 ps       107.1 ps      21.1 ps
+Scheduler ``sch_``             377 ps     69.8 ps       112.4 ps      29.2 ps
+Responder ``rsp_``             377 ps     72.7 ps       112.4 ps      32.5 ps
+Event-ring writes ``axi_``     418 ps     117.7 ps      96.6 ps       28.9 ps
+Doorbell ``db_``               418 ps     221.9 ps      103.9 ps      28.5 ps
+Register port ``reg_``         2.0 ns     1614.0 ps     1722.7 ps     21.0 ps
+Scan inputs, chains 0 to 6     416.5 ps   184.8 ps                    26.4 ps
+Scan input, chain 7            2.0 ns     1885.8 ps                   18.3 ps
+============================== ========== ============= ============= =============
+
+The grade keeps at least +10 ps of hold slack at every corner in both modes (+11.5 ps at FF), from the same
+hold ECO as the 1.1 GHz block, and +46.1 ps of setup slack at SS. Its scan chains have the same lengths
+(seven of 2,309 flops on ``clk_core``, 79 on ``clk_reg``) but another order: use its own
+``pollux_pfe.chains``. SLVT cells make up 11.7 % of its instances against 2.4 % in the 1.1 GHz block, so its
+leakage is higher; the power above includes it. The known limits below hold for the grade as well.
 
 Known limits
 ------------

@@ -15,7 +15,8 @@ How the bench works
 4.0 ns from a start phase drawn from the seed. Because 4.0 ns is not a multiple of the core period, the phase
 between the clocks walks through every value during a run. A ``clk_reg`` edge that would fall within 15 ps of
 a ``clk_core`` edge is moved 30 ps later (0.75% of its period), because zero-delay models could otherwise order
-the two edges either way.
+the two edges either way. Sign-off passes the period of the design file, so the 1.2 GHz grade's bench runs at
+0.833 ns (``make test-1200``, in CI) and release 1.1's at 0.909 ns.
 
 Outputs are sampled 1 ps before each rising edge of their clock: the ``clk_core`` outputs before each
 ``clk_core`` edge, and ``reg_ack`` and ``reg_rdata`` before each ``clk_reg`` edge. Inputs change 20 ps after

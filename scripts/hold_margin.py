@@ -10,6 +10,7 @@ from collections import defaultdict
 
 from def_reader import Def, Lef
 from hold_buffers import Netlist
+from timing_facts import fact_files, read_ends
 
 CLASSES = (
     "scan-in port to first flop",
@@ -75,24 +76,6 @@ def crowded(netlist, end, boxes, reach):
     return any(x1 - reach <= x <= x2 + reach and y1 - reach <= y <= y2 + reach for x1, y1, x2, y2 in boxes)
 
 
-def read_facts(path):
-    """Hold slack of every endpoint, with its startpoint, as the run's timer wrote them."""
-    ends = []
-    worst = None
-    with open(path) as stream:
-        for line in stream:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack" and fields[1] == "min":
-                if len(fields) != 7:
-                    raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
-                ends.append((float(fields[4]), fields[5], fields[6]))
-            elif fields[0] == "worst" and fields[1] == "min":
-                worst = float(fields[2])
-    if not ends or worst is None:
-        raise ValueError("%s: no hold slack" % path)
-    return ends, worst
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="sign-off output folder (with timing/MODE/CORNER/sta.tsv)")
@@ -105,9 +88,7 @@ def main():
     parser.add_argument("--list", type=int, default=0, help="print this many worst endpoints of each mode and corner")
     options = parser.parse_args()
 
-    facts = sorted(glob.glob(os.path.join(options.run, "timing", "*", "*", "sta.tsv")))
-    wanted = options.corners.split()
-    facts = [path for path in facts if path.split(os.sep)[-2] in wanted]
+    facts = fact_files(options.run, options.corners.split())
     if not facts:
         print("FAIL: no timing facts under %s" % options.run)
         return 1
@@ -121,9 +102,8 @@ def main():
         print("Congestion: %d gcells over the adjusted capacity in %s" % (len(boxes), options.congestion))
     print("Hold endpoints under %.1f ps, by class: count and worst slack in ps%s"
           % (options.margin * 1000, ", and count within %.0f um of a congested gcell" % options.reach if boxes else ""))
-    for path in facts:
-        mode, corner = path.split(os.sep)[-3:-1]
-        ends, worst = read_facts(path)
+    for mode, corner, path in facts:
+        ends, worst = read_ends(path, "min")
         short = sorted(end for end in ends if end[0] < options.margin)
         tally = defaultdict(list)
         near = defaultdict(int)

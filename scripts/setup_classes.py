@@ -2,11 +2,11 @@
 """Setup endpoints by path class, from a sign-off run's timing facts."""
 
 import argparse
-import glob
-import os
 import re
 import sys
 from collections import defaultdict
+
+from timing_facts import fact_files, read_ends
 
 # Units clocked by clk_reg; every other unit runs on clk_core
 REG_CLOCK_UNITS = ("u_regport", "u_reg_reset", "u_reg_reset_local")
@@ -55,21 +55,6 @@ def classify(mode, end, start):
     return "core to core: %s -> %s" % (unit(start), unit(end))
 
 
-def read_facts(path):
-    """Setup slack of every endpoint, with its startpoint, as the run's timer wrote them."""
-    ends = []
-    with open(path) as stream:
-        for line in stream:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack" and fields[1] == "max":
-                if len(fields) != 7:
-                    raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
-                ends.append((float(fields[4]), fields[5], fields[6]))
-    if not ends:
-        raise ValueError("%s: no setup slack" % path)
-    return ends
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="sign-off output folder (with timing/MODE/CORNER/sta.tsv)")
@@ -78,18 +63,15 @@ def main():
     parser.add_argument("--list", type=int, default=0, help="print this many worst endpoints of each class")
     options = parser.parse_args()
 
-    facts = sorted(glob.glob(os.path.join(options.run, "timing", "*", "*", "sta.tsv")))
-    wanted = options.corners.split()
-    facts = [path for path in facts if path.split(os.sep)[-2] in wanted]
+    facts = fact_files(options.run, options.corners.split())
     if not facts:
         print("FAIL: no timing facts under %s" % options.run)
         return 1
 
     print("Setup endpoints under %+.1f ps by class: count, worst slack and total negative slack in ps"
           % (options.margin * 1000))
-    for path in facts:
-        mode, corner = path.split(os.sep)[-3:-1]
-        ends = sorted(read_facts(path))
+    for mode, corner, path in facts:
+        ends = sorted(read_ends(path, "max")[0])
         short = [end for end in ends if end[0] < options.margin]
         tally = defaultdict(list)
         for slack, end, start in short:

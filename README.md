@@ -4,26 +4,39 @@ Pollux-PFE is the on-demand-paging page-fault queue and resume engine of one 200
 It takes one fault record per cycle, coalesces faults on one page in a 24-entry fault table, writes a 32-byte
 descriptor per new fault to the host's event ring over AXI, holds the packets of the faulting flows in a 32 KB
 buffer of linked cells, and after the driver's doorbell sends retransmit or RNR NAK requests and replays the held
-packets in order. It is built for ASAP7 at 1.1 GHz as one flat block, `pollux_pfe`, with ten SRAM macros.
+packets in order. It is built for ASAP7 at 1.1 GHz as one flat block, `pollux_pfe`, with ten SRAM macros,
+and as a 1.2 GHz grade of the same block, `pollux_pfe_1200`, which drops into the same place in the top.
 
 ![floorplan of run 20: SRAMs, cells by unit, pins by edge, M7 tracks kept for the top](runs/layout.png)
 
-## Status: release 1.1
+## Status: release 1.2
 
-This README describes release 1.1, the layout of run 20: release 1.0's layout with 437 hold buffers added by
-an ECO on its routed database, so that the block keeps at least +10 ps of hold slack at every corner in both
-modes. `make signoff` from a clean checkout of commit 2f7a384 rebuilt release 1.0 by the unchanged flow (its
-DEF the same, byte for byte, as the release's), ran the ECO on it and gave **SIGNOFF PASS** on the ECO layout
-(30 checks passed, 4 not applicable), with the frozen check passing (no port, pin, pin order, outline, clock
-tree, logic or placement of release 1.0 changed) and the new hold goal met; every project check passed.
-The release run, `signoff run signoff/pollux_pfe.toml --release` on the same layout from commit 5a126d1,
-gave **SIGNOFF PASS** with every release bar (30 checks passed, 4 not applicable; its `frozen` check passed and
-its `record` check found the figures within 2 % of run 20's). Later commits add the ECO report, run records
-and documents only. Figures below are from run 20's sign-off report (`runs/signoff.csv`, written by `make record` on that
-layout) unless a row says otherwise; the run table is in [runs/README.rst](runs/README.rst), the record of
-the run in [runs/run20.rst](runs/run20.rst), and the release record in
-[runs/release-1.1.rst](runs/release-1.1.rst). Release 1.0 is described in
-[runs/release-1.0.rst](runs/release-1.0.rst) and [runs/run19.rst](runs/run19.rst).
+Release 1.2 holds two parts that take the same place in the top's floorplan:
+
+- **The 1.1 GHz block, unchanged from release 1.1**: the layout of run 20, release 1.0's layout with 437 hold
+  buffers added by an ECO on its routed database. `make signoff` from a clean checkout of commit 8dadddd (run
+  23) rebuilt it with both DEFs matching the committed manifest of release 1.1 (`release/1.1/layout.sha256`),
+  and gave **SIGNOFF PASS** (31 checks passed, 3 not applicable), with `frozen`, `record` (20 of 20 figures
+  within 2 % of run 20's) and `rebuilt` (the committed pin placement, pin order, abstract and three Liberty
+  models of release 1.1 equal to the views rebuilt) passing; every project check passed.
+- **The 1.2 GHz grade, `pollux_pfe_1200`**: the same RTL, outline, pins, pin order, M7 keep-out and supply pins,
+  laid out again with `clk_core` at 833 ps and its own configuration (`signoff/pollux_pfe_1200.toml`).
+  `make signoff-1200` from a clean checkout of commit e8d96db (run 24) built release 1.1's layout and the
+  grade's side by side, checked release 1.1 against its manifest, and gave **SIGNOFF PASS** at 833 ps (30 checks
+  passed, 4 not applicable), with the frozen check against release 1.1's layout (ports, pins, pin order,
+  outline: 0 changes), the hold goal and `record` passing; every project check passed. The release run, `signoff run
+  signoff/pollux_pfe_1200.toml --release` on the same layout from commit 1cc0352, gave **SIGNOFF PASS** with
+  every release bar (30 checks passed; `frozen`, the hold goal and `record` passing; no pending row).
+
+Figures of the 1.1 GHz block below are from run 20's sign-off report (`runs/signoff.csv`, rows `pollux_pfe`,
+written by `make record` on that layout; run 23 gave the same figures) unless a row says otherwise, and those
+of the grade from run 22's (rows `pollux_pfe_1200`, written by sign-off's `--record`; run 24 rebuilt the same
+DEF and compared its figures with them). The run table is in [runs/README.rst](runs/README.rst); the records
+are [runs/run20.rst](runs/run20.rst) and [runs/release-1.1.rst](runs/release-1.1.rst) for the 1.1 GHz layout,
+[runs/run21.rst](runs/run21.rst) to [runs/run24.rst](runs/run24.rst) for the grade, and
+[runs/release-1.2.rst](runs/release-1.2.rst) for this release.
+
+### 1.1 GHz block
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
@@ -53,55 +66,80 @@ specification allows; it is neither padded nor cut (see the sizing record).
 **RTL.** The RTL and `design.json` are as released in 1.0 (commit 9d6b607) and locked; the ECO changes no
 function, and sign-off's equivalence, RTL and gate-level checks passed on its netlist.
 
-### What changed from release 1.0
+### 1.2 GHz grade
 
-- A scripted ECO stage (`make eco`, in `build/eco`) starts from release 1.0's routed database, times it on
-  sign-off's own extraction at the three corners, pads the 422 hold ends under 12 ps at FF (172 of them under
-  the 10 ps goal) with 437 hold buffers in free sites beside their loads, with every cell of release 1.0
-  locked, routes only the touched nets again, and refills the rows. The cells by class, where they stand,
-  and the nets that were routed again are in the run record; `make eco-report` prints them.
-- Hold slack at FF went from +4.5 ps to +11.9 ps, at TT from +9.4 to +19.0 ps, and at SS from +22.1 to
-  +32.7 ps; setup at SS from +52.4 to +50.6 ps. Cell area grew by 25.4 um2, power by 0.02 mW.
-- The sign-off configuration judges the ECO layout with a `[frozen]` table whose start is release 1.0's
-  layout, and a goal of 10 ps on the hold figure. `make signoff` compares the figures with
-  `runs/signoff.csv`; `make record` writes them.
-- The views for the top are built from the ECO layout into `build/eco/handoff`. Pin order, scan chains and
-  the abstract's pins are unchanged; what moved is listed in [doc/integration.rst](doc/integration.rst),
-  *Changes from release 1.0*.
+| Target (grade's limits) | Required | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5 % OCV, 27 ps uncertainty | 833 ps, slack >= 0 | +46.1 ps (TT +148.7, FF +202.3) | run 22 sign-off; run 24 the same DEF |
+| Hold, 8 ps uncertainty, every corner and mode | slack >= +10 ps (goal) | +11.5 ps (FF), +17.9 ps (TT), +20.4 ps (SS) | run 22 sign-off goal |
+| Register port clock, scan shift | 4.0 ns, 100 MHz | met; shift setup +4.6 ns | run 22 sign-off |
+| Port budgets (flt 295, rx/rpl 335, sch/rsp 377, axi/db 418 ps: 35.3, 40.2, 45.2, 50.1 % of 833 ps; reg 2.0 ns) | as stated | met, sdc check 21 of 21; port skew at most 19.0 ps | run 22 sign-off |
+| Static IR drop per rail, SRAMs at 4.4 and 2.2 mW | < 3 % | VDD 1.88 %, VSS 2.39 % | run 22 sign-off (estimate) |
+| SLVT share of instances | <= 35 % | 11.7 % (6,853 of 58,815) | run 22 project check |
+| Outline, pins, pin order | release 1.1's | frozen check 4 of 4, 0 changes; die 47,428 um2 | run 22 and run 24 sign-off |
+| Starting utilization | measured, outline fixed | 48.31 % (release 1.1: 48.20 %) | run 22 project check |
+| M7 tracks for the top | a third free | 1,024 of 2,702 (37.9 %), all 901 kept tracks free | run 22 project check |
+| Replay latency, intake, records, mismatches | <= 5, 1.0, 1.0, 0 | 2, 1.000, 1.000, 0 (bench at 833 ps) | run 22 sign-off goals |
+| Size | about 50,000 instances | 58,815 placed (49,542 synthesized) | run 22 |
+
+Power on the workload is 97.5 mW (an estimate), 8.2 mW above the 1.1 GHz block, 6.3 of it in the SRAMs.
+The grade's placed netlist is equivalent to the RTL in the project's equivalence run (`make SPEED_GRADE=1200
+equiv`, with a checked certificate), and sign-off's `rtl` check leaves 888 of 51,048 compare points to random
+runs, as for the 1.1 GHz block.
+
+### What changed from release 1.1
+
+- The 1.2 GHz grade: its limits, configuration, design file (`designs/pollux_pfe_1200.json`) and flow
+  settings (`flow/grade1200.mk`). `SPEED_GRADE` chooses the grade for every make target (default 1100,
+  release 1.1), and the functional constraints hold both grades' periods and budgets and read the grade from
+  `PFE_SPEED_GRADE` at every step. The grade builds in `build/grade1200`, places its pins from release 1.1's
+  committed pin placement, and gets the same hold ECO as release 1.1 on its routed database.
+- Release 1.1 is pinned: `release/1.1/layout.sha256` holds the sha256 of release 1.0's and release 1.1's
+  final DEF, and `make signoff` (and `make signoff-1200`) fails if the rebuilt ones differ. Release 1.1's pin
+  placement, pin order, abstract LEF and Liberty models are committed in `release/1.1`, each written by
+  `make handoff`, and sign-off's `rebuilt` check compares them with the views rebuilt.
+- `make signoff` now builds the views before the sign-off run, so that `rebuilt` can read them. The abstract
+  LEF carries the views' banner in place of the writer's stamp; otherwise the 1.1 GHz block's views are
+  those of release 1.1, byte for byte.
+- The sign-off settings that both grades share moved into `signoff/pollux_pfe.common.toml`.
+- The changes of release 1.1 from release 1.0 (the hold ECO) are in [runs/release-1.1.rst](runs/release-1.1.rst).
 
 ### Closed in this release
 
-- The hold margin inside the block: at least +10 ps at every corner in both modes, judged by sign-off's
-  goal (run 20).
+- The 1.2 GHz grade at 833 ps, with every class that release 1.1's layout missed at that period (run 21: 48
+  endpoints, worst -16.9 ps) closed by the grade's own synthesis and repair (worst +46.1 ps), and hold kept at
+  +10 ps or more by the ECO (runs 22 and 24).
+- The pin order and the Liberty models of release 1.1 are committed and compared with each rebuild (run 23).
 
 ### Open
 
+- No step returns SLVT cells to LVT after routing, so part of the grade's 11.7 % SLVT may no longer be
+  needed at +46.1 ps; the share is the Vt check's reading, under the 35 % limit, not a minimum.
 - One mutant survives: bit 27 of a 32-bit counter stuck at zero. Reaching it takes about 134 million cycles,
   beyond the bench's 40-second budget, so it has no test. The mutants bar passes.
-- The hold margin is this layout's reading on sign-off's extraction, not a bound: the ECO padded to 12 ps on
-  estimated wires of its new nets, and flat timing at the top can read a few ps worse.
-- Sign-off's DRC reads a sample of the die: 101 of its 504 windows in each run. On the ECO layout, run 20's
-  sample (the release run drew the same) and two more seeds passed, 204 distinct windows holding 350 of the
-  437 new cells; the windows that no sample drew were not read.
+- The hold margin of both parts is a reading of the layout on sign-off's extraction, not a bound: the ECO
+  padded to 12 ps on estimated wires of its new nets, and flat timing at the top can read a few ps worse.
+- Sign-off's DRC reads a sample of the die: 101 of its 504 windows in each run. On the 1.1 GHz layout three
+  samples passed (204 distinct windows); on the grade's layout one sample passed in each of runs 22 and 24
+  (the same seed); the windows that no sample drew were not read.
 - The SRAMs have typical-only timing and power views and no layout in the kit, so every figure that rests
   on them is an estimate, and their cells in the GDS are empty.
-- The pin order and the Liberty models are not committed, so no `[[rebuilt]]` entry compares them with a
-  rebuild.
-- Sign-off's `rtl` check (RTL against the synthesized netlist) leaves 847 of its 51,048 compare points
-  undecided within its effort (833 registers, most of them bytes and next-cell pointers of the receive rows,
-  and 14 SRAM write-data inputs) and covers them by 64 random runs of 20,000 cycles, with no difference; the
-  check passes with that note, as it did for release 1.0. The project's equivalence run (`make equiv`, in CI)
-  gives the placed netlist equivalent to the RTL with a checked certificate (scan enable held at 0; seen again
-  in CI on commit 5a126d1), and sign-off's `equiv` check proves the final
-  netlist equal to the synthesized one.
+- Sign-off's `rtl` check (RTL against the synthesized netlist) leaves compare points undecided within its
+  effort and covers them by random runs, with no difference: 847 of 51,048 on the 1.1 GHz block and 888 on
+  the grade (registers of the receive rows, and SRAM write-data inputs). The check passes with that note.
+  The project's equivalence run gives each placed netlist equivalent to the RTL with a checked certificate
+  (scan enable held at 0; the 1.1 GHz block in CI, the grade by `make SPEED_GRADE=1200 equiv` on run 22's
+  placement), and sign-off's `equiv` check proves each final netlist equal to its synthesized one.
+- The grade has no `[[rebuilt]]` entry: its views have not been released before this release.
 
 ## Hand-off
 
 `make handoff` builds the views for the top from the ECO layout into `build/eco/handoff`: GDS, abstract LEF (the M7 tracks kept
 for the top free, the block's own M7 metal exact), Liberty at the slow, typical and fast corners (each in a
 session of its own), the netlist with the SPEF that sign-off timed, the SDC of both modes, the pin order and
-the scan chains. `make handoff-readings` reads them back. [doc/integration.rst](doc/integration.rst) is the
-guide for the team that places the block.
+the scan chains. `make handoff-readings` reads them back. `make handoff-1200` builds the grade's views, under
+the same names, into `build/grade1200/eco/handoff`. [doc/integration.rst](doc/integration.rst) is the guide
+for the team that places the block, with a section on what the grade changes for the top.
 
 ## Documents
 
@@ -127,14 +165,16 @@ You need the machine's installed tools: the synthesis, place-and-route, simulati
 | `make test` | The test command: `signoff run signoff/pollux_pfe.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | Every testbench run in the simulator and in Verilator |
 | `make ci-flow` | Synthesis through placement, early sign-off in both modes, equivalence, the floorplan, scan, Vt and withdrawn-macro checks |
-| `make signoff` | Release 1.0's flow to GDS, the hold ECO on its routed database, the full sign-off run of the ECO layout, the hand-off views, the risk-path report and the project's own checks: 34 minutes 27 seconds from a clean checkout of 2f7a384 (run 20), with the flow and the ECO at 4 threads and sign-off at 8 |
-| `make record` | The layout's figures into `runs/signoff.csv`, after a passing sign-off run: 27 minutes 13 seconds at 8 threads (run 20) |
-| `make eco` | The ECO stage alone, on release 1.0's layout: 5 minutes 41 seconds at 4 threads (run 20) |
-| `make eco-report` | What the ECO changed, and the hold ends under the margin by path class in a sign-off run |
-| `make handoff` | The views for the top, from the ECO layout and the last sign-off run's parasitics: 1 minute 32 seconds at 4 threads on the run 20 layout |
-| `make layout-pictures` | The two pictures in `runs/` |
+| `make test-1200` | The grade's design and testbench checks, the bench at 833 ps (in CI) |
+| `make signoff` | Release 1.0's flow to GDS, the hold ECO on its routed database, the release manifest check, the hand-off views, the full sign-off run of the ECO layout, the risk-path report and the project's own checks: 47 minutes 39 seconds from a clean checkout of 8dadddd (run 23), with the flow and the ECO at 4 threads and sign-off at 8, beside another run's sign-off |
+| `make signoff-1200` | Release 1.1's layout and the grade's side by side (4 threads each), the manifest check, the grade's views, its full sign-off run and the project's checks: 47 minutes 30 seconds from a clean checkout of e8d96db (run 24), sign-off at 8 jobs |
+| `make record`, `make record-1200` | The layout's figures into `runs/signoff.csv`, after a passing sign-off run: 27 minutes 13 seconds at 8 threads (run 20) |
+| `make eco` | The ECO stage alone: 5 minutes 41 seconds at 4 threads on release 1.0's layout (run 20); 9 minutes 15 seconds for the grade's detailed routing, GDS and ECO together (run 22) |
+| `make eco-report`, `make eco-report-1200` | What the ECO changed, and the hold ends under the margin by path class in a sign-off run |
+| `make handoff`, `make handoff-1200` | The views for the top, from the ECO layout and the last sign-off run's parasitics: 1 minute 32 seconds at 4 threads on run 20's layout; 1 minute 23 seconds at 4 threads for the grade on run 24's |
+| `make layout-pictures`, `make layout-pictures-1200` | The pictures in `runs/` |
+| `SPEED_GRADE=1200` | With any other target (`synth`, `place`, `grt`, `equiv` and so on), the same step for the grade in `build/grade1200` |
 | `make model` | The Murphi models (outside CI; needs the `rumur` package) |
 
-CI (`.ci/run`) runs `make test` and `make ci-flow`; it passed on a clean clone of 5a126d1 with an empty HOME and
-a bare environment (13 minutes 34 seconds, beside the release run). `build/` is a scratch folder; make it a link to a folder
+CI (`.ci/run`) runs `make test`, `make test-1200` and `make ci-flow`; @@CI@@ `build/` is a scratch folder; make it a link to a folder
 under `/var/cache` if you want results to survive a new checkout.
