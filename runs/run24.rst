@@ -28,4 +28,7 @@ on the SPEF of run 24's sign-off; the Liberty models are byte for byte those of 
 ``make handoff-readings-1200`` read (*Pollux-PFE integration*, *1.2 GHz grade*).
 
 The grade has no ``[[rebuilt]]`` entry, since no view of it was released before this run. Its DRC, as every
-run's, read 101 of the 504 windows.
+run's, read 101 of the 504 windows. Two more runs of the DRC check alone on the same layout, with ``--seed 2``
+and ``--seed 3`` (15 minutes each at four jobs), passed (``PASS  drc  3 of 3 items passed``). With run 22's
+sample they read 201 distinct windows, which hold 365 of the ECO's 476 hold buffers (214 in run 22's own
+sample), counted by the extent of each window's small shapes; the other windows were not read.

@@ -120,8 +120,9 @@ runs, as for the 1.1 GHz block.
 - The hold margin of both parts is a reading of the layout on sign-off's extraction, not a bound: the ECO
   padded to 12 ps on estimated wires of its new nets, and flat timing at the top can read a few ps worse.
 - Sign-off's DRC reads a sample of the die: 101 of its 504 windows in each run. On the 1.1 GHz layout three
-  samples passed (204 distinct windows); on the grade's layout one sample passed in each of runs 22 and 24
-  (the same seed); the windows that no sample drew were not read.
+  samples passed (204 distinct windows); on the grade's layout run 22's sample (run 24 and the release run drew
+  the same) and two more seeds passed, 201 distinct windows holding 365 of the ECO's 476 hold buffers, counted
+  by the extent of each window's small shapes; the windows that no sample drew were not read.
 - The SRAMs have typical-only timing and power views and no layout in the kit, so every figure that rests
   on them is an estimate, and their cells in the GDS are empty.
 - Sign-off's `rtl` check (RTL against the synthesized netlist) leaves compare points undecided within its
@@ -176,5 +177,6 @@ You need the machine's installed tools: the synthesis, place-and-route, simulati
 | `SPEED_GRADE=1200` | With any other target (`synth`, `place`, `grt`, `equiv` and so on), the same step for the grade in `build/grade1200` |
 | `make model` | The Murphi models (outside CI; needs the `rumur` package) |
 
-CI (`.ci/run`) runs `make test`, `make test-1200` and `make ci-flow`; @@CI@@ `build/` is a scratch folder; make it a link to a folder
+CI (`.ci/run`) runs `make test`, `make test-1200` and `make ci-flow`; it passed on a clean clone of 69ebe11 with an empty HOME and a bare
+environment (13 minutes 31 seconds, beside a DRC run). `build/` is a scratch folder; make it a link to a folder
 under `/var/cache` if you want results to survive a new checkout.
