@@ -3,25 +3,29 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Speed grade: 1100 builds release 1.1, 1200 the 1.2 GHz grade with its own configuration, design file and build
-# folder. The constraints read the grade from PFE_SPEED_GRADE at every step.
-# Part: full is the released outline; compact is the derivative in 80 % of the die, at release 1.1's speed, with
-# its own configuration, layout settings (read from PFE_PART) and build folder.
+# Part and speed grade. PART is full (the released outline) or compact (the derivative in 80 % of the die);
+# SPEED_GRADE is 1100 (1.1 GHz) or 1200 (1.2 GHz). Each pair has its own configuration, build folder and design
+# file, and a pair without them stops here. The constraints read the grade from PFE_SPEED_GRADE and the layout
+# settings the part from PFE_PART at every step. A sub-make that builds a released part names both variables,
+# since make passes the caller's command-line variables down.
 SPEED_GRADE ?= 1100
 PART        ?= full
-ifneq ($(PART),full)
-ifneq ($(SPEED_GRADE),1100)
-$(error PART=$(PART) is built at release 1.1's speed only)
+PAIR        := $(PART)-$(SPEED_GRADE)
+CONFIG_full-1100    := signoff/pollux_pfe.toml
+CONFIG_full-1200    := signoff/pollux_pfe_1200.toml
+CONFIG_compact-1100 := signoff/pollux_pfe_compact.toml
+CONFIG_compact-1200 := signoff/pollux_pfe_compact_1200.toml
+BUILD_full-1100     := build
+BUILD_full-1200     := build/grade1200
+BUILD_compact-1100  := build/compact
+BUILD_compact-1200  := build/compact1200
+ifeq ($(and $(CONFIG_$(PAIR)),$(BUILD_$(PAIR))),)
+$(error PART=$(PART) SPEED_GRADE=$(SPEED_GRADE) has no configuration or build folder)
 endif
-CONFIG      := signoff/pollux_pfe_$(PART).toml
-GRADE_BUILD := build/$(PART)
-else ifeq ($(SPEED_GRADE),1100)
-CONFIG      := signoff/pollux_pfe.toml
-GRADE_BUILD := build
-else
-CONFIG      := signoff/pollux_pfe_$(SPEED_GRADE).toml
+CONFIG      := $(CONFIG_$(PAIR))
+GRADE_BUILD := $(BUILD_$(PAIR))
+ifneq ($(SPEED_GRADE),1100)
 DESIGN_JSON := designs/pollux_pfe_$(SPEED_GRADE).json
-GRADE_BUILD := build/grade$(SPEED_GRADE)
 endif
 export PFE_SPEED_GRADE := $(SPEED_GRADE)
 export PFE_PART := $(PART)
@@ -48,7 +52,11 @@ help:
 	@echo "make signoff-1200, record-1200, handoff-1200, handoff-readings-1200"
 	@echo "               the same for the 1.2 GHz grade, in build/grade1200 (SPEED_GRADE=1200 with any other target)"
 	@echo "make signoff-compact, record-compact, handoff-compact, handoff-readings-compact"
-	@echo "               the same for the compact derivative, in build/compact (PART=compact with any other target)"
+	@echo "               the same for the compact derivative, in build/compact (PART=compact SPEED_GRADE=1100 with any"
+	@echo "               other target)"
+	@echo "make signoff-compact-1200, record-compact-1200, handoff-compact-1200, handoff-readings-compact-1200"
+	@echo "               the same for the compact derivative at 1.2 GHz, in build/compact1200 (PART=compact"
+	@echo "               SPEED_GRADE=1200 with any other target)"
 
 # sign-off of the function group that needs only the sources
 test:

@@ -61,12 +61,19 @@ include tools/netlist_sim.mk
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
 
-# Release 1.1: the checksums of its layout, and its pin placement and pin order, from which the faster grade and
-# the compact derivative place their pins. Release 1.2 adds the checksums of the 1.2 GHz grade's layout.
+# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.2) and the compact
+# derivative's (release 1.3)
 RELEASE_MANIFEST := release/1.1/layout.sha256
 GRADE_MANIFEST_1200 := release/1.2/layout.sha256
 COMPACT_MANIFEST := release/1.3/layout.sha256
-export RELEASE_PINS := $(CURDIR)/release/1.1/pollux_pfe.pin_placement.tcl
+
+# Committed pin placement from which each part at 1.2 GHz places its pins, one file per part and grade: the
+# 1.2 GHz grade keeps release 1.1's pins and the compact derivative at 1.2 GHz release 1.3's. The compact
+# derivative at 1.1 GHz maps its pins from release 1.1's pin order instead.
+PART_PINS_full-1200    := release/1.1/pollux_pfe.pin_placement.tcl
+PART_PINS_compact-1200 := release/1.3/pollux_pfe.pin_placement.tcl
+PART_PINS := $(PART_PINS_$(PAIR))
+export RELEASE_PINS := $(if $(PART_PINS),$(CURDIR)/$(PART_PINS))
 export RELEASE_PIN_ORDER := $(CURDIR)/release/1.1/pollux_pfe.pins
 export PLATFORM_DIR := $(abspath $(PLATFORM_COPY))
 export PLACE_LIBS   := $(call corner_libs,SS)
@@ -81,11 +88,14 @@ define stage_report
 	))
 endef
 
-# Layout settings: the released outline's (flow/config.mk), or the compact derivative's, which include them. The
-# flow's steps run one at a time (-j 1): given several steps under a parent's job slots, the flow would start a
-# step before the one whose database it reads had written it.
-LAYOUT_ARGS   := -j 1 $(if $(filter compact,$(PART)),DESIGN_CONFIG=$(abspath flow/compact.mk))
-LAYOUT_CONFIG := flow/config.mk $(if $(filter compact,$(PART)),flow/compact.mk)
+# Layout settings: the released outline's (flow/config.mk), or the compact derivative's, which include them, or
+# the compact derivative's at 1.2 GHz, which include the compact's. The flow's steps run one at a time (-j 1):
+# given several steps under a parent's job slots, the flow would start a step before the one whose database it
+# reads had written it.
+LAYOUT_MK_compact-1100 := flow/compact.mk
+LAYOUT_MK_compact-1200 := flow/compact.mk flow/compact1200.mk
+LAYOUT_ARGS   := -j 1 $(if $(LAYOUT_MK_$(PAIR)),DESIGN_CONFIG=$(abspath $(lastword $(LAYOUT_MK_$(PAIR)))))
+LAYOUT_CONFIG := flow/config.mk $(LAYOUT_MK_$(PAIR))
 
 # Content hash of files and settings, so that a stage reruns only when its inputs change
 content_hash = $(firstword $(shell cat $(1) /dev/null | cat - <(echo '$(2)') | sha256sum))
@@ -98,6 +108,9 @@ FLOORPLAN_HASH := $(call content_hash,flow/grade$(SPEED_GRADE).mk flow/pins_rele
 endif
 ifeq ($(PART),compact)
 FLOORPLAN_HASH := $(call content_hash,flow/compact.mk flow/macro_place_compact.tcl flow/pins_compact.tcl $(RELEASE_PIN_ORDER),$(FLOORPLAN_HASH))
+endif
+ifeq ($(PAIR),compact-1200)
+FLOORPLAN_HASH := $(call content_hash,flow/compact1200.mk,$(FLOORPLAN_HASH))
 endif
 PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl,$(PLACE_HASH))
@@ -122,7 +135,10 @@ FINAL_STAMP   := $(ECO_STAMP)
 .PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
         release-check grade-check compact-check release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
         compact-layout signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
-        early-compact checks-compact ci-compact regions risk-paths-place
+        early-compact checks-compact ci-compact regions risk-paths-place \
+        signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
+        layout-pictures-compact-1200 risk-paths-place-compact-1200 regions-compact-1200 compact-layout-1200 \
+        early-compact-1200 checks-compact-1200
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -147,17 +163,32 @@ $(SYNTH_STAMP): $(PLATFORM_COPY)/config.mk
 	grep -E "cells|registers|area" $(FLOW_BUILD)/synth/results.txt
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
+# Pins of a part that places them from a committed file, compared with that file on database $(1): with $(2) the
+# floorplan, first placed there by the pin script that the layout settings give the pin placement step
+define pin_check
+	PART_PINS=$(PART_PINS) PIN_SCRIPT=$(2) $(call pnr_script,flow/check_pins.tcl,$(1),$(basename $(1))) \
+	  > $(basename $(1)).pins.log 2>&1 || { tail -20 $(basename $(1)).pins.log; exit 1; }
+	grep "^Pins:" $(basename $(1)).pins.log
+endef
+
 # Floorplan: outline, scan swap, macros, taps, grid, M7 keep-out and pin sides
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
 	$(call layout_run,do-floorplan,$(LAYOUT_ARGS))
 	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_BUILD)/floorplan)
+ifneq ($(PART_PINS),)
+	$(call pin_check,$(FLOW_RESULTS)/2_floorplan.odb,$$($(call layout_run,print-PRE_IO_PLACEMENT_TCL,$(LAYOUT_ARGS)) \
+	  | sed -n 's/^PRE_IO_PLACEMENT_TCL: //p'))
+endif
 	touch $@
 
 # Placement: global placement, scan stitch, port buffers, repair and detailed placement
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(FLOW_STAMPS)/place.* $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
 	$(call layout_run,do-place,$(LAYOUT_ARGS))
+ifneq ($(PART_PINS),)
+	$(call pin_check,$(FLOW_RESULTS)/3_place.odb,)
+endif
 	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/place)
 	$(foreach mode,$(MODES),$(call pnr_script,flow/report_place.tcl,$(FLOW_RESULTS)/3_place.odb,$(FLOW_BUILD)/place,$(mode)) > $(FLOW_BUILD)/place.$(mode).log 2>&1 && grep "^Timing" $(FLOW_BUILD)/place.$(mode).log &&) true
 	touch $@
@@ -227,7 +258,7 @@ reset-x: $(FINAL_STAMP) $(NETLIST_SIM_CELLS)
 
 # Release 1.1's layout, rebuilt, against its manifest: a change to a shared flow file may not move it
 release-check:
-ifeq ($(SPEED_GRADE)-$(PART),1100-full)
+ifeq ($(PAIR),full-1100)
 	$(MAKE) --no-print-directory $(FINAL_STAMP)
 	sha256sum --strict --check $(RELEASE_MANIFEST)
 else
@@ -241,15 +272,21 @@ grade-check:
 
 # The compact derivative's layout (release 1.3), rebuilt, against its own manifest
 compact-check:
-	$(MAKE) --no-print-directory PART=compact eco
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST)
 
 # Whole flow from the sources to GDS, the ECO, the views, the full sign-off run and the project's own checks.
 # The run compares its figures with runs/signoff.csv and the committed views with those just built. The views
-# take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. The grade's
-# frozen check starts from release 1.1's layout, so that is rebuilt and checked first.
+# take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. Each
+# part's frozen check starts from a released layout, so that is rebuilt and checked first: release 1.1's for the
+# 1.2 GHz grade and the compact derivative, release 1.3's for the compact derivative at 1.2 GHz. Each released
+# part is also checked against its own manifest.
 SIGNOFF_OUT := $(GRADE_BUILD)/signoff/full
-signoff: $(FINAL_STAMP) release-check $(if $(filter 1200-full,$(SPEED_GRADE)-$(PART)),grade-check) $(if $(filter compact,$(PART)),compact-check)
+RELEASED_CHECKS_full-1100    := release-check
+RELEASED_CHECKS_full-1200    := release-check grade-check
+RELEASED_CHECKS_compact-1100 := release-check compact-check
+RELEASED_CHECKS_compact-1200 := compact-check
+signoff: $(FINAL_STAMP) $(RELEASED_CHECKS_$(PAIR))
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
 	$(MAKE) --no-print-directory handoff
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
@@ -271,17 +308,32 @@ grade-layout-1200:
 # threads each, then the target runs on the derivative in build/compact
 signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact:
 	$(MAKE) --no-print-directory -j 2 release-layout compact-layout
-	$(MAKE) --no-print-directory PART=compact $(@:-compact=)
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 $(@:-compact=)
 
 compact-layout:
-	$(MAKE) --no-print-directory PART=compact eco
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 eco
 
 # The derivative through placement, with its early sign-off and the project's checks (CI runs ci-compact)
 early-compact checks-compact:
-	$(MAKE) --no-print-directory PART=compact $(@:-compact=)
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 $(@:-compact=)
 
 ci-compact:
-	$(MAKE) --no-print-directory PART=compact early checks
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 early checks
+
+# The compact derivative at 1.2 GHz: release 1.3's layout, rebuilt and checked against its manifest (its frozen
+# start), and the part's own layout are built side by side, four threads each, then the target runs on the part in
+# build/compact1200
+signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
+layout-pictures-compact-1200:
+	$(MAKE) --no-print-directory -j 2 compact-check compact-layout-1200
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 $(@:-compact-1200=)
+
+compact-layout-1200:
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 eco
+
+# The part through placement: its risk paths and density by region, its early sign-off and the project's checks
+risk-paths-place-compact-1200 regions-compact-1200 early-compact-1200 checks-compact-1200:
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 $(@:-compact-1200=)
 
 # Rows, cells and density by floorplan region of the placed design (REGION_DEF: another stage's DEF)
 REGION_DEF ?= $(FLOW_BUILD)/place.def

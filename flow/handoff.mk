@@ -7,7 +7,7 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_EXTRACT := $(FINAL_BUILD)/handoff_signoff
 
 # The make target that writes this part's views, named in their banners
-export HANDOFF_TARGET := handoff$(if $(filter 1200,$(SPEED_GRADE)),-1200)$(if $(filter compact,$(PART)),-compact)
+export HANDOFF_TARGET := handoff$(if $(filter compact,$(PART)),-compact)$(if $(filter 1200,$(SPEED_GRADE)),-1200)
 
 .PHONY: handoff handoff-readings
 

@@ -1,4 +1,4 @@
-# Pins from release 1.1
+# Pins of a part at 1.2 GHz from a released part's committed pin placement (RELEASE_PINS), fixed
 
 source $::env(RELEASE_PINS)
 
@@ -11,7 +11,7 @@ foreach bterm [$block getBTerms] {
   }
   set bpins [$bterm getBPins]
   if {[llength $bpins] != 1 || [[lindex $bpins 0] getPlacementStatus] ni {FIRM LOCKED}} {
-    error "port [$bterm getName] has no pin from release 1.1"
+    error "port [$bterm getName] has no pin from $::env(RELEASE_PINS)"
   }
   incr count
 }
