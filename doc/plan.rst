@@ -485,3 +485,93 @@ hold ECO add 4 to 5 points. Run 26 tried 17 um channels with a target density of
 region within 55.4 % at global routing but crowded fourteen times as many M6 gcell edges over the second
 column and cut the register-port crossing bound to +39.8 ps at placement in a 14.3 um east strip. The
 derivative keeps run 25's floorplan, and channel 2's 60.0 % stands as a reading over the budget.
+
+Compact derivative at 1.2 GHz
+-----------------------------
+
+The fourth part, ``pollux_pfe_compact_1200``, is the compact derivative's outline, pins, supply pins, feed
+points and M7 keep-out closed at the 1.2 GHz grade's clock and budgets (833 ps, the grade's design file and
+constraint values), a drop-in for release 1.3's compact derivative. It has its own sign-off configuration
+(``signoff/pollux_pfe_compact_1200.toml``), layout settings (``flow/compact1200.mk``, which include the
+compact's and replace what differs), build folder (``build/compact1200``) and make targets
+(``make signoff-compact-1200`` and the other ``-compact-1200`` targets); ``PART=compact SPEED_GRADE=1200``
+chooses them. Every pair of the two variables has its own configuration and build folder in the Makefile, and
+any other pair stops there with an error; every sub-make that builds a released part names both variables,
+so a command-line ``SPEED_GRADE=1200`` cannot reach a rebuild of release 1.3.
+
+The feed points of the compact die stand in one file that both compact configurations include
+(``signoff/pollux_pfe_compact.feed.toml``), so the two parts cannot drift apart. The frozen check compares
+the part with release 1.3's compact layout (ports, pins, pin order and outline), which ``make
+signoff-compact-1200`` rebuilds and checks against release 1.3's manifest first.
+
+Pins
+~~~~
+
+The pins come from release 1.3's committed pin placement, through the same pin script as the 1.2 GHz grade
+(``flow/pins_release.tcl``), ahead of the pin placer; the compact derivative's own pin script, which maps pins
+from the hold-buffer columns, serves only the 1.1 GHz part. Each part that places its pins from a committed
+file names its file once in the flow (release 1.1's for the grade, release 1.3's for this part), and the
+floorplan hash covers it. The floorplan stage runs the pin script that the layout settings give the pin
+placement step on the floorplan database and compares every signal pin with the committed file (layer, centre
+and size); placement compares them again as placed. A moved pin fails the stage (``flow/check_pins.tcl``).
+
+Starting point: release 1.3's layout at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 31 timed release 1.3's compact layout with this part's configuration (the grade's constraints at 833 ps)
+before any layout of the part. Setup at SS misses on 216 of 35,502 functional endpoints (worst -34.0 ps,
+total -1,091.9 ps); TT, FF and the shift mode keep at least +140.9 ps. Every endpoint within 76 ps of failing
+at 909 ps (run 30), by class, with its slack at 833 ps:
+
+=================================== ======= ========== ========= ===================================================
+Class                               Ends    909 ps     833 ps    Cause and lever
+=================================== ======= ========== ========= ===================================================
+``u_regs`` counters, east strip     2       +42.0      -34.0     64-bit increment from the event register: the
+                                                                 netlist at 833 ps (the grade gained about 76 ps
+                                                                 on it), SLVT and sizing
+``u_rx`` candidate search           8       +56.0      -20.0     search over the free rows: SLVT, sizing
+``u_fault`` compare                 13      +58.3      -17.7     tag field to every row's compare and the
+                                                                 candidate index: buffering, SLVT
+``u_replay`` to ``u_slots`` gates   169     +58.8      -17.2     cell index to 256 clock-gate enables: buffering,
+                                                                 sizing
+``u_desc`` credits                  16      +64.9      -11.1     writer state to the credit counter: SLVT, sizing
+``sch_``/``rsp_`` input             1       +67.0      (+5.6)    ``sch_ready`` to ``u_fault.release_pending``; at
+                                                                 833 ps that end's worst path is a core path at
+                                                                 +5.6 ps, and the input's own share of the cut
+                                                                 leaves it about +24 ps
+``rx_``/``rpl_`` inputs             12      +69.5      +23.5     none needed
+QP-state SRAM inputs (``u_qps``)    3       +69.9      -6.1      F3 slot register to the SRAM's address: sizing
+``u_qps`` to ``u_slots``            4       +71.1      -4.9      the same F3 slot register to the slot epochs:
+                                                                 sizing
+``u_rx`` to ``u_slots``             1       +71.5      -4.5      receive slot to a clock-gate enable: sizing
+=================================== ======= ========== ========= ===================================================
+
+The QP-state SRAM inputs keep 69.9 ps at 909 ps and miss by 6.1 ps at 833 ps: the SRAM's move onto the third
+column cost them 36 ps against release 1.1's +106.1 ps, not the 69 ps of the pair-select read, so they are
+no worse than the classes that the grade closed. Under +30 ps at 833 ps there are also ``u_resume`` to
+``u_slots`` (+5.6 ps), ``u_slots`` to ``u_replay`` (+6.7 ps), ``u_replay`` (+14.8 ps), ``u_replay`` to
+``u_rx`` (+16.3 ps) and ``u_replay`` to ``u_regs`` (+18.4 ps); the register-port crossing bound keeps
++36.7 ps, the pair-select read +45.6 ps and the hold buffer's SRAM inputs +75.6 ps.
+
+Plan
+~~~~
+
+- Synthesis at 833 ps: the 1.2 GHz grade's netlist (49,552 cells, 21,746 um2 of cells, 50 um2 more than
+  release 1.1's), so the start is about 60.8 % of the core, within the compact's floorplan.
+- Vt and sizing: repair with LVT and SLVT as for every part, SLVT only where a path needs it; the Vt check
+  measures the share (at most 35 %).
+- Floorplan: the compact's (16 um channels, the QP-state SRAM on the third column, the descriptor SRAM in the
+  north-east corner). No class in the list is set by the floorplan alone: the worst, the counters, is the
+  class that the grade closed by synthesis at 833 ps, and the others are one to three levels of logic short,
+  spread over five unit pairs. The floorplan check keeps the compact's targets. If the floorplan must move,
+  the row budget by region is redone first and the floorplan check gets this part's own targets.
+- Each attempt is judged at placement and global routing: the classes at SS (``make
+  risk-paths-place-compact-1200``), density by region (``make regions-compact-1200``), crowded gcells by
+  region and layer, and hold.
+- Static drop: release 1.3 reads VSS 2.51 % at the south-west corner; at 9.2 % more power the same layout
+  reads about 2.74 % against 3 %. The sign-off drop needs the workload's power on the final netlist with
+  extracted parasitics, so it is read on the first routed trial. A grid change below M8 (more M5/M6 strap
+  pairs or rail vias over the south-west) is kept ready; the M9 supply pins and feed points stay.
+- Hold: the same scripted ECO on the routed database (sign-off's extraction, 12 ps margin), goal +10 ps.
+- A class that cannot close after three distinct, reasoned attempts goes into the pending list with its best
+  slack and cause, the record gives the shortest period reached, and the part is not released.
