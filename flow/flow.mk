@@ -138,7 +138,7 @@ FINAL_STAMP   := $(ECO_STAMP)
         early-compact checks-compact ci-compact regions risk-paths-place \
         signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
         layout-pictures-compact-1200 risk-paths-place-compact-1200 regions-compact-1200 compact-layout-1200 \
-        early-compact-1200 checks-compact-1200
+        early-compact-1200 checks-compact-1200 ci-compact-1200
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -332,8 +332,12 @@ compact-layout-1200:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 eco
 
 # The part through placement: its risk paths and density by region, its early sign-off and the project's checks
+# (CI runs ci-compact-1200)
 risk-paths-place-compact-1200 regions-compact-1200 early-compact-1200 checks-compact-1200:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 $(@:-compact-1200=)
+
+ci-compact-1200:
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 early checks
 
 # Rows, cells and density by floorplan region of the placed design (REGION_DEF: another stage's DEF)
 REGION_DEF ?= $(FLOW_BUILD)/place.def
