@@ -61,11 +61,12 @@ include tools/netlist_sim.mk
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
 
-# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.2) and the compact
-# derivative's (release 1.3)
+# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.2), the compact
+# derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.4)
 RELEASE_MANIFEST := release/1.1/layout.sha256
 GRADE_MANIFEST_1200 := release/1.2/layout.sha256
 COMPACT_MANIFEST := release/1.3/layout.sha256
+COMPACT_MANIFEST_1200 := release/1.4/layout.sha256
 
 # Committed pin placement from which each part at 1.2 GHz places its pins, one file per part and grade: the
 # 1.2 GHz grade keeps release 1.1's pins and the compact derivative at 1.2 GHz release 1.3's. The compact
@@ -133,7 +134,7 @@ FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_STAMP   := $(ECO_STAMP)
 
 .PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
-        release-check grade-check compact-check release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
+        release-check grade-check compact-check compact-check-1200 release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
         compact-layout signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
         early-compact checks-compact ci-compact regions risk-paths-place \
         signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
@@ -275,6 +276,11 @@ compact-check:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST)
 
+# The compact derivative's layout at 1.2 GHz (release 1.4), rebuilt, against its own manifest
+compact-check-1200:
+	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 eco
+	sha256sum --strict --check $(COMPACT_MANIFEST_1200)
+
 # Whole flow from the sources to GDS, the ECO, the views, the full sign-off run and the project's own checks.
 # The run compares its figures with runs/signoff.csv and the committed views with those just built. The views
 # take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. Each
@@ -285,7 +291,7 @@ SIGNOFF_OUT := $(GRADE_BUILD)/signoff/full
 RELEASED_CHECKS_full-1100    := release-check
 RELEASED_CHECKS_full-1200    := release-check grade-check
 RELEASED_CHECKS_compact-1100 := release-check compact-check
-RELEASED_CHECKS_compact-1200 := compact-check
+RELEASED_CHECKS_compact-1200 := compact-check compact-check-1200
 signoff: $(FINAL_STAMP) $(RELEASED_CHECKS_$(PAIR))
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(dir $(SIGNOFF_OUT))
 	$(MAKE) --no-print-directory handoff

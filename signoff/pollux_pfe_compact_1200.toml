@@ -33,3 +33,21 @@ vars = { PFE_SPEED_GRADE = "1200" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Release 1.4's views of the part, committed, against those that make handoff-compact-1200 builds from the rebuilt
+# layout
+[[rebuilt]]
+committed = "release/1.4/pollux_pfe.pin_placement.tcl"
+built = "$layout/handoff/pollux_pfe.pin_placement.tcl"
+
+[[rebuilt]]
+committed = "release/1.4/pollux_pfe.pins"
+built = "$layout/handoff/pollux_pfe.pins"
+
+[[rebuilt]]
+committed = "release/1.4/pollux_pfe.lef"
+built = "$layout/handoff/pollux_pfe.lef"
+
+[[rebuilt]]
+committed = "release/1.4/pollux_pfe.*.lib"
+built = "$layout/handoff/pollux_pfe.*.lib"
