@@ -350,12 +350,15 @@ REGION_DEF ?= $(FLOW_BUILD)/place.def
 regions: place
 	$(PYTHON) scripts/region_density.py --def $(REGION_DEF) --lef-dir $(PLATFORM_COPY)/lef
 
-# Figures of the layout into runs/signoff.csv, once the release's sign-off run has passed; commit the file.
-# Only the timing and layout checks run, and only their figures are renewed.
+# Figures of the layout into runs/signoff.csv, once the release's sign-off run has passed; commit the file. A part
+# whose rows hold the testbench's figures renews only those of timing and layout; a part's first record is a whole
+# run, so that the testbench's and synthesis's figures are written too.
 RECORD_OUT := $(GRADE_BUILD)/signoff/record
+RECORD_NAME := $(basename $(notdir $(CONFIG)))
+RECORD_ONLY := $(if $(shell grep -s "^$(RECORD_NAME),bench_cycles," runs/signoff.csv),--only timing$(comma)layout)
 record: $(FINAL_STAMP)
 	rm -rf $(RECORD_OUT) && mkdir -p $(dir $(RECORD_OUT))
-	signoff run $(CONFIG) --only timing,layout --record --out $(RECORD_OUT) -j 8 > $(RECORD_OUT).log 2>&1 \
+	signoff run $(CONFIG) $(RECORD_ONLY) --record --out $(RECORD_OUT) -j 8 > $(RECORD_OUT).log 2>&1 \
 	  || { tail -40 $(RECORD_OUT).log; exit 1; }
 	tail -5 $(RECORD_OUT).log
 
