@@ -350,3 +350,79 @@ found:
        its own die, and the drop is read on the first routed trial.
      - the derivative's ``ir`` check in run 25 (VDD 1.59 %, VSS 2.51 %) and run 29; release 1.1's and the
        grade's ``record`` and ``ir`` after the move (runs 27 and 28)
+
+Review of the compact derivative at 1.2 GHz
+-------------------------------------------
+
+The plan's *Compact derivative at 1.2 GHz* section was reviewed by a reader who had the requirements, the plan
+and the released project, and who traced the part against its budgets. The per-interface losses (51, 46, 43
+and 39 ps), each listed class's estimate, the limits file against the grade's and the compact's, the power
+estimate, the SLVT cap, the hold ECO and goal, the port-register skew (16.3 ps against a 41.7 ps allowance),
+the M7 reserve and the feed points on the unchanged M9 straps were recomputed and held. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Run 29's class table held only the classes that release 1.1 failed at 833 ps and the hold buffer's
+       SRAMs. The QP-state SRAM inputs (+106.1 ps in release 1.1) had no compact figure; the SRAM moved onto
+       the third column, and if they lost what the pair-select read lost in the compaction (69 ps) they would
+       miss by about 39 ps at 833 ps, worse than the counters.
+     - medium
+     - No shortfall is quoted before the first step: release 1.3's compact layout is timed at 833 ps with the
+       grade's constraints, and every endpoint within 76 ps of failing at 909 ps is listed by class, the
+       QP-state SRAM inputs included (design plan, *Starting point*).
+     - run 31 (ten classes; the QP-state SRAM inputs +69.9 ps at 909 ps and -6.1 ps at 833 ps); run 32
+       closed every class (worst +40.3 ps, no QP-state SRAM input within 76 ps)
+   * - D2
+     - 15 um channels widen the east strip from 18.3 to 21.7 um but put channel 2 at about 64 % and channels
+       1 and 3 at 56 to 57 % of their rows, and fail the floorplan check's compact targets (16 +/- 0.5 um);
+       17 um channels cut the crossing bound by 56 ps (run 26).
+     - medium
+     - The counters and the other core-to-core classes are planned on synthesis at 833 ps, Vt and sizing in
+       the compact's floorplan; a floorplan move would redo the row budget first and give the floorplan check
+       the part's own targets.
+     - run 32 (placement, global routing and sign-off records): the compact's floorplan closed every class
+       (counters -34.0 to +48.3 ps), the floorplan check passed with the compact's targets (start 60.81 %),
+       and channels 1 to 3 end at 56.2 to 56.8 % of their rows; no floorplan move was needed
+   * - D3
+     - The drop is linear in current and the power rises 9.2 % (the SRAMs 9.4 %), so release 1.3's VSS
+       2.51 % becomes about 2.74 % on the same layout, 1.8 mV under the limit before any added SLVT or buffer
+       power; the plan had 2.6 to 2.8 % from the large grade's re-placed layout.
+     - low
+     - Plan on 2.74 %; read the drop on the first placed database where the flow can and on the first routed
+       trial; keep a grid change below M8 ready that leaves the M9 supply pins and feed points unchanged.
+     - run 32's ``ir`` check, the first routed trial (VSS 2.62 % at (8.91, 2.7), VDD 2.04 %, 98.5 mW); the
+       grid was kept. Sign-off's drop takes the workload's power on the final netlist with extracted
+       parasitics, so no placed database was read.
+   * - D4
+     - Under ``PART=compact SPEED_GRADE=1200`` the compact's layout settings chose the compact's pin script,
+       which maps the south pins from the last hold column, so a channel change would move 96 of the 97 south
+       pins; the grade's pin script read release 1.1's file and would put pins off the compact's die; the
+       floorplan hash covered release 1.1's pin file only.
+     - medium
+     - One committed pin file per part and grade, read by the same pin script and covered by the floorplan
+       hash; the compact's pin script only at 1.1 GHz; the floorplan stage compares every placed pin with the
+       committed file.
+     - the floorplan stage's and placement's pin comparison in runs 32 and 33 (1,511 of 1,511 pins), seen
+       failing with ``clk_core`` one M5 track off; the part's ``frozen`` check (ports, pins, pin order,
+       outline) in runs 32 and 33
+   * - D5
+     - Make passes command-line variables to sub-makes, and the compact's manifest check and layout targets
+       passed only ``PART=compact``, so under ``SPEED_GRADE=1200`` they would build the new part and check
+       release 1.3's DEFs that nothing rebuilt: missing in a clean checkout, stale in a used one, and the
+       frozen start with them.
+     - medium
+     - Every sub-make that builds a released part names both variables; a pair without its own configuration
+       and build folder stops with an error; release 1.3's checked rebuild is a prerequisite of the part's
+       sign-off.
+     - run 33 (``make signoff-compact-1200`` from a clean checkout, release 1.3's manifest checked first);
+       ``make SPEED_GRADE=1200 compact-check`` checks release 1.3's own build; ``PART=compact
+       SPEED_GRADE=1300`` stops in the Makefile; the manifest checks of releases 1.1, 1.2 (after the grade
+       was rebuilt for the changed pin script) and 1.3 pass (run 34)

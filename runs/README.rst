@@ -34,6 +34,11 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 28  2026-12-25 2e9ac04 sign-off (clean), grade +46.1    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
 29  2026-12-25 2e9ac04 clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
 30  2026-12-25 50bed96 clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+31  2026-12-25 a58bdfa timing of run 30 at 833 -34.0    -1,091.9   +11.5     not run (run 30's layout)   -      24,422
+32  2026-12-25 290ae91 sign-off, ECO, c-1200   +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
+33  2026-12-25 36eec83 clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
+34  2026-12-25 78fbac9 sign-off, compact       +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+35  2026-12-25 5382c83 record run, c-1200      +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -78,3 +83,12 @@ Runs 25 to 30 concern the compact derivative, ``pollux_pfe_compact`` (die 154.66
 and 28. Run 25's area is the final report's after the derivative's hold ECO; run 26 was not routed, and its
 slacks and area are those at global routing (hold before any ECO). Runs 27 and 28 are release 1.1's and
 release 1.2's layouts again; runs 29 and 30 are run 25's layout again.
+
+Runs 31 to 35 concern the compact derivative at 1.2 GHz, ``pollux_pfe_compact_1200`` (``c-1200`` in the
+table; slacks at 833 ps), but for 34. Run 31 timed run 30's layout with the part's constraints and built
+nothing. Runs 32, 33 and 35 are the part's one layout (the same DEF, pinned in ``release/1.4/layout.sha256``);
+their area is the final report's after the part's hold ECO, and their overflow that at the end of global
+routing's first pass. Run 33 failed only ``record`` (six figures not yet recorded); run 35 is the whole record
+run. Run 34 is release 1.3's compact derivative again, the same layout as runs 25, 29 and 30.
+``layout_compact_1200.png`` and ``layout_compact_1200_routed.png`` show the part's layout of run 32, from
+``make layout-pictures-compact-1200``.
