@@ -6,11 +6,13 @@ carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and
 free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
 250 MHz, two resets that assert asynchronously, and eight scan chains.
 
-This is release 1.3. It holds three parts: the 1.1 GHz block, unchanged from release 1.1; a faster grade,
+This is release 1.4. It holds four parts: the 1.1 GHz block, unchanged from release 1.1; a faster grade,
 ``pollux_pfe_1200``, with ``clk_core`` at 1.2 GHz, which takes the same place in your floorplan and is
-described under *1.2 GHz grade*; and a compact derivative, ``pollux_pfe_compact``, the 1.1 GHz block in 80 %
-of its die with its own outline, pin places and supply pins, described under *Compact derivative*.
-Everything above those sections is the 1.1 GHz block.
+described under *1.2 GHz grade*; a compact derivative, ``pollux_pfe_compact``, the 1.1 GHz block in 80 %
+of its die with its own outline, pin places and supply pins, described under *Compact derivative*, unchanged
+from release 1.3; and the compact derivative at 1.2 GHz, ``pollux_pfe_compact_1200``, which takes the compact
+derivative's place and is described under *Compact derivative at 1.2 GHz*. Everything above those sections is
+the 1.1 GHz block.
 
 The 1.1 GHz block's layout is that of release 1.0 (run 19, commit 9d6b607) with 437 hold buffers added
 by an ECO on the routed database, so that the block keeps at least +10 ps of hold slack at every corner in
@@ -421,6 +423,77 @@ The derivative keeps at least +10 ps of hold slack at every corner in both modes
 thinnest of the three parts), from the same hold ECO, and +42.0 ps of setup at SS. Power on the workload is
 89.1 mW (an estimate). Its scan chains have the same lengths as the 1.1 GHz block's but another order: use its
 own ``pollux_pfe.chains``. The known limits below hold for the derivative as well.
+
+Compact derivative at 1.2 GHz
+-----------------------------
+
+``pollux_pfe_compact_1200`` is the compact derivative's outline, pins, pin order, supply pins, feed points
+and M7 keep-out, laid out again at an 833 ps ``clk_core`` with the 1.2 GHz grade's budgets (run 32, commit
+listed in the README). Swap its views for the compact derivative's and keep the block where it is. ``make
+handoff-compact-1200`` builds them into ``build/compact1200/eco/handoff`` under the same file names, and
+``make handoff-readings-compact-1200`` reads them back. Its pin placement and pin order files are line for line
+those of release 1.3's compact derivative (only the banner names another make target), and so are the 1,511
+signal pins of the abstract and its 28 VDD and 27 VSS M9 straps; the abstract's exact M7 metal differs, and
+every kept M7 track is still free (927 of the 2,417 tracks are free from edge to edge).
+
+What changes for you, against the compact derivative at 1.1 GHz:
+
+==================================== ======================= =======================
+Item                                 Compact, 1.1 GHz        Compact, 1.2 GHz
+==================================== ======================= =======================
+``clk_core`` period                  909 ps                  833 ps
+``flt_`` budget                      320 ps                  295 ps
+``rx_``, ``rpl_`` budget             365 ps                  335 ps
+``sch_``, ``rsp_`` budget            410 ps                  377 ps
+``axi_``, ``db_`` budget             455 ps                  418 ps
+``reg_`` budget, ``clk_reg``, shift  2.0 ns, 4.0 ns, 10 ns   unchanged
+``clk_core`` mean arrival, slow      292.6 ps                306.3 ps
+``clk_core`` mean arrival, fast      181.9 ps                189.5 ps
+``clk_reg`` mean arrival, slow       102.8 ps                70.0 ps
+``clk_reg`` mean arrival, fast       65.2 ps                 45.3 ps
+Power (workload, TT)                 89.1 mW                 98.5 mW
+Static drop, VDD / VSS               1.59 / 2.51 %           2.04 / 2.62 %
+==================================== ======================= =======================
+
+The static drop was judged with the same feed points (the compact die's 5 by 7 bumps), with the SRAMs at
+4.4 mW and 2.2 mW; the worst VSS point is again the south-west corner (8.9, 2.7) um, now 0.38 points under the
+limit. The models per corner, read at a 20 ps transition:
+
+=========== ======== ======================= ======================= =============
+Clock       Corner   Mean register arrival   Tree path in the model  Clock pin
+=========== ======== ======================= ======================= =============
+clk_core    slow     306.3 ps                232.4 to 344.3 ps       9.61 fF
+clk_core    typical  232.4 ps                177.9 to 265.3 ps       9.70 fF
+clk_core    fast     189.5 ps                145.7 to 218.8 ps       9.84 fF
+clk_reg     slow     70.0 ps                 67.7 to 72.5 ps         6.54 fF
+clk_reg     typical  54.7 ps                 52.8 to 56.8 ps         6.63 fF
+clk_reg     fast     45.3 ps                 43.7 to 47.1 ps         6.77 fF
+=========== ======== ======================= ======================= =============
+
+The margins against the budgets, read as in *Port budgets* (setup at the slow corner, the smaller of the
+input and output hold margins at the fast corner, the worst port of each interface):
+
+============================== ========== ============= ============= =============
+Interface                      Budget     Input margin  Output margin Hold, fast
+============================== ========== ============= ============= =============
+Fault intake ``flt_``          295 ps     322.1 ps      110.5 ps      19.6 ps
+Receive stream ``rx_``         335 ps     73.6 ps       127.0 ps      24.8 ps
+Replay stream ``rpl_``         335 ps     67.8 ps       116.5 ps      35.4 ps
+Scheduler ``sch_``             377 ps     70.4 ps       109.3 ps      33.4 ps
+Responder ``rsp_``             377 ps     70.3 ps       109.4 ps      28.2 ps
+Event-ring writes ``axi_``     418 ps     146.5 ps      100.4 ps      27.5 ps
+Doorbell ``db_``               418 ps     207.1 ps      100.0 ps      27.7 ps
+Register port ``reg_``         2.0 ns     1693.4 ps     1695.9 ps     19.1 ps
+Scan inputs, chains 0 to 6     416.5 ps   140.3 ps                    32.3 ps
+Scan input, chain 7            2.0 ns     1868.0 ps                   25.0 ps
+============================== ========== ============= ============= =============
+
+The part keeps at least +10 ps of hold slack at every corner in both modes (+11.96 ps at FF), from the same
+hold ECO, and +40.3 ps of setup at SS. The port registers of ``clk_core`` spread 31.0 ps around their mean
+arrival at SS (the compact derivative at 1.1 GHz: 16.3 ps), within the 41.65 ps that sign-off allows. SLVT
+cells make up 20.6 % of its instances against 5.2 % in the compact derivative at 1.1 GHz, so its leakage is
+higher; the power above includes it. Its scan chains have the same lengths but another order: use its own
+``pollux_pfe.chains``. The known limits below hold for this part as well.
 
 Known limits
 ------------

@@ -1,7 +1,7 @@
 Run 34: release 1.3's compact derivative with its views committed
 =================================================================
 
-``make signoff-compact`` in the main checkout of commit 78fbac9 (28 minutes 22 seconds, from a build folder
+``make signoff-compact`` in the main checkout of commit 78fbac9 (28 minutes 23 seconds, from a build folder
 whose stamps were current), after release 1.3's views were committed with ``[[rebuilt]]`` entries and the
 compact die's feed points moved into ``signoff/pollux_pfe_compact.feed.toml``:
 
