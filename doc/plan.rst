@@ -580,10 +580,10 @@ Attempts
 ~~~~~~~~
 
 Run 32 laid out this plan as its first attempt and closed it: no overflow at global routing (2,134 gcell
-edges over the adjusted capacity at the end of its first pass, 1,498 of the crowded gcells on M6 over the
-second hold column, the hold buffer's own buses), no routing violation, setup +40.3 ps at SS (the counters
-+48.3 ps, the QP-state SRAM inputs above +76 ps), hold +11.96 ps at FF after the ECO, and a static drop of
-2.04 % (VDD) and 2.62 % (VSS) on the first routed trial, so the grid was kept. SLVT took 20.6 % of the
-instances. Channels 1 to 3 end at 56.2 to 56.8 % of their rows, up to 1.8 points over the row budget, and
-channel 2 lower than the 1.1 GHz part's 60.0 %. No second attempt was needed, and the floorplan check kept
-the compact's targets.
+edges over the adjusted capacity at the end of its first pass, 2,078 of the congested edges on M6, and 1,498
+crowded horizontal gcells over the second hold column after the repair, the hold buffer's own buses), no
+routing violation, setup +40.3 ps at SS (the counters +48.3 ps, the QP-state SRAM inputs above +76 ps), hold
++11.96 ps at FF after the ECO, and a static drop of 2.04 % (VDD) and 2.62 % (VSS) on the first routed trial,
+so the grid was kept. SLVT took 20.6 % of the instances. Channels 1 to 3 end at 56.2 to 56.8 % of their rows,
+up to 1.8 points over the row budget, and channel 2 lower than the 1.1 GHz part's 60.0 %. No second attempt
+was needed, and the floorplan check kept the compact's targets.
