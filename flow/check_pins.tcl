@@ -1,8 +1,7 @@
-# Pins of a part against the committed pin placement that it places them from (PART_PINS). On the floorplan, the
-# pin script that the layout settings give the pin placement step (PIN_SCRIPT) places them first, as that step
-# will; on a later stage they are read as placed. Every signal port must have one pin, fixed, with the file's
-# layer, centre and size, written as the file writes them; any other pin fails the stage.
+# Pin check against the committed placement
 
+# Place the pins first on the floorplan, with the script that the pin placement step will run (PIN_SCRIPT).
+# Later stages are read as placed.
 read_db $::env(STAGE_DB)
 if {$::env(PIN_SCRIPT) ne ""} {
   source $::env(PIN_SCRIPT)
@@ -23,6 +22,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Compare every signal port: one fixed pin with the file's layer, centre and size, written as the file writes them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ports 0

@@ -1,6 +1,6 @@
-# Compact derivative: release 1.1's layout settings in a 1.6:1 outline of 80 % of release 1.1's die
-# (design plan, Compact derivative). The flow reads this file in place of config.mk when PART=compact.
+# Compact derivative layout settings
 
+# Release 1.1's settings, read in place of config.mk when PART=compact
 include $(PROJECT_ROOT)/flow/config.mk
 
 # Outline: die 154.66 x 244.84 um (37,866.9 um2, under the slot's 37,943 um2), core 2 um inside it, 2,790 sites

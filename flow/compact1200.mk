@@ -1,7 +1,6 @@
-# Compact derivative at 1.2 GHz: the compact derivative's layout settings (flow/compact.mk) at the 1.2 GHz grade
-# (design plan, Compact derivative at 1.2 GHz). The flow reads this file in place of config.mk when PART=compact
-# SPEED_GRADE=1200.
+# Compact derivative at 1.2 GHz layout settings
 
+# The compact derivative's settings, read in place of config.mk when PART=compact SPEED_GRADE=1200
 include $(PROJECT_ROOT)/flow/compact.mk
 
 # Pins: release 1.3's, placed and fixed from its committed pin placement (RELEASE_PINS) by the 1.2 GHz grade's pin

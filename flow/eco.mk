@@ -1,5 +1,6 @@
-# Hold-margin ECO on the routed database of the flow: release 1.0 for release 1.1, or the faster grade's own
+# Hold-margin ECO
 
+# Work on the flow's routed database: release 1.0's for release 1.1, or each later part's own
 ECO_BUILD   := $(GRADE_BUILD)/eco
 ECO_VARIANT := eco
 ECO_WORK    := $(ECO_BUILD)/work

@@ -1,4 +1,4 @@
-# Layout flow targets: synthesis to placement, early sign-off, equivalence and checks
+# Layout flow targets
 
 DESIGN_JSON     ?= design.json
 SPEED_GRADE     ?= 1100

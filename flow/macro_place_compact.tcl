@@ -1,12 +1,10 @@
-# SRAM placement of the compact derivative
-#
-# The hold buffer, the QP-state SRAM and the descriptor SRAM are first placed as in release 1.1 (macro_place.tcl),
-# with the derivative's channel width. The QP-state SRAM then stands on top of one hold-buffer column
-# (QP_STATE_COLUMN), one pair gap above it: it is as wide as a column, so its keep-out joins the column's and no
-# band of rows is split off above the hold buffer, where the compact has a third fewer rows than release 1.1.
+# Compact derivative SRAM placement
 
+# Place every SRAM as in release 1.1, with this outline's channel width
 source [file join [file dirname [info script]] macro_place.tcl]
 
+# Stand the QP-state SRAM on one hold-buffer column, one pair gap above it. It is as wide as a column, so its
+# keep-out joins the column's and no band of rows is cut off above the hold buffer.
 set column $::env(QP_STATE_COLUMN)
 if {![dict exists $pairs $column]} {
   error "QP_STATE_COLUMN $column: the hold buffer has columns [dict keys $pairs]"

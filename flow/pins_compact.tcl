@@ -1,16 +1,6 @@
-# Pins of the compact derivative, from release 1.1's committed pin order
-#
-# Every port keeps its edge, its layer and its place in the order along that edge. The position along the edge is
-# mapped from release 1.1's onto the span that the same logic faces on this outline:
-#   west   rx_ and rpl_ beside the hold buffer's first channel: the hold buffer keeps its height and its corner,
-#          so the positions are release 1.1's
-#   north  fault intake and doorbell over the fault table, AXI over the descriptor queue: scaled with the die's width
-#   east   scheduler and responder links beside the resume engine: scaled with the die's height
-#   south  register port, clocks, resets and scan beside the register block in the east strip: release 1.1's span,
-#          from its offset to the last hold-buffer column to its offset from the south-east corner
-# Each pin is then put on the nearest track of its layer, at least two tracks after the pin before it, and fixed.
-# Run ahead of the pin placer, which then has none left to place.
+# Compact derivative pins
 
+# Runs ahead of the pin placer, which then has no pin left to place.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,7 +89,12 @@ dict for {edge pins} $edges {
   set first [lindex $positions 0]
   set last [lindex $positions end]
 
-  # Map onto this outline
+  # Map release 1.1's position along the edge onto the span that the same logic faces here
+  #   west   rx_ and rpl_ beside the first hold-buffer channel, whose height and corner are release 1.1's
+  #   north  fault intake and doorbell over the fault table, AXI over the descriptor queue, scaled by width
+  #   east   scheduler and responder links beside the resume engine, scaled by height
+  #   south  register port, clocks, resets and scan in the east strip, from release 1.1's offset to the last
+  #          hold-buffer column to its offset from the south-east corner
   switch $edge {
     west {
       set scale 1.0

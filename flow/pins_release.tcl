@@ -1,5 +1,6 @@
-# Pins of a part at 1.2 GHz from a released part's committed pin placement (RELEASE_PINS), fixed
+# Pins from a released placement
 
+# Place and fix every pin as the released part's committed placement has it (RELEASE_PINS)
 source $::env(RELEASE_PINS)
 
 # Check that every signal port has its pin, fixed

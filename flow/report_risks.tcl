@@ -1,4 +1,4 @@
-# Slack of the paths that the plan names as risks, functional mode, on sign-off's parasitics or placement estimates
+# Risk path slack
 
 set database $::env(STAGE_DB)
 set prefix $::env(STAGE_PREFIX)
@@ -21,7 +21,7 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Print the worst setup path of one group, or a line saying that it matches nothing
+# Print the worst functional setup path of one group, or a line saying that it matches nothing
 set report [open $prefix.risks.txt w]
 proc risk {report name args} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]

@@ -1,10 +1,11 @@
-# Timing and clock report of a saved stage, one mode and corner a session
+# Stage timing and clock report
 
 set database $::env(STAGE_DB)
 set prefix $::env(STAGE_PREFIX)
 set mode $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
 
+# Load one corner's libraries alone: with several corners loaded, the fast view gets the slow delays
 foreach lib $::env(STAGE_LIBS) {
   read_liberty $lib
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract with the top's M7 tracks open: the M7 obstruction of a closed abstract replaced by exact shapes."""
+"""Abstract with open M7 tracks"""
 
 import re
 import sys

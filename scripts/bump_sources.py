@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bump feed points on the M9 straps"""
+"""Bump feed points"""
 
 import argparse
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed design."""
+"""Floorplan and scan check"""
 
 import argparse
 import bisect

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Threshold-voltage mix check: SLVT on at most 35% of the instances."""
+"""Threshold-voltage mix check"""
 
 import re
 import sys

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Withdrawn SRAM check: no netlist, DEF, LEF list or GDS of the build names fakeram7_256x256."""
+"""Withdrawn SRAM check"""
 
 import gzip
 import os

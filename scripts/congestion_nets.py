@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Nets through the crowded gcells of one area, by the units that they join."""
+"""Nets through crowded gcells"""
 
 import argparse
 import glob

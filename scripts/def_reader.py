@@ -1,4 +1,4 @@
-"""DEF and LEF reading for the project's layout checks."""
+"""DEF and LEF reader"""
 
 import gzip
 import re

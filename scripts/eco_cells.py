@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""What an ECO changed between its start DEF and its final DEF: cells by class and size, and the touched nets."""
+"""ECO changes by cell class"""
 
 import argparse
 import glob

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold buffers of a placed or routed DEF, by the path they pad."""
+"""Hold buffers by padded path"""
 
 import argparse
 import glob

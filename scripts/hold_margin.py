@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold endpoints under a margin, by path class, from a sign-off run's timing facts."""
+"""Hold endpoints under a margin"""
 
 import argparse
 import glob

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and routing pictures of the final layout."""
+"""Layout pictures"""
 
 import argparse
 import glob

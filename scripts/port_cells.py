@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""First cells behind each port of a placed or routed DEF."""
+"""First cells behind the ports"""
 
 import argparse
 import glob

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views read as the top reads them."""
+"""Hand-off view readings"""
 
 import argparse
 import bisect

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Rows, cell area and density by floorplan region of a DEF.
-
-The regions follow the hold buffer's SRAM columns: each channel west of a column, the east strip east of the
-last column, and the region above the hold buffer (every row above the highest hold-buffer SRAM). Rows are the
-DEF's rows, which stop one halo short of every SRAM; a cell counts where its centre lies. Fill and decap cells
-are not counted; taps are. With --cells-from, the cell areas come from another DEF (release 1.1's final layout,
-say) mapped to this DEF's regions by region name, which gives the density that those cells would have here. With
---congestion, the gcells that global routing left over their adjusted capacity are counted by region (the hold
-buffer's columns included) and by direction.
-"""
+"""Density by floorplan region"""
 
 import argparse
 import glob
@@ -38,6 +29,8 @@ def hold_columns(design, lef):
 
 def regions(design, lef):
     """Region name to (x0, y0, x1, y1) in database units, covering the core."""
+    # Split the core at the hold buffer's SRAM columns: a channel west of each column, the east strip east of the
+    # last one, and every row above the highest hold-buffer SRAM
     x0 = min(row[1] for row in design.rows)
     y0 = min(row[2] for row in design.rows)
     x1 = max(row[1] + row[3] * row[5] for row in design.rows)
@@ -60,6 +53,7 @@ def row_height(design):
     return 270 * design.dbu // 1000
 
 
+# Rows are the DEF's own, which stop one halo short of every SRAM
 def row_area(design, box):
     x0, y0, x1, y1 = box
     area = 0
@@ -74,6 +68,7 @@ def row_area(design, box):
 
 
 def cell_areas(design, lef, boxes):
+    # Count each cell where its centre lies, taps included, fill and decap cells left out
     areas = {name: 0.0 for name in boxes}
     counts = {name: 0 for name in boxes}
     for name, (master, x, y, orient, status) in design.components.items():
@@ -111,9 +106,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the DEF whose rows and regions are read")
     parser.add_argument("--lef-dir", required=True, help="folder with the cell and SRAM LEFs")
-    parser.add_argument("--cells-from", help="DEF whose cells are counted by region (default: the same DEF)")
+    parser.add_argument("--cells-from", help="DEF whose cells are counted by region, such as release 1.1's final layout, for the density "
+                        "that its cells would have here (default: the same DEF)")
     parser.add_argument("--limit", type=float, default=55.0, help="density to flag, per cent of the rows")
-    parser.add_argument("--congestion", help="congestion report of global routing, whose gcells are counted by region")
+    parser.add_argument("--congestion", help="congestion report of global routing, whose gcells over the adjusted capacity are "
+                        "counted by region and direction")
     args = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup endpoints by path class, from a sign-off run's timing facts."""
+"""Setup endpoints by path class"""
 
 import argparse
 import re

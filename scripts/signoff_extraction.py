@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tell whether a sign-off run extracted a given layout, and where its SPEF is."""
+"""Sign-off extraction lookup"""
 
 import hashlib
 import json

@@ -1,4 +1,4 @@
-"""Endpoint slacks from a sign-off run's timing facts (timing/MODE/CORNER/sta.tsv)."""
+"""Sign-off endpoint slacks"""
 
 import glob
 import os

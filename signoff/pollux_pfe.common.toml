@@ -1,5 +1,4 @@
-# Pollux-PFE sign-off settings that every part and speed grade shares; the supply feed points, which follow each
-# part's die, stand in each part's own file
+# Pollux-PFE shared sign-off settings
 
 # Scan inputs in the functional mode: no functional path, half their chain's period as in the shift mode
 [[timing.port]]

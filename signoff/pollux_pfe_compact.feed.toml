@@ -1,12 +1,11 @@
-# Pollux-PFE sign-off settings of the compact derivative's die, which both of its speed grades include: the
-# supply feed points, fixed by the die and its M9 straps, which the 1.2 GHz part keeps unchanged
+# Compact die supply feed points
 
-# Supply feed points: the bumps of the same flip-chip array pitch as release 1.1's (31.2 um across and 34.4 um
-# along), 5 by 7 centred on the compact die, with VDD and VSS alternating as on a checkerboard (18 VDD and 17 VSS
-# bumps, VDD in the south-west corner). Each bump lands as a 16 um pad on the M9 straps below it, which are the
-# block's supply pins, and feeds them at points 2 um apart along every strap of its net under the pad.
-# scripts/bump_sources.py --columns 5 --rows 7 writes the list from the derivative's floorplan DEF, whose M9 straps
-# are those of its final layout.
+# Feed the grid at bumps of release 1.1's flip-chip pitch (31.2 um across and 34.4 um along), 5 by 7 centred on
+# the compact die, with VDD and VSS alternating as on a checkerboard (18 VDD and 17 VSS bumps, VDD in the
+# south-west corner). Each bump lands as a 16 um pad on the M9 straps below it, which are the block's supply pins,
+# and feeds every strap of its net under the pad at points 2 um apart. Both speed grades of the die keep them.
+# The list is written by scripts/bump_sources.py --columns 5 --rows 7 from the derivative's floorplan DEF, whose
+# M9 straps are those of its final layout.
 [power]
 sources.VDD = [
   ["M9", 22.252, 12.220], ["M9", 22.252, 14.220], ["M9", 22.252, 16.220], ["M9", 22.252, 18.220], ["M9", 22.252, 20.220], ["M9", 22.252, 22.220],

@@ -1,4 +1,4 @@
-// Synthesized stand-in for the bad floorplan case
+// Synthesized stand-in for the crowded M7 case
 
 module bad (clk_core, clk_reg, rx_tdata, scan_in, scan_out);
   input clk_core;
