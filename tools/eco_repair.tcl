@@ -1,4 +1,4 @@
-# Hold repair of the ECO on the routed release
+# ECO hold repair
 
 # laypnr's repair_timing pads every end that meets the hold margin narrowly unless it has -hold_missed_only. With
 # it, only the ends under the ECO's margin get buffers, and the ends that meet it keep their paths as released.

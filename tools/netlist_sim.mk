@@ -1,5 +1,6 @@
-# Simulator runs on the final netlist, in four states from X, with the kit's cell models
+# Final netlist simulation
 
+# Run from X in four states, with the kit's cell models
 NETLIST_SIM_EXE   ?= poppy
 NETLIST_SIM_BUILD ?= $(FLOW_BUILD)/netlist_sim
 CELL_MODEL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -1,4 +1,4 @@
-# Hold and setup repair of the routed design, on extracted parasitics
+# Routed design repair
 
 # Estimates before routing leave a few short paths, mostly into the SRAMs' write data, short of hold once
 # the wires are extracted. laypnr's plain repair_timing times a routed design on its own estimates, so
