@@ -48,6 +48,8 @@ help:
 	@echo "make signoff   release 1.0's flow to GDS, the hold ECO on it and the full sign-off run of the ECO layout"
 	@echo "make record    the layout's figures into runs/signoff.csv (after a passing sign-off run)"
 	@echo "make eco-report what the ECO changed, and the hold ends under the margin by path class"
+	@echo "make power-classes power by cell class at TT from the last full sign-off run, and leakage at SS"
+	@echo "make drc-samples, drc-windows two more draws of sign-off's DRC sample, and the windows that three samples read"
 	@echo "make handoff   the views for the top in build/eco/handoff; make handoff-readings prints what they say"
 	@echo "make signoff-1200, record-1200, handoff-1200, handoff-readings-1200"
 	@echo "               the same for the 1.2 GHz grade, in build/grade1200 (SPEED_GRADE=1200 with any other target)"

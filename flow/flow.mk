@@ -139,7 +139,10 @@ FINAL_STAMP   := $(ECO_STAMP)
         early-compact checks-compact ci-compact regions risk-paths-place \
         signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
         layout-pictures-compact-1200 risk-paths-place-compact-1200 regions-compact-1200 compact-layout-1200 \
-        early-compact-1200 checks-compact-1200 ci-compact-1200
+        early-compact-1200 checks-compact-1200 ci-compact-1200 \
+        power-classes power-classes-1200 power-classes-compact power-classes-compact-1200 \
+        drc-samples drc-samples-1200 drc-samples-compact drc-samples-compact-1200 \
+        drc-windows drc-windows-1200 drc-windows-compact drc-windows-compact-1200
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -300,7 +303,8 @@ signoff: $(FINAL_STAMP) $(RELEASED_CHECKS_$(PAIR))
 
 # The 1.2 GHz grade: release 1.1's layout and the grade's are built side by side, four threads each, then the
 # target runs on the grade
-signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200:
+signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 power-classes-1200 \
+drc-samples-1200 drc-windows-1200:
 	$(MAKE) --no-print-directory -j 2 release-layout grade-layout-1200
 	$(MAKE) --no-print-directory SPEED_GRADE=1200 PART=full $(@:-1200=)
 
@@ -312,7 +316,8 @@ grade-layout-1200:
 
 # The compact derivative: release 1.1's layout (its frozen start) and the derivative's are built side by side, four
 # threads each, then the target runs on the derivative in build/compact
-signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact:
+signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
+power-classes-compact drc-samples-compact drc-windows-compact:
 	$(MAKE) --no-print-directory -j 2 release-layout compact-layout
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 $(@:-compact=)
 
@@ -330,7 +335,7 @@ ci-compact:
 # start), and the part's own layout are built side by side, four threads each, then the target runs on the part in
 # build/compact1200
 signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
-layout-pictures-compact-1200:
+layout-pictures-compact-1200 power-classes-compact-1200 drc-samples-compact-1200 drc-windows-compact-1200:
 	$(MAKE) --no-print-directory -j 2 compact-check compact-layout-1200
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 $(@:-compact-1200=)
 
@@ -389,6 +394,36 @@ eco-report: $(ECO_STAMP)
 	$(PYTHON) scripts/hold_margin.py --run $(HOLD_RUN) --def $(HOLD_DEF) --lef-dir $(PLATFORM_COPY)/lef \
 	  --congestion $(ECO_CONGESTION) > $(ECO_BUILD)/hold_margin.txt
 	cat $(ECO_BUILD)/hold_margin.txt
+
+# Power of a sign-off run (POWER_RUN, the last full run by default) by cell class at TT on the workload, with the
+# leakage of the final netlist at the slow corner
+POWER_RUN  ?= $(SIGNOFF_OUT)
+POWER_WORK := $(FINAL_BUILD)/power
+power-classes: $(FINAL_STAMP)
+	mkdir -p $(POWER_WORK)
+	LEAKAGE_CORNER=$(CORNER_slow) LEAKAGE_TOP=$(DESIGN_TOP) LEAKAGE_NETLIST=$(FINAL_BUILD)/final.v \
+	  LEAKAGE_TABLE=$(POWER_WORK)/leakage.$(CORNER_slow).tsv LEAKAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
+	  sta -no_splash -exit scripts/leakage_corner.tcl > $(POWER_WORK)/leakage.$(CORNER_slow).log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/leakage.$(CORNER_slow).log; exit 1; }
+	grep -h "^Leakage" $(POWER_WORK)/leakage.$(CORNER_slow).log
+	$(PYTHON) scripts/power_classes.py $(POWER_RUN) $(CONFIG) --def $(FINAL_BUILD)/final.def \
+	  --leakage $(POWER_WORK)/leakage.$(CORNER_slow).tsv --leakage-corner $(CORNER_slow) \
+	  > $(POWER_WORK)/classes.txt || { cat $(POWER_WORK)/classes.txt; exit 1; }
+	cat $(POWER_WORK)/classes.txt
+
+# Two more draws of sign-off's DRC sample on the final layout, each in a run of its own, and the windows that the
+# three samples read (the last full run's and these)
+DRC_SEEDS := 2 3
+drc-samples: $(FINAL_STAMP)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(CONFIG) --only drc --seed $$seed -j 4 --out $(GRADE_BUILD)/signoff/drc_seed$$seed \
+	    > $(GRADE_BUILD)/signoff/drc_seed$$seed.log 2>&1 || { tail -20 $(GRADE_BUILD)/signoff/drc_seed$$seed.log; exit 1; }; \
+	  tail -3 $(GRADE_BUILD)/signoff/drc_seed$$seed.log; \
+	done
+
+drc-windows: $(FINAL_STAMP)
+	$(PYTHON) scripts/drc_windows.py --name $(basename $(notdir $(CONFIG))) --def $(FINAL_BUILD)/final.def $(SIGNOFF_OUT) \
+	  $(foreach seed,$(DRC_SEEDS),$(GRADE_BUILD)/signoff/drc_seed$(seed))
 
 # Pictures of the placed and the final layout
 flow-image: place
