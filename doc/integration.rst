@@ -229,6 +229,44 @@ VSS            3 %         2.28 % (15.9 mV), at (8.9, 2.7) um               run 
 The drop is at the typical corner on the testbench's workload, 89.2 mW in all in run 20 (67.1 mW of it in the
 SRAMs, an estimate).
 
+Power
+-----
+
+The block's power on the testbench's workload at the typical corner, as sign-off reads it, splits by cell class
+as below for each part's released layout. ``make power-classes`` (``-1200``, ``-compact``, ``-compact-1200``)
+prints the table from the instance table of the power check of the last full sign-off run
+(``scripts/power_classes.py``), with the final netlist's leakage at the slow corner, which sign-off does not
+report (``scripts/leakage_corner.tcl``, no activity needed). A class row is internal and switching power; the
+leakage of every class is in its own row, and the rows add up to sign-off's total. Hold buffers are the cells
+that hold repair and the ECO inserted; the small delay cells that setup repair also uses count as logic.
+
+================================ ============ ================ ==================== =========================
+mW                               pollux_pfe   pollux_pfe_1200  pollux_pfe_compact   pollux_pfe_compact_1200
+================================ ============ ================ ==================== =========================
+SRAMs, from their Liberty views  29.82        32.54            29.83                32.55
+SRAMs, configured figures        36.00        39.60            36.00                39.60
+Flip-flops                       9.10         9.88             9.04                 9.88
+Clock-tree buffers               5.60         6.08             5.35                 6.38
+Clock gates                      0.38         0.41             0.38                 0.42
+Logic                            6.56         7.14             6.68                 7.66
+Hold buffers                     0.38         0.36             0.41                 0.48
+Leakage at TT, every class       1.40         1.47             1.42                 1.55
+Total (sign-off's power check)   89.25        97.48            89.09                98.51
+Leakage at SS, every class       2.33         2.70             2.42                 3.14
+================================ ============ ================ ==================== =========================
+
+The figures are run 36's, the four parts' sign-off runs from a clean checkout. Most of each total is SRAM power
+that rests on placeholder views. The kit's SRAM views are typical only and give every macro about the same
+power whatever its shape and activity (3.11 mW per macro at 1.1 GHz and 3.38 mW at 1.2 GHz, leakage included).
+Sign-off then adds the configured figures that the specification gives for the drop, 4 mW for each 256x128
+macro and 2 mW for each of the others (4.4 and 2.2 mW at 1.2 GHz), on top of the views' own. The totals and
+the static drop are therefore read with about 67 mW of SRAM power at 1.1 GHz (73 mW at 1.2 GHz), where the
+specification's figures alone give 36 mW (39.6 mW). Budget the SRAMs from their real views once the memories
+have them, since neither SRAM row describes the macros. The SRAMs have no slow-corner view, so their leakage at
+SS is their typical figure (1.29 mW for the ten), which is low. The cells' own leakage at SS is seven to ten
+times their leakage at TT, because the slow corner is characterized at 100 C. For your thermal budget, use the
+SS row with the SRAMs' real leakage in place of their typical figure.
+
 Scan
 ----
 
@@ -490,7 +528,13 @@ Scan input, chain 7            2.0 ns     1868.0 ps                   25.0 ps
 
 The part keeps at least +10 ps of hold slack at every corner in both modes (+11.96 ps at FF), from the same
 hold ECO, and +40.3 ps of setup at SS. The port registers of ``clk_core`` spread 31.0 ps around their mean
-arrival at SS (the compact derivative at 1.1 GHz: 16.3 ps), within the 41.65 ps that sign-off allows. SLVT
+arrival at SS (the compact derivative at 1.1 GHz: 15.1 ps at SS, 16.3 ps at FF), within the 41.65 ps that
+sign-off allows. The spread comes from one branch of the tree: 43 input registers of ``rpl_tready``,
+``rpl_gnt``, ``rx_tuser`` and ``rx_tvalid`` in the middle of the die are clocked through a leaf buffer in the
+north and 101.5 um of wire back south, and arrive 25.6 to 31.0 ps after the mean. Every other port register is
+within -12.4 and +9.5 ps. A late capture clock gives those inputs more setup margin and less hold margin, and
+the margins in the table above were read on the layout with that branch (release 1.4's record, *Port-register
+skew of clk_core*). SLVT
 cells make up 20.6 % of its instances against 5.2 % in the compact derivative at 1.1 GHz, so its leakage is
 higher; the power above includes it. Its scan chains have the same lengths but another order: use its own
 ``pollux_pfe.chains``. The known limits below hold for this part as well.

@@ -556,7 +556,7 @@ no worse than the classes that the grade closed. Under +30 ps at 833 ps there ar
 Plan
 ~~~~
 
-- Synthesis at 833 ps: the 1.2 GHz grade's netlist (49,552 cells, 21,746 um2 of cells, 50 um2 more than
+- Synthesis at 833 ps: the 1.2 GHz grade's netlist (49,542 standard cells and the ten SRAMs, 21,746 um2 of cells, 50 um2 more than
   release 1.1's), so the start is about 60.8 % of the core, within the compact's floorplan.
 - Vt and sizing: repair with LVT and SLVT as for every part, SLVT only where a path needs it; the Vt check
   measures the share (at most 35 %).

@@ -39,6 +39,11 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 33  2026-12-25 36eec83 clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
 34  2026-12-25 78fbac9 sign-off, compact       +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
 35  2026-12-25 5382c83 record run, c-1200      +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
+36  2026-12-25 3b099fb clean sign-off          +50.6    0          +11.9     0 (2,096 edges over adj.)   0 (0)  24,483
+36  2026-12-25 3b099fb clean sign-off, grade   +46.1    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
+36  2026-12-25 3b099fb clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+36  2026-12-25 3b099fb clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
+37  2026-12-25 3b1b169 DRC samples, four parts -        -          -         not run (released layouts)  0 (0)  -
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -53,7 +58,7 @@ run 22 (the grade's first layout), run 23 (release 1.1 rebuilt against its manif
 from a clean checkout, release 1.2), run 25 (the compact derivative's first floorplan), run 26 (its second,
 judged at global routing), run 27 (release 1.1 rebuilt with its feed points in its own file), run 28 (the
 grade rebuilt against release 1.2's manifest), run 29 (the derivative from a clean checkout, release 1.3) and
-run 30 (the same in one go, with release 1.3's manifest). Run 2's area and run 1's are those after placement, since
+run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles) and run 37 (three DRC samples of each part). Run 2's area and run 1's are those after placement, since
 the tree step reports none. From run 11 on, the area is the final report's design area (cells and
 SRAMs, without fill), and the overflow is that at the end of global routing.
 
@@ -92,3 +97,8 @@ routing's first pass. Run 33 failed only ``record`` (six figures not yet recorde
 run. Run 34 is release 1.3's compact derivative again, the same layout as runs 25, 29 and 30.
 ``layout_compact_1200.png`` and ``layout_compact_1200_routed.png`` show the part's layout of run 32, from
 ``make layout-pictures-compact-1200``.
+
+Run 36 rebuilt the four released layouts from a clean checkout after the flow files' opening comments changed,
+and signed each off again; every DEF matched its manifest, so its rows repeat the released figures. Run 37
+drew two more DRC samples of each released layout and counted the windows that three samples read; its DRC
+column is the deck's markers in those samples.

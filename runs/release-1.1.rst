@@ -34,7 +34,13 @@ The project's own equivalence run (``make equiv``, in CI) gives the placed netli
 equivalent to the RTL, with a certificate that its checker accepted (scan enable held at 0; seen again in
 CI on commit 5a126d1), and sign-off's ``equiv`` check proved the ECO layout's netlist
 equal to the synthesized netlist at every point. DRC read 101 of the die's 504 windows, the same draw as run
-20's; the two further seeds on the same layout are in run 20's record.
+20's. With two further draws on the same layout (``--seed 2`` and ``--seed 3``) the three samples read 204
+distinct windows, and the other 300 were not read by the deck (run 37, ``make drc-windows``).
+
+The core is 168.858 x 270.0 um (45,592 um2). The design area after routing is 24,483 um2 (cells and SRAMs,
+54 % of the core). Power on the workload is 89.2 mW, an estimate because the SRAMs have typical-only views
+(*Pollux-PFE integration*, *Power*). The RTL and ``design.json`` are those of release 1.0 (commit 9d6b607);
+the ECO changes no function.
 
 Hand-off views: readings
 ------------------------

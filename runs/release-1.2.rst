@@ -40,6 +40,71 @@ points to random runs (the project's equivalence run proves the grade's placed n
 deck ran on 101 of the 504 windows, the SRAMs are black boxes with typical-only views, and one mutant (bit 27
 of a counter) survives within the bars.
 
+Targets of the grade
+--------------------
+
+The grade's figures against its limits, from run 22's sign-off report unless a row names another source (run
+24 rebuilt the same DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (grade's limits)
+     - Required
+     - Measured
+     - Source
+   * - Core clock, setup at SS 0.63 V 100 C, 5 % OCV, 27 ps uncertainty
+     - 833 ps, slack >= 0
+     - +46.1 ps (TT +148.7, FF +202.3)
+     - run 22 sign-off; run 24 the same DEF
+   * - Hold, 8 ps uncertainty, every corner and mode
+     - slack >= +10 ps (goal)
+     - +11.5 ps (FF), +17.9 ps (TT), +20.4 ps (SS)
+     - run 22 sign-off goal
+   * - Register port clock, scan shift
+     - 4.0 ns, 100 MHz
+     - met; shift setup +4.6 ns
+     - run 22 sign-off
+   * - Port budgets (flt 295, rx/rpl 335, sch/rsp 377, axi/db 418 ps: 35.3, 40.2, 45.2, 50.1 % of 833 ps; reg 2.0 ns)
+     - as stated
+     - met, sdc check 21 of 21; port skew at most 19.0 ps
+     - run 22 sign-off
+   * - Static IR drop per rail, SRAMs at 4.4 and 2.2 mW
+     - < 3 %
+     - VDD 1.88 %, VSS 2.39 %
+     - run 22 sign-off (estimate)
+   * - SLVT share of instances
+     - <= 35 %
+     - 11.7 % (6,853 of 58,815)
+     - run 22 project check
+   * - Outline, pins, pin order
+     - release 1.1's
+     - frozen check 4 of 4, 0 changes; die 47,428 um2
+     - run 22 and run 24 sign-off
+   * - Starting utilization
+     - measured, outline fixed
+     - 48.31 % (release 1.1: 48.20 %)
+     - run 22 project check
+   * - M7 tracks for the top
+     - a third free
+     - 1,024 of 2,702 (37.9 %), all 901 kept tracks free
+     - run 22 project check
+   * - Replay latency, intake, records, mismatches
+     - <= 5, 1.0, 1.0, 0
+     - 2, 1.000, 1.000, 0 (bench at 833 ps)
+     - run 22 sign-off goals
+   * - Size
+     - about 50,000 instances
+     - 58,815 placed (49,542 synthesized)
+     - run 22
+
+Power on the workload is 97.5 mW (an estimate), 8.2 mW above the 1.1 GHz block, 6.3 mW of it in the SRAMs.
+The grade's placed netlist is equivalent to the RTL in the project's equivalence run (``make SPEED_GRADE=1200
+equiv``, with a checked certificate), and sign-off's ``rtl`` check leaves 888 of 51,048 compare points to
+random runs, as for the 1.1 GHz block. DRC read 101 of the 504 windows in each run; run 22's draw and two more
+(``--seed 2`` and ``--seed 3``, run 24) read 201 distinct windows, and the other 303 were not read by the deck
+(run 37).
+
 Views
 -----
 

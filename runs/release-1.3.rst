@@ -52,6 +52,84 @@ RTL with a checked certificate), the deck ran on 80 of the die's 400 windows, th
 typical-only views so power, drop and their paths are estimates, and one mutant (bit 27 of a counter)
 survives within the bars.
 
+Targets of the derivative
+-------------------------
+
+The derivative's figures against its limits, from run 25's sign-off report unless a row names another source
+(run 29 rebuilt the same DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (derivative's limits)
+     - Required
+     - Measured
+     - Source
+   * - Core clock, setup at SS 0.63 V 100 C, 5 % OCV, 27 ps uncertainty
+     - 909 ps, slack >= 0
+     - +42.0 ps (TT +183.9, FF +234.7)
+     - run 25 sign-off; run 29 the same DEF
+   * - Hold, 8 ps uncertainty, every corner and mode
+     - slack >= +10 ps (goal)
+     - +11.5 ps (FF), +18.2 ps (TT), +29.1 ps (SS)
+     - run 25 sign-off goal
+   * - Register port clock, scan shift
+     - 4.0 ns, 100 MHz
+     - met; shift setup +4.5 ns
+     - run 25 sign-off
+   * - Port budgets (flt 320, rx/rpl 365, sch/rsp 410, axi/db 455 ps; reg 2.0 ns)
+     - as stated
+     - met, sdc check 21 of 21; port skew at most 16.3 ps
+     - run 25 sign-off
+   * - Die (the top's slot)
+     - at most 37,943 um2 (goal), 1.6:1
+     - 37,867 um2 (154.66 x 244.84 um), core aspect ratio 1.597
+     - run 25 sign-off goal, project check
+   * - Starting utilization
+     - measured and reported
+     - 60.67 % (release 1.1: 48.20 %)
+     - run 25 project check
+   * - Row budget by region (design plan)
+     - about 55 % or less at the end
+     - 49.5 to 53.8 %, but channel 2 at 60.0 %
+     - run 25 (``make PART=compact regions``)
+   * - Ports, pin order
+     - release 1.1's
+     - frozen check 2 of 2, 0 changes
+     - run 25 sign-off
+   * - Static IR drop per rail, own feed points
+     - < 3 %
+     - VDD 1.59 %, VSS 2.51 %
+     - run 25 sign-off (estimate)
+   * - SLVT share of instances
+     - <= 35 %
+     - 5.2 % (3,023 of 58,510)
+     - run 25 project check
+   * - M7 tracks for the top
+     - a third free
+     - 893 of 2,417 (36.9 %), all 806 kept tracks free
+     - run 25 project check
+   * - Global routing
+     - no overflow
+     - 0; 270 gcell edges over the adjusted capacity
+     - run 25
+   * - Replay latency, intake, records, mismatches
+     - <= 5, 1.0, 1.0, 0
+     - 2, 1.000, 1.000, 0
+     - run 25 sign-off goals
+   * - Size
+     - about 50,000 instances
+     - 58,510 placed (49,122 synthesized, release 1.1's netlist)
+     - run 25
+
+Power on the workload is 89.1 mW (an estimate), the 1.1 GHz block's less 0.2 mW. The derivative's floorplan
+(design plan, *Compact derivative*) has the hold buffer's four columns with 16 um channels, the QP-state SRAM
+standing on the third column, the descriptor SRAM in the north-east corner, pins placed by script from release
+1.1's pin order, and a bump array of the same pitch (5 by 7) on its die. A second floorplan (run 26, 17 um
+channels and a placement density of 0.52) evened the regions but crowded M6 fourteen times as much and was not
+taken. DRC read 80 of the die's 400 windows in each run; run 34's draw and two more (``--seed 2`` and
+``--seed 3``) read 172 distinct windows, and the other 228 were not read by the deck (run 37).
+
 Views
 -----
 

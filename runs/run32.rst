@@ -14,22 +14,22 @@ release 1.3's committed pin placement. Each stage ran in ``build/compact1200`` f
   run at 8 jobs and the project's checks, 33 minutes 23 seconds;
 - ``make record-compact-1200`` (24 minutes 6 seconds), whose figures are committed in 36eec83.
 
-Synthesis gave the grade's netlist again (49,552 cells, 21,746 um2; the same content hash as the grade's).
+Synthesis gave the grade's netlist again (49,542 standard cells and the ten SRAMs, which synthesis counts together as 49,552; 21,746 um2; the same content hash as the grade's).
 
 Pins
 ----
 
 The floorplan stage placed the pins from ``release/1.3/pollux_pfe.pin_placement.tcl`` with the pin script that
 the layout settings give the pin placement step and compared them with the file; placement compared them again
-as placed::
+as placed (paths in these lines are given from the checkout)::
 
-   Pins: 1511 ports placed from /work/main/release/1.3/pollux_pfe.pin_placement.tcl
+   Pins: 1511 ports placed from release/1.3/pollux_pfe.pin_placement.tcl
    Pins: 1511 of 1511 signal ports fixed at their places in release/1.3/pollux_pfe.pin_placement.tcl
 
 The comparison was seen failing once, on the floorplan database with the same pins compared with a copy of the
-file whose ``clk_core`` pin is one M5 track (48 nm) east::
+file whose ``clk_core`` pin is one M5 track (48 nm) east, kept outside the checkout as ``moved.tcl``::
 
-   Pins: 1 of 1511 signal ports differ from /tmp/pinbad/moved.tcl
+   Pins: 1 of 1511 signal ports differ from moved.tcl
      clk_core: M5 {133.548 0.042} {0.024 0.084}, the file has M5 {133.596 0.042} {0.024 0.084}
    Error: check_pins.tcl, 66 pins: 1 ports differ from the committed placement
 
