@@ -15,6 +15,11 @@ define synth_run
 	grep -E "FLOW-04[0-6]" $(1)/synth.log || true
 endef
 
+# Tree builder's own options, which the clock tree settings (CTS_ARGS in flow/cts.mk) end with: buffers alone, so
+# that every net of the tree keeps the clock's polarity and the SRAMs can join it, the sink slew aimed at
+# sign-off's limit for the typical corner, and a skew bound, without which the builder spends skew on timing
+CTS_BUILDER_ARGS := -no_inverters -max_sink_slew 60 -max_skew 30
+
 # Stock layout flow on the router: $(1) is the list of steps, $(2) settings that replace the defaults (the ECO
 # gives its own work folder and variant). The repair after global routing runs in grt_repair.tcl, for the
 # router's option that stops hold padding. The routed design gets the router's own repair on extracted parasitics
@@ -22,7 +27,7 @@ endef
 define layout_run
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  OPENROAD_EXE=$(PNR_EXE) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CTS_BUILDER_ARGS="$(CTS_BUILDER_ARGS)" \
 	  SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(abspath tools/grt_repair.tcl) \
 	  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) $(2) $(1)
 endef
