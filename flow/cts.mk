@@ -1,12 +1,9 @@
 # Clock tree and its repair
 
-# Tree: buffers alone, so that every net of the tree keeps the clock's polarity and the SRAMs can join it.
-# The sink slew aims at sign-off's limit for the typical corner, and the skew bound keeps the builder from
-# spending skew on timing.
+# Tree: the builder's own options for polarity, sink slew and skew come with the tools (CTS_BUILDER_ARGS)
 export CTS_BUF_LIST      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS          = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_L -no_inverters \
-                           -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-                           -max_sink_slew 60 -max_skew 30
+export CTS_ARGS          = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_L \
+                           -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_BUILDER_ARGS)
 export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 
 # Repair after the tree runs in the hook, once the port budgets follow the tree

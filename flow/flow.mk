@@ -114,7 +114,7 @@ ifeq ($(PAIR),compact-1200)
 FLOORPLAN_HASH := $(call content_hash,flow/compact1200.mk,$(FLOORPLAN_HASH))
 endif
 PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
-CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl,$(PLACE_HASH))
+CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl tools/extract_timing.tcl,$(PLACE_HASH))
 GRT_HASH := $(call content_hash,flow/route.mk tools/grt_repair.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.mk tools/route_repair.tcl,$(GRT_HASH))
 GDS_HASH := $(call content_hash,flow/route.mk flow/final_prepare.tcl flow/write_views.tcl,$(ROUTE_HASH))

@@ -21,7 +21,7 @@ if {$::env(STAGE_PARASITICS) eq "guides"} {
 }
 proc stage_parasitics {} {
   if {$::env(STAGE_PARASITICS) eq "extract"} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join $::env(PROJECT_ROOT) tools extract_timing.tcl]
   } elseif {$::env(STAGE_PARASITICS) eq "guides"} {
     estimate_parasitics -global_routing
   } else {
