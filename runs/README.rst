@@ -44,6 +44,10 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 36  2026-12-25 3b099fb clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
 36  2026-12-25 3b099fb clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
 37  2026-12-25 3b1b169 DRC samples, four parts -        -          -         not run (released layouts)  0 (0)  -
+38  2026-12-25 a40b7fa clean sign-off          +50.6    0          +11.9     0 (2,096 edges over adj.)   0 (0)  24,483
+38  2026-12-25 a40b7fa clean sign-off, grade   +46.1    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
+38  2026-12-25 a40b7fa clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+38  2026-12-25 a40b7fa clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -58,7 +62,7 @@ run 22 (the grade's first layout), run 23 (release 1.1 rebuilt against its manif
 from a clean checkout, release 1.2), run 25 (the compact derivative's first floorplan), run 26 (its second,
 judged at global routing), run 27 (release 1.1 rebuilt with its feed points in its own file), run 28 (the
 grade rebuilt against release 1.2's manifest), run 29 (the derivative from a clean checkout, release 1.3) and
-run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles) and run 37 (three DRC samples of each part). Run 2's area and run 1's are those after placement, since
+run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles), run 37 (three DRC samples of each part) and run 38 (the four parts rebuilt after the tree builder's options moved). Run 2's area and run 1's are those after placement, since
 the tree step reports none. From run 11 on, the area is the final report's design area (cells and
 SRAMs, without fill), and the overflow is that at the end of global routing.
 
@@ -101,4 +105,5 @@ run. Run 34 is release 1.3's compact derivative again, the same layout as runs 2
 Run 36 rebuilt the four released layouts from a clean checkout after the flow files' opening comments changed,
 and signed each off again; every DEF matched its manifest, so its rows repeat the released figures. Run 37
 drew two more DRC samples of each released layout and counted the windows that three samples read; its DRC
-column is the deck's markers in those samples.
+column is the deck's markers in those samples. Run 38 rebuilt and signed off the four parts again after the
+tree builder's own options moved into ``tools/``; every DEF matched its manifest once more.

@@ -278,3 +278,11 @@ layout keeps 10.7 ps of the allowance and stays as it is. A later layout can cho
 distance to its driver, and report each port register's offset from the mean after the tree stage, so that an
 outlying branch shows before routing. Not read: why the builder chose ten-sink BUFx4 leaves and the ``leaf_0``
 grouping, since its internal choices are not reported.
+
+Rebuilds
+--------
+
+Runs 36 and 38 rebuilt every part of this release from clean checkouts, after the flow files' opening comments
+changed and after the tree builder's own options moved into ``tools/``. Each time both DEFs of every part
+matched its manifest, and each part's sign-off target gave SIGNOFF PASS with the same figures, ``rebuilt`` 6 of
+6 and ``record`` 20 of 20.

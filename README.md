@@ -27,7 +27,7 @@ on that layout, release 1.1. Power and drop are estimates, because the SRAM view
 | Outline, frozen with the RTL | die <= 47,429 um2 | 47,428 um2 (172.922 x 274.275 um) | 20 |
 | Signal layers, M7 for the top | M1 to M7, a third of M7 free | M2 to M7; 1,082 of 2,702 M7 tracks free | 20 |
 | Replay latency | <= 5 cycles | 2 | bench, 20 |
-| Coalescing | table hit in one cycle | one cycle, back-to-back hits coalesce | bench `coalesce` |
+| Coalescing | table hit in one cycle | one cycle, back-to-back hits coalesce | bench `coalesce`, 20 |
 | Intake, records and beats per cycle | 1.0 | 1.000, 1.000 | bench `workload`, 20 |
 | Port mismatches against the model | 0 | 0 | bench, 20 |
 | Size | about 50,000 instances | 58,149 placed, 49,122 synthesized (FT_ENTRIES = 24) | 20 |
@@ -47,9 +47,9 @@ allows; it is neither padded nor cut ([runs/sizing.rst](runs/sizing.rst)).
 
 Each figure is from the sign-off report of the run named, and `runs/signoff.csv` holds the recorded ones.
 Every part's release run gave SIGNOFF PASS with every release bar, and each release record has the part's
-targets, what changed and what closed. Run 36 rebuilt all four layouts from a clean checkout of 3b099fb to
-their manifests (`release/*/layout.sha256`) and signed each off again with the same figures
-([runs/run36.rst](runs/run36.rst)). The integration notes give power by
+targets, what changed and what closed. Runs 36 and 38 rebuilt all four layouts from clean checkouts of
+3b099fb and a40b7fa to their manifests (`release/*/layout.sha256`) and signed each off again with the same
+figures ([runs/run38.rst](runs/run38.rst)). The integration notes give power by
 cell class ([doc/integration.rst](doc/integration.rst), *Power*); most of it is SRAM power that rests on
 placeholder views.
 
@@ -64,14 +64,14 @@ the `signoff` command, which is the project's sign-off. `build/` is scratch; lin
 |---|---|
 | `make test` | The test command: `signoff run signoff/pollux_pfe.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | Every testbench run in the simulator and in Verilator |
-| `make signoff` | Release 1.1 from the sources to GDS, the hold ECO, the manifest check, the views, the full sign-off run and the project's checks: 41 minutes after the layout, beside another sign-off (run 36) |
-| `make signoff-1200`, `signoff-compact`, `signoff-compact-1200` | The same for each other part, with the released layout that its frozen check starts from: 36, 33 and 40 minutes after the layouts, two side by side (run 36) |
+| `make signoff` | Release 1.1 from the sources to GDS, the hold ECO, the manifest check, the views, the full sign-off run and the project's checks: 38 minutes after the layout, beside another sign-off (run 38) |
+| `make signoff-1200`, `signoff-compact`, `signoff-compact-1200` | The same for each other part, with the released layout that its frozen check starts from: 44, 39 and 41 minutes after the layouts, two side by side (run 38) |
 | `make handoff`, `handoff-1200`, `handoff-compact`, `handoff-compact-1200` | The views for the top (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order, scan chains) |
 | `make record`, `power-classes`, `drc-samples`, `drc-windows` | Figures into `runs/signoff.csv`, power by class, two more DRC samples and the windows read (suffixes as above) |
 | `PART=compact`, `SPEED_GRADE=1200` | Any other target (`synth`, `place`, `grt`, `equiv`, `eco`, ...) for one part; any other pair stops |
 | `make model` | The Murphi models of the protocol (outside CI; needs `rumur`) |
 
-From a clean checkout the four layouts take 18 minutes side by side, four threads each (run 36). CI
+From a clean checkout the four layouts take 15 minutes side by side, four threads each (run 38). CI
 (`.ci/run`) runs `make test`, `make test-1200`, the flow of three parts through placement with early sign-off
 and the project's checks, and the equivalence of the 1.1 GHz block's placed netlist with the RTL
 (`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of 3b1b169 in 13 minutes 26 seconds.
