@@ -74,7 +74,7 @@ the `signoff` command, which is the project's sign-off. `build/` is scratch; lin
 From a clean checkout the four layouts take 15 minutes side by side, four threads each (run 38). CI
 (`.ci/run`) runs `make test`, `make test-1200`, the flow of three parts through placement with early sign-off
 and the project's checks, and the equivalence of the 1.1 GHz block's placed netlist with the RTL
-(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of 3b1b169 in 13 minutes 26 seconds.
+(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of 825ce7f in 13 minutes 46 seconds.
 
 The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 [the integration notes](doc/integration.rst), [verification](doc/verification.rst),
