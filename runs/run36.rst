@@ -51,5 +51,10 @@ The project's own checks of each target (risk paths, floorplan, scan, Vt and wit
 shift simulation through every chain and the four-state reset simulation of the final netlist) passed as well.
 ``make power-classes`` and its three other forms then read the four runs' power by cell class in the same
 checkout brought to f052a14, which changes no flow input (7 minutes 56 seconds for the four), and gave the
-table of *Pollux-PFE integration*, *Power*. Nothing was left unchecked that the targets run. The pictures were
+table of *Pollux-PFE integration*, *Power*. The script checks that the classes add up to sign-off's total,
+that the run read the layout's DEF, and that the clock-tree class is every buffer on the clock nets. It was
+seen failing on a report with a missing column (``tests/cases/power_missing_column``)::
+
+   Power classes: reading tests/cases/power_missing_column/power/instances.tsv
+   FAIL: tests/cases/power_missing_column/power/instances.tsv: no column switching_w in the header (instance cell internal_w leakage_w total_w) Nothing was left unchecked that the targets run. The pictures were
 not drawn again, since the layouts are the same files.
