@@ -56,5 +56,7 @@ that the run read the layout's DEF, and that the clock-tree class is every buffe
 seen failing on a report with a missing column (``tests/cases/power_missing_column``)::
 
    Power classes: reading tests/cases/power_missing_column/power/instances.tsv
-   FAIL: tests/cases/power_missing_column/power/instances.tsv: no column switching_w in the header (instance cell internal_w leakage_w total_w) Nothing was left unchecked that the targets run. The pictures were
-not drawn again, since the layouts are the same files.
+   FAIL: tests/cases/power_missing_column/power/instances.tsv: no column switching_w in the header (instance cell internal_w leakage_w total_w)
+
+Nothing was left unchecked that the targets run. The pictures were not drawn again, since the layouts are the
+same files.
