@@ -18,7 +18,17 @@ endef
 # Tree builder's own options, which the clock tree settings (CTS_ARGS in flow/cts.mk) end with: buffers alone, so
 # that every net of the tree keeps the clock's polarity and the SRAMs can join it, the sink slew aimed at
 # sign-off's limit for the typical corner, and a skew bound, without which the builder spends skew on timing
-CTS_BUILDER_ARGS := -no_inverters -max_sink_slew 60 -max_skew 30
+CTS_BUILDER_RELEASED := -no_inverters -max_sink_slew 60 -max_skew 30
+
+# Options by part and grade. The released parts keep the string that built them, so that their layouts rebuild
+# exactly. The compact part at 1.2 GHz keeps it too: its ten-sink leaves came from the leaf buffer that the builder
+# picked (LPN-0154 bounds a leaf by its slew aim of 32.6 ps, which a BUFx4 meets at about ten register clock
+# pins), not from one of these options, and its layout settings give the buffer list.
+CTS_BUILDER_ARGS_full-1100    := $(CTS_BUILDER_RELEASED)
+CTS_BUILDER_ARGS_full-1200    := $(CTS_BUILDER_RELEASED)
+CTS_BUILDER_ARGS_compact-1100 := $(CTS_BUILDER_RELEASED)
+CTS_BUILDER_ARGS_compact-1200 := $(CTS_BUILDER_RELEASED)
+CTS_BUILDER_ARGS := $(CTS_BUILDER_ARGS_$(PAIR))
 
 # Stock layout flow on the router: $(1) is the list of steps, $(2) settings that replace the defaults (the ECO
 # gives its own work folder and variant). The repair after global routing runs in grt_repair.tcl, for the
