@@ -7,3 +7,13 @@ include $(PROJECT_ROOT)/flow/compact.mk
 # script just ahead of the pin placer, which then has none left to place. The compact derivative's own pin script
 # maps pins from the floorplan's hold-buffer columns and serves the derivative at 1.1 GHz only.
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins_release.tcl
+
+# Clock tree: leaves of BUFx8 or BUFx12. With BUFx4 on offer the builder drove most leaves of the register block with
+# it, and a BUFx4 reaches the leaves' slew aim at about ten clock pins: 548 leaves of ten sinks, where the compact
+# derivative's BUFx8 leaves take their 24 (design plan, compact 1.2 GHz respin)
+export CTS_BUF_LIST      = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# SRAM clocks from the net one level above the leaves whose driver is nearest the SRAM's clock pin; the tree report
+# stops the flow on an SRAM clocked no earlier than the registers around it
+export SRAM_CLOCK_RULE   = driver
+export SRAM_CLOCK_LATE   = stop

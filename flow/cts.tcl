@@ -31,15 +31,48 @@ if {![llength $leaves]} {
   error "clk_core has no buffered leaf nets"
 }
 
-# Hang each SRAM clock pin on a buffer of its own, driven from the net one stage above the nearest leaf buffer,
-# so that the SRAM is clocked one buffer stage ahead of the registers around it. Its inputs then meet the SRAM's
-# 50 ps hold check with fewer hold buffers, and its read data gains the same time. The write inputs can spare it:
-# their worst setup slack after the tree fell from 76 to 33 ps.
+# Hang each SRAM clock pin on a buffer of its own, so that the SRAM is clocked one buffer stage ahead of the
+# registers around it. Its inputs then meet the SRAM's 50 ps hold check with fewer hold buffers, and its read data
+# gains the same time. The write inputs can spare it: their worst setup slack after the tree fell from 76 to 33 ps.
+# The buffer's net is one level above the leaves, on a net that drives a parent of a leaf. SRAM_CLOCK_RULE picks it:
+# "leaf" takes the net above the parent of the nearest leaf buffer, wherever that net's driver stands (the rule of
+# releases 1.1 to 1.4); "driver" takes the net whose driver is nearest the SRAM's clock pin, within SRAM_CLOCK_REACH.
+set rule $::env(SRAM_CLOCK_RULE)
+if {$rule ni {leaf driver}} {
+  error "SRAM_CLOCK_RULE is $rule, not leaf or driver"
+}
+
+# List the nets that drive parents of leaves, with their drivers
+proc parent_input {leaf} {
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+set candidates {}
+foreach leaf $leaves {
+  set net [parent_input $leaf]
+  if {$net eq {} || [dict exists $candidates [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set candidates [$net getName] [list $net [$driver getInst]]
+  }
+}
+if {![dict size $candidates]} {
+  error "clk_core has no net above a parent of a leaf"
+}
+
+set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 set index 0
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # Find the nearest leaf buffer, whose cell the SRAM's buffer takes
   set best {}
   set best_distance {}
   foreach leaf $leaves {
@@ -50,11 +83,42 @@ foreach name $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set source [[$best findITerm A] getNet]
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set source [[[$driver getInst] findITerm A] getNet]
+
+  # Pick the net by the rule
+  if {$rule eq "leaf"} {
+    set source [[$best findITerm A] getNet]
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+  } else {
+    set source {}
+    set driver_distance {}
+    dict for {net_name entry} $candidates {
+      lassign $entry net driver
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$source eq {} || $distance < $driver_distance} {
+        set source $net
+        set nearest $driver
+        set driver_distance $distance
+      }
+    }
+    if {$driver_distance > $reach} {
+      error [format "no net above a parent of a leaf has its driver within %s um of %s (nearest %s, %.1f um)" \
+        $::env(SRAM_CLOCK_REACH) $name [$nearest getName] [expr {$driver_distance / double($dbu)}]]
+    }
   }
+  set driver [$source getFirstOutput]
+  set driver_name [$source getName]
+  set driver_distance 0
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    set driver_name [[$driver getInst] getName]
+    set driver_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+
+  # Place the buffer beside the clock pin
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clk_sram_$index"]
   $net setSigType CLOCK
@@ -64,7 +128,8 @@ foreach name $::sram_clock_pins {
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {$pin_x - $width - round(2 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s joins %s above %s, %.1f um from its pin" $name [$source getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s joins %s of %s, %.1f um from its pin, beside %s at %.1f um" $name [$source getName] \
+    $driver_name [expr {$driver_distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
 global_connect

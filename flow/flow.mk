@@ -62,11 +62,12 @@ include tools/netlist_sim.mk
 export PROJECT_ROOT := $(CURDIR)
 
 # The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.2), the compact
-# derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.4)
+# derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.5, which replaced release 1.4's
+# layout of the part; release 1.4 is rebuilt from its own release commit)
 RELEASE_MANIFEST := release/1.1/layout.sha256
 GRADE_MANIFEST_1200 := release/1.2/layout.sha256
 COMPACT_MANIFEST := release/1.3/layout.sha256
-COMPACT_MANIFEST_1200 := release/1.4/layout.sha256
+COMPACT_MANIFEST_1200 := release/1.5/layout.sha256
 
 # Committed pin placement from which each part at 1.2 GHz places its pins, one file per part and grade: the
 # 1.2 GHz grade keeps release 1.1's pins and the compact derivative at 1.2 GHz release 1.3's. The compact
@@ -115,6 +116,7 @@ FLOORPLAN_HASH := $(call content_hash,flow/compact1200.mk,$(FLOORPLAN_HASH))
 endif
 PLACE_HASH := $(call content_hash,flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_place.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl flow/read_constraints.tcl flow/report_stage.tcl tools/extract_timing.tcl,$(PLACE_HASH))
+TREE_HASH := $(call content_hash,flow/report_tree.tcl,$(CTS_HASH))
 GRT_HASH := $(call content_hash,flow/route.mk tools/grt_repair.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.mk tools/route_repair.tcl,$(GRT_HASH))
 GDS_HASH := $(call content_hash,flow/route.mk flow/final_prepare.tcl flow/write_views.tcl,$(ROUTE_HASH))
@@ -123,6 +125,7 @@ SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 CTS_STAMP       := $(FLOW_STAMPS)/cts.$(CTS_HASH)
+TREE_STAMP      := $(FLOW_STAMPS)/tree.$(TREE_HASH)
 GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
@@ -133,7 +136,7 @@ FINAL_BUILD   := $(ECO_BUILD)
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_STAMP   := $(ECO_STAMP)
 
-.PHONY: synth size floorplan place cts grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
+.PHONY: synth size floorplan place cts tree grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
         release-check grade-check compact-check compact-check-1200 release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
         compact-layout signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
         early-compact checks-compact ci-compact regions risk-paths-place \
@@ -148,6 +151,7 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
+tree: $(TREE_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 gds: $(GDS_STAMP)
@@ -211,8 +215,19 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	$(call stage_report,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts,estimate)
 	touch $@
 
+# Clock arrivals of the port registers and SRAMs on the tree's database, at the slow corner on estimates. Routing
+# waits for it, but a new report alone does not route again.
+$(TREE_STAMP): $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/tree.*
+	SRAM_CLOCK_LATE=$$($(call layout_run,print-SRAM_CLOCK_LATE,$(LAYOUT_ARGS)) | sed -n 's/^SRAM_CLOCK_LATE: //p') \
+	  STAGE_LIBS="$(call corner_libs,$(CORNER_slow))" \
+	  $(call pnr_script,flow/report_tree.tcl,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_BUILD)/cts) > $(FLOW_BUILD)/cts.tree.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/cts.tree.log; exit 1; }
+	grep "^Tree" $(FLOW_BUILD)/cts.tree.log
+	touch $@
+
 # Global routing with repair on its parasitics and antenna repair; it fails on overflow
-$(GRT_STAMP): $(CTS_STAMP)
+$(GRT_STAMP): $(CTS_STAMP) | $(TREE_STAMP)
 	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/gds.*
 	$(call layout_run,do-grt,$(LAYOUT_ARGS))
 	$(call pnr_script,flow/write_views.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_BUILD)/grt)
@@ -279,7 +294,7 @@ compact-check:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST)
 
-# The compact derivative's layout at 1.2 GHz (release 1.4), rebuilt, against its own manifest
+# The compact derivative's layout at 1.2 GHz (release 1.5), rebuilt, against its own manifest
 compact-check-1200:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST_1200)
@@ -387,7 +402,7 @@ risk-paths-place: place
 HOLD_RUN ?= $(SIGNOFF_OUT)
 HOLD_DEF ?= $(FINAL_BUILD)/final.def
 eco-report: $(ECO_STAMP)
-	$(PYTHON) scripts/eco_cells.py --start $(FLOW_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	$(PYTHON) scripts/eco_cells.py --start $(ECO_START_BUILD)/final.def --final $(ECO_BUILD)/final.def \
 	  --lef-dir $(PLATFORM_COPY)/lef --congestion $(ECO_CONGESTION) > $(ECO_BUILD)/eco_cells.txt
 	cat $(ECO_BUILD)/eco_cells.txt
 	test -s $(HOLD_RUN)/timing/func/FF/sta.tsv

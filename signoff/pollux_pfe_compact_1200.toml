@@ -8,8 +8,8 @@ include = [
 design = "designs/pollux_pfe_1200.json"
 
 # The part is built by its own flow in its own folder (make signoff-compact-1200, PART=compact SPEED_GRADE=1200),
-# in the compact derivative's outline with its pins placed from release 1.3's committed pin placement, and its
-# routed database gets the same hold-margin ECO as the other parts.
+# in the compact derivative's outline with its pins placed from release 1.3's committed pin placement. Its routed
+# database gets a Vt swap for leakage, then the same hold-margin ECO as the other parts.
 [vars]
 layout = "build/compact1200/eco"
 
@@ -34,20 +34,20 @@ vars = { PFE_SPEED_GRADE = "1200" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.4's views of the part, committed, against those that make handoff-compact-1200 builds from the rebuilt
+# Release 1.5's views of the part, committed, against those that make handoff-compact-1200 builds from the rebuilt
 # layout
 [[rebuilt]]
-committed = "release/1.4/pollux_pfe.pin_placement.tcl"
+committed = "release/1.5/pollux_pfe.pin_placement.tcl"
 built = "$layout/handoff/pollux_pfe.pin_placement.tcl"
 
 [[rebuilt]]
-committed = "release/1.4/pollux_pfe.pins"
+committed = "release/1.5/pollux_pfe.pins"
 built = "$layout/handoff/pollux_pfe.pins"
 
 [[rebuilt]]
-committed = "release/1.4/pollux_pfe.lef"
+committed = "release/1.5/pollux_pfe.lef"
 built = "$layout/handoff/pollux_pfe.lef"
 
 [[rebuilt]]
-committed = "release/1.4/pollux_pfe.*.lib"
+committed = "release/1.5/pollux_pfe.*.lib"
 built = "$layout/handoff/pollux_pfe.*.lib"
