@@ -58,16 +58,16 @@ pollux_pfe_compact_1200,bench_fault_records_per_cycle,1
 pollux_pfe_compact_1200,bench_intake_beats_per_cycle,1
 pollux_pfe_compact_1200,bench_port_mismatches,0
 pollux_pfe_compact_1200,bench_replay_latency_cycles,2
-pollux_pfe_compact_1200,cell_area_um2,10971.2
+pollux_pfe_compact_1200,cell_area_um2,10904
 pollux_pfe_compact_1200,core_area_um2,36231.3
 pollux_pfe_compact_1200,die_area_um2,37867
 pollux_pfe_compact_1200,excepted_endpoints,622
 pollux_pfe_compact_1200,exceptions,17
-pollux_pfe_compact_1200,hold_slack_ns,0.011962
+pollux_pfe_compact_1200,hold_slack_ns,0.011763
 pollux_pfe_compact_1200,max_delays_ns,10.833
 pollux_pfe_compact_1200,period_ns,0.833
-pollux_pfe_compact_1200,power_mw,98.5072
-pollux_pfe_compact_1200,setup_slack_ns,0.040321
+pollux_pfe_compact_1200,power_mw,97.8287
+pollux_pfe_compact_1200,setup_slack_ns,0.028872
 pollux_pfe_compact_1200,synth_cells,49542
 pollux_pfe_compact_1200,timed_endpoints,70701
-pollux_pfe_compact_1200,wire_length_um,752248
+pollux_pfe_compact_1200,wire_length_um,739978
