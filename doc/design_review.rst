@@ -426,3 +426,77 @@ the M7 reserve and the feed points on the unchanged M9 straps were recomputed an
        ``make SPEED_GRADE=1200 compact-check`` checks release 1.3's own build; ``PART=compact
        SPEED_GRADE=1300`` stops in the Makefile; the manifest checks of releases 1.1, 1.2 (after the grade
        was rebuilt for the changed pin script) and 1.3 pass (run 34)
+
+Compact 1.2 GHz respin review
+-----------------------------
+
+The respin of the compact part at 1.2 GHz (release 1.5) was reviewed in the same way. The reviewer had the
+requirements, the plan and the released project, and recomputed the respin's figures, the skew allowance
+(41.65 ps), the tree power target (5.35 x 1.2 / 1.1 = 5.84 mW), the cells' leakage at SS (1.85, 1.41 and
+1.13 mW), the SLVT-to-LVT leakage ratio at SS (6.33 to 6.39 in the kit's Liberty), the power and drop
+estimates, the list of what stays frozen, and the order of the stages (tree, routing, Vt swap, hold ECO). They
+held. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Ranking every net of the tree by its driver's distance picks a leaf almost always (2,139 of release
+       1.4's 2,368 buffers are leaves): ``u_hold.u_pair2.u_low.u_macro`` would hang on ``leaf_43``'s net,
+       about 55 ps later than released, the pair-select read at 833 ps (+45.6 ps) would fall to about +6 to
+       +16 ps, and every SRAM input would lose hold margin.
+     - high
+     - The candidates stay one level above the leaves (nets that drive parents of leaves); the nearest driver
+       within 40 um wins; the tree report shows each SRAM's clock ahead of its neighbours' leaf and stops the
+       part's flow otherwise.
+     - ``make tree`` in run 40: every SRAM 33.8 to 160.3 ps ahead of its neighbours' leaf, drivers 4.4 to
+       39.3 um from the pin; seen failing on ``tests/cases/sram_late_clock.tcl``; setup by class against run
+       32 (run 40: 321 ends under +76 ps against 1,452, the worst +46.7 ps) and in the part's sign-off run
+       (run 41: +28.9 ps after the swap, the QP-state SRAM inputs +38.5 ps, the hold buffer's SRAM inputs
+       above +40 ps)
+   * - E2
+     - The builder's own options reach the flow on make's command line from ``tools/tools.mk``, which
+       silently overrides a layout file's setting (the same 548 leaves, no error); putting them into the
+       layout file moves the tool's options out of ``tools/``; editing the shared string changes all four
+       trees and fails the manifests of releases 1.1 to 1.3.
+     - medium
+     - The builder's options by part and grade in ``tools/tools.mk``, every part keeping today's string;
+       OpenROAD's options alone in the part's layout file (its buffer list, from run 39's cause).
+     - run 39 (the cause: the leaf buffer, not a builder option); run 42, a clean rebuild of the four parts:
+       the DEFs of releases 1.1 to 1.3 match their manifests, and the part's tree stage log shows
+       ``-buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" ... -no_inverters -max_sink_slew 60 -max_skew 30``
+   * - E3
+     - Repair's power recovery saved about 10 % of the leakage on this kit (1.85 to 1.67 mW against 1.41),
+       downsizes cells unless told not to, and times a routed design on estimates; the repair on extracted
+       parasitics cannot be held to Vt swaps.
+     - medium
+     - A scripted Vt swap by slack on the flow's extraction (same-footprint LVT cell, most slack first, undone
+       under the margin); no resize, no move.
+     - run 41: 9,456 SLVT cells swapped, each to its LVT twin; the swap's layout against the flow's: 0 cells
+       added, removed or moved, 0 nets with other wiring (``scripts/eco_cells.py``); the power table by class
+       of releases 1.4 and 1.5 in *Pollux-PFE integration*
+   * - E4
+     - Release 1.4 read +35.7 ps on the flow's extraction, so every path lies above a 20 ps margin and a swap
+       down to it gives about +24.6 ps at sign-off; the hold ECO then spends setup on the ends that it pads.
+     - medium
+     - A margin of 25 ps on the flow's extraction, the cones of the ends under the ECO's hold margin at FF
+       left alone, a worst setup of about +25 to +30 ps at sign-off stated; the part's record renewed from the
+       new layout's whole run.
+     - run 41: the swap ended at +25.05 ps on the flow's extraction, sign-off's extraction read +27.1 ps
+       before the ECO and +28.9 ps after it; the part's row of ``runs/signoff.csv`` written from that layout;
+       run 42's whole sign-off run of the same DEF
+   * - E5
+     - The part's manifest check and ``[[rebuilt]]`` still pointed at release 1.4: a new tree moves the mean
+       arrival about 4.5 % and the abstract's M7 metal, so sign-off would stop at the manifest or fail
+       ``rebuilt``.
+     - low
+     - Release 1.5's manifest and views in ``release/1.5``, the check and ``[[rebuilt]]`` pointed there;
+       ``release/1.4`` kept; release 1.4 rebuilt from its release commit.
+     - run 42 (``make signoff-compact-1200`` from a clean checkout: the three DEFs match
+       ``release/1.5/layout.sha256``, ``rebuilt`` on release 1.5's views); ``release/1.4`` unchanged

@@ -6,13 +6,14 @@ carries its supply on an M8 and M9 mesh whose M9 straps are its supply pins, and
 free over its full height for your buses. It has two clocks, ``clk_core`` at 1.1 GHz and ``clk_reg`` at
 250 MHz, two resets that assert asynchronously, and eight scan chains.
 
-This is release 1.4. It holds four parts: the 1.1 GHz block, unchanged from release 1.1; a faster grade,
+This is release 1.5. It holds four parts: the 1.1 GHz block, unchanged from release 1.1; a faster grade,
 ``pollux_pfe_1200``, with ``clk_core`` at 1.2 GHz, which takes the same place in your floorplan and is
 described under *1.2 GHz grade*; a compact derivative, ``pollux_pfe_compact``, the 1.1 GHz block in 80 %
 of its die with its own outline, pin places and supply pins, described under *Compact derivative*, unchanged
 from release 1.3; and the compact derivative at 1.2 GHz, ``pollux_pfe_compact_1200``, which takes the compact
-derivative's place and is described under *Compact derivative at 1.2 GHz*. Everything above those sections is
-the 1.1 GHz block.
+derivative's place and is described under *Compact derivative at 1.2 GHz*. Release 1.5 replaces release 1.4's
+layout of that last part with one that has a new clock tree and less leakage, with the same pins and views.
+Everything above those sections is the 1.1 GHz block.
 
 The 1.1 GHz block's layout is that of release 1.0 (run 19, commit 9d6b607) with 437 hold buffers added
 by an ECO on the routed database, so that the block keeps at least +10 ps of hold slack at every corner in
@@ -240,32 +241,36 @@ report (``scripts/leakage_corner.tcl``, no activity needed). A class row is inte
 leakage of every class is in its own row, and the rows add up to sign-off's total. Hold buffers are the cells
 that hold repair and the ECO inserted; the small delay cells that setup repair also uses count as logic.
 
-================================ ============ ================ ==================== =========================
-mW                               pollux_pfe   pollux_pfe_1200  pollux_pfe_compact   pollux_pfe_compact_1200
-================================ ============ ================ ==================== =========================
-SRAMs, from their Liberty views  29.82        32.54            29.83                32.55
-SRAMs, configured figures        36.00        39.60            36.00                39.60
-Flip-flops                       9.10         9.88             9.04                 9.88
-Clock-tree buffers               5.60         6.08             5.35                 6.38
-Clock gates                      0.38         0.41             0.38                 0.42
-Logic                            6.56         7.14             6.68                 7.66
-Hold buffers                     0.38         0.36             0.41                 0.48
-Leakage at TT, every class       1.40         1.47             1.42                 1.55
-Total (sign-off's power check)   89.25        97.48            89.09                98.51
-Leakage at SS, every class       2.33         2.70             2.42                 3.14
-================================ ============ ================ ==================== =========================
+================================ ============ ================ ============ ============ ============
+mW                               pollux_pfe   pollux_pfe_1200  compact      compact at   compact at
+                                                               derivative   1.2 GHz,     1.2 GHz,
+                                                                            release 1.4  release 1.5
+================================ ============ ================ ============ ============ ============
+SRAMs, from their Liberty views  29.82        32.54            29.83        32.55        32.55
+SRAMs, configured figures        36.00        39.60            36.00        39.60        39.60
+Flip-flops                       9.10         9.88             9.04         9.88         9.90
+Clock-tree buffers               5.60         6.08             5.35         6.38         6.06
+Clock gates                      0.38         0.41             0.38         0.42         0.45
+Logic                            6.56         7.14             6.68         7.66         7.52
+Hold buffers                     0.38         0.36             0.41         0.48         0.33
+Leakage at TT, every class       1.40         1.47             1.42         1.55         1.42
+Total (sign-off's power check)   89.25        97.48            89.09        98.51        97.83
+Leakage at SS, every class       2.33         2.70             2.42         3.14         2.43
+================================ ============ ================ ============ ============ ============
 
-The figures are run 36's, the four parts' sign-off runs from a clean checkout. Most of each total is SRAM power
-that rests on placeholder views. The kit's SRAM views are typical only and give every macro about the same
-power whatever its shape and activity (3.11 mW per macro at 1.1 GHz and 3.38 mW at 1.2 GHz, leakage included).
-Sign-off then adds the configured figures that the specification gives for the drop, 4 mW for each 256x128
-macro and 2 mW for each of the others (4.4 and 2.2 mW at 1.2 GHz), on top of the views' own. The totals and
-the static drop are therefore read with about 67 mW of SRAM power at 1.1 GHz (73 mW at 1.2 GHz), where the
-specification's figures alone give 36 mW (39.6 mW). Budget the SRAMs from their real views once the memories
-have them, since neither SRAM row describes the macros. The SRAMs have no slow-corner view, so their leakage at
-SS is their typical figure (1.29 mW for the ten), which is low. The cells' own leakage at SS is seven to ten
-times their leakage at TT, because the slow corner is characterized at 100 C. For your thermal budget, use the
-SS row with the SRAMs' real leakage in place of their typical figure.
+The first four columns are from run 36, the sign-off runs of a clean checkout with the layouts of releases 1.1
+to 1.4. The last is release 1.5's layout of the compact part at 1.2 GHz (run 41; run 42's clean sign-off read
+the same total), whose Vt swap returned 9,456 SLVT cells to LVT. Most of each total is SRAM power that rests on
+placeholder views. The kit's SRAM views are typical only and give every macro about the same power whatever its
+shape and activity (3.11 mW per macro at 1.1 GHz and 3.38 mW at 1.2 GHz, leakage included). Sign-off then adds
+the configured figures that the specification gives for the drop, 4 mW for each 256x128 macro and 2 mW for each
+of the others (4.4 and 2.2 mW at 1.2 GHz), on top of the views' own. The totals and the static drop are
+therefore read with about 67 mW of SRAM power at 1.1 GHz (73 mW at 1.2 GHz), where the specification's figures
+alone give 36 mW (39.6 mW). Budget the SRAMs from their real views once the memories have them, since neither
+SRAM row describes the macros. The SRAMs have no slow-corner view, so their leakage at SS is their typical
+figure (1.29 mW for the ten), which is low. The cells' own leakage at SS is seven to ten times their leakage at
+TT, because the slow corner is characterized at 100 C. For your thermal budget, use the SS row with the SRAMs'
+real leakage in place of their typical figure.
 
 Scan
 ----
@@ -466,13 +471,14 @@ Compact derivative at 1.2 GHz
 -----------------------------
 
 ``pollux_pfe_compact_1200`` is the compact derivative's outline, pins, pin order, supply pins, feed points
-and M7 keep-out, laid out again at an 833 ps ``clk_core`` with the 1.2 GHz grade's budgets (run 32, commit
-listed in the README). Swap its views for the compact derivative's and keep the block where it is. ``make
-handoff-compact-1200`` builds them into ``build/compact1200/eco/handoff`` under the same file names, and
-``make handoff-readings-compact-1200`` reads them back. Its pin placement and pin order files are line for line
-those of release 1.3's compact derivative (only the banner names another make target), and so are the 1,511
-signal pins of the abstract and its 28 VDD and 27 VSS M9 straps; the abstract's exact M7 metal differs, and
-every kept M7 track is still free (927 of the 2,417 tracks are free from edge to edge).
+and M7 keep-out, laid out again at an 833 ps ``clk_core`` with the 1.2 GHz grade's budgets. Release 1.5's
+layout (run 41, commit listed in the README) has release 1.4's placement with a new clock tree, and 9,456 SLVT
+cells returned to LVT after routing. Swap its views for the compact derivative's and keep the block where it
+is. ``make handoff-compact-1200`` builds them into ``build/compact1200/eco/handoff`` under the same file names,
+and ``make handoff-readings-compact-1200`` reads them back. Its pin placement and pin order files are line for
+line those of release 1.3's compact derivative and of release 1.4 (only the banner names another make target),
+and so are the 1,511 signal pins of the abstract and its 28 VDD and 27 VSS M9 straps; the abstract's exact M7
+metal differs, and every kept M7 track is still free (926 of the 2,417 tracks are free from edge to edge).
 
 What changes for you, against the compact derivative at 1.1 GHz:
 
@@ -485,27 +491,28 @@ Item                                 Compact, 1.1 GHz        Compact, 1.2 GHz
 ``sch_``, ``rsp_`` budget            410 ps                  377 ps
 ``axi_``, ``db_`` budget             455 ps                  418 ps
 ``reg_`` budget, ``clk_reg``, shift  2.0 ns, 4.0 ns, 10 ns   unchanged
-``clk_core`` mean arrival, slow      292.6 ps                306.3 ps
-``clk_core`` mean arrival, fast      181.9 ps                189.5 ps
-``clk_reg`` mean arrival, slow       102.8 ps                70.0 ps
-``clk_reg`` mean arrival, fast       65.2 ps                 45.3 ps
-Power (workload, TT)                 89.1 mW                 98.5 mW
-Static drop, VDD / VSS               1.59 / 2.51 %           2.04 / 2.62 %
+``clk_core`` mean arrival, slow      292.6 ps                304.2 ps
+``clk_core`` mean arrival, fast      181.9 ps                187.4 ps
+``clk_reg`` mean arrival, slow       102.8 ps                68.6 ps
+``clk_reg`` mean arrival, fast       65.2 ps                 44.2 ps
+Power (workload, TT)                 89.1 mW                 97.8 mW
+Static drop, VDD / VSS               1.59 / 2.51 %           2.05 / 2.59 %
 ==================================== ======================= =======================
 
 The static drop was judged with the same feed points (the compact die's 5 by 7 bumps), with the SRAMs at
-4.4 mW and 2.2 mW; the worst VSS point is again the south-west corner (8.9, 2.7) um, now 0.38 points under the
-limit. The models per corner, read at a 20 ps transition:
+4.4 mW and 2.2 mW; the worst point of both rails is now in the middle of the die, at a clock buffer of the
+register block (69.3, 96.4) um, 0.41 points under the limit on VSS. The models per corner, read at a 20 ps
+transition:
 
 =========== ======== ======================= ======================= =============
 Clock       Corner   Mean register arrival   Tree path in the model  Clock pin
 =========== ======== ======================= ======================= =============
-clk_core    slow     306.3 ps                232.4 to 344.3 ps       9.61 fF
-clk_core    typical  232.4 ps                177.9 to 265.3 ps       9.70 fF
-clk_core    fast     189.5 ps                145.7 to 218.8 ps       9.84 fF
-clk_reg     slow     70.0 ps                 67.7 to 72.5 ps         6.54 fF
-clk_reg     typical  54.7 ps                 52.8 to 56.8 ps         6.63 fF
-clk_reg     fast     45.3 ps                 43.7 to 47.1 ps         6.77 fF
+clk_core    slow     304.2 ps                139.1 to 337.1 ps       10.18 fF
+clk_core    typical  230.1 ps                105.5 to 253.9 ps       10.27 fF
+clk_core    fast     187.4 ps                85.6 to 208.6 ps        10.41 fF
+clk_reg     slow     68.6 ps                 66.2 to 71.8 ps         6.11 fF
+clk_reg     typical  53.5 ps                 51.7 to 56.4 ps         6.20 fF
+clk_reg     fast     44.2 ps                 42.6 to 46.8 ps         6.34 fF
 =========== ======== ======================= ======================= =============
 
 The margins against the budgets, read as in *Port budgets* (setup at the slow corner, the smaller of the
@@ -514,30 +521,30 @@ input and output hold margins at the fast corner, the worst port of each interfa
 ============================== ========== ============= ============= =============
 Interface                      Budget     Input margin  Output margin Hold, fast
 ============================== ========== ============= ============= =============
-Fault intake ``flt_``          295 ps     322.1 ps      110.5 ps      19.6 ps
-Receive stream ``rx_``         335 ps     73.6 ps       127.0 ps      24.8 ps
-Replay stream ``rpl_``         335 ps     67.8 ps       116.5 ps      35.4 ps
-Scheduler ``sch_``             377 ps     70.4 ps       109.3 ps      33.4 ps
-Responder ``rsp_``             377 ps     70.3 ps       109.4 ps      28.2 ps
-Event-ring writes ``axi_``     418 ps     146.5 ps      100.4 ps      27.5 ps
-Doorbell ``db_``               418 ps     207.1 ps      100.0 ps      27.7 ps
-Register port ``reg_``         2.0 ns     1693.4 ps     1695.9 ps     19.1 ps
-Scan inputs, chains 0 to 6     416.5 ps   140.3 ps                    32.3 ps
-Scan input, chain 7            2.0 ns     1868.0 ps                   25.0 ps
+Fault intake ``flt_``          295 ps     319.2 ps      106.2 ps      21.4 ps
+Receive stream ``rx_``         335 ps     59.1 ps       122.5 ps      21.5 ps
+Replay stream ``rpl_``         335 ps     55.6 ps       82.8 ps       24.0 ps
+Scheduler ``sch_``             377 ps     62.1 ps       120.8 ps      33.7 ps
+Responder ``rsp_``             377 ps     63.9 ps       120.7 ps      33.0 ps
+Event-ring writes ``axi_``     418 ps     131.8 ps      85.8 ps       28.9 ps
+Doorbell ``db_``               418 ps     186.5 ps      83.2 ps       31.0 ps
+Register port ``reg_``         2.0 ns     1693.3 ps     1678.4 ps     19.7 ps
+Scan inputs, chains 0 to 6     416.5 ps   179.0 ps                    29.3 ps
+Scan input, chain 7            2.0 ns     1867.8 ps                   25.5 ps
 ============================== ========== ============= ============= =============
 
-The part keeps at least +10 ps of hold slack at every corner in both modes (+11.96 ps at FF), from the same
-hold ECO, and +40.3 ps of setup at SS. The port registers of ``clk_core`` spread 31.0 ps around their mean
-arrival at SS (the compact derivative at 1.1 GHz: 15.1 ps at SS, 16.3 ps at FF), within the 41.65 ps that
-sign-off allows. The spread comes from one branch of the tree: 43 input registers of ``rpl_tready``,
-``rpl_gnt``, ``rx_tuser`` and ``rx_tvalid`` in the middle of the die are clocked through a leaf buffer in the
-north and 101.5 um of wire back south, and arrive 25.6 to 31.0 ps after the mean. Every other port register is
-within -12.4 and +9.5 ps. A late capture clock gives those inputs more setup margin and less hold margin, and
-the margins in the table above were read on the layout with that branch (release 1.4's record, *Port-register
-skew of clk_core*). SLVT
-cells make up 20.6 % of its instances against 5.2 % in the compact derivative at 1.1 GHz, so its leakage is
-higher; the power above includes it. Its scan chains have the same lengths but another order: use its own
-``pollux_pfe.chains``. The known limits below hold for this part as well.
+The part keeps at least +10 ps of hold slack at every corner in both modes (+11.76 ps at FF), from the same
+hold ECO, and +28.9 ps of setup at SS. The port registers of ``clk_core`` lie within 17.9 ps of their mean
+arrival at SS, 15.7 ps at TT and 14.8 ps at FF, against the 41.65 ps that sign-off allows (release 1.4: 31.0 ps
+at SS, from one branch of 43 receive and replay input registers behind a 101.5 um detour, which the new tree
+does not have). The receive and replay inputs therefore have 14.5 and 12.2 ps less input margin than in release
+1.4, which read them on that late branch. Each SRAM's clock buffer now hangs on a clock net whose driver stands
+within 40 um of the SRAM, so the SRAMs are clocked 34 to 160 ps ahead of the registers around them, more than
+before. This is inside the block and is in the models above (the shortest tree path, 139.1 ps at the slow
+corner, is an SRAM's). SLVT cells make up 3.3 % of its instances (release 1.4: 20.6 %), since a stage after
+routing returned every SLVT cell to LVT that setup could spare, so its cells leak about as much as the compact
+derivative's at the slow corner (1.14 against 1.13 mW without the SRAMs). Its scan chains have the same lengths but another order than the compact
+derivative's: use its own ``pollux_pfe.chains``. The known limits below hold for this part as well.
 
 Known limits
 ------------

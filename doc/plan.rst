@@ -587,3 +587,101 @@ routing violation, setup +40.3 ps at SS (the counters +48.3 ps, the QP-state SRA
 so the grid was kept. SLVT took 20.6 % of the instances. Channels 1 to 3 end at 56.2 to 56.8 % of their rows,
 up to 1.8 points over the row budget, and channel 2 lower than the 1.1 GHz part's 60.0 %. No second attempt
 was needed, and the floorplan check kept the compact's targets.
+
+Respin for clock tree and leakage (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 meets every bar but carries three costs that the other parts do not: a port-register spread of
+31.0 ps at SS (the compact derivative's is 15.1 ps), a ``clk_core`` tree of 2,368 buffers that takes 6.38 mW
+at TT (the compact's 5.35 mW at 1.1 GHz scales to 5.84 mW), and SLVT on 20.6 % of its instances, which puts
+the cells' leakage at SS at 1.85 mW against the 1.2 GHz grade's 1.41 mW. Release 1.5 respins that one part. It
+keeps the RTL, the netlist, the outline, pins, pin order, supply pins, M7 keep-out, feed points, SRAM places
+and the limits, and it redoes the layout from the clock tree on. The placement before the tree is release
+1.4's, byte for byte (``place.def``), so the tree, the SRAM clocks and the swap are the only changes.
+
+============================== ============================ ========================================
+Figure                         Release 1.4                  Target of release 1.5
+============================== ============================ ========================================
+Port-register spread, clk_core 31.0 ps at SS                at most 20 ps at every corner
+Clock-tree buffers, TT         6.38 mW                      at most 5.84 mW
+Cell leakage at SS, no SRAMs   1.85 mW                      at most 1.41 mW
+SLVT share                     20.6 %                       reported; about 11 % expected
+Setup at SS                    +40.3 ps                     at least 0; about +25 to +30 ps expected
+Hold at FF                     +11.96 ps                    goal +10 ps, by the hold ECO
+Static drop VDD / VSS          2.04 / 2.62 %                under 3 %; about 2.60 % VSS expected
+Power, workload at TT          98.51 mW                     below release 1.4's; about 97.9 mW
+============================== ============================ ========================================
+
+Tree. The tree builder names what bounds a leaf of the tree: a slew of 32.6 ps at the registers, or 24
+sinks (``-sink_clustering_size``), whichever comes first. Release 1.4's tree drove 446 of its dense leaves
+in the register block with BUFx4, which reaches that slew at about ten register clock pins (0.46 fF each at
+SS), where the compact derivative drove the same registers with BUFx8 at 24. The other candidates were read
+on release 1.4's placement with the tree step alone (run 39): switching off the 60 ps sink slew or the 30 ps
+skew bound changed nothing, a diameter of 80 um instead of 40 um or the compact's 909 ps constraints left
+about 300 ten-sink leaves, and the register spread (distance to the 1st, 9th and 23rd nearest register) and
+the clock-pin load are the compact's. With BUFx4 off the buffer list the same placement gives 2,058 buffers,
+leaves of about 20 sinks and 79,536 um of clock wire (81,188 um before). So the part's layout settings list
+BUFx8 and BUFx12 alone (``CTS_BUF_LIST`` in ``flow/compact1200.mk``). The builder's own options are chosen
+by part and grade in ``tools/tools.mk`` and stay the released string for every part, the skew bound of 30 ps
+with them. On placement estimates the tree's buffers then take 4.7 % less power than release 1.4's, about
+6.08 mW at TT, which misses the 5.84 mW target: the rest of the gap to the compact is clock wire, 79,536
+against 73,642 um, which follows the part's register placement that the respin keeps.
+
+SRAM clocks. Each SRAM's clock buffer hangs one level above the leaves, on a net that drives a parent of a
+leaf, so that the SRAM is clocked a buffer stage ahead of the registers around it. Release 1.4 took the net
+above the parent of the nearest leaf wherever its driver stood, which put ``clkbuf_sram_6`` on a driver
+136.5 um away. The part now takes, among those nets, the one whose driver is nearest the SRAM's clock pin,
+within the tree's clustering diameter of 40 um, and the flow stops when no driver is that near
+(``SRAM_CLOCK_RULE = driver``). Releases 1.1 to 1.3 keep their rule (``leaf``, the default in
+``flow/cts.mk``), since the new one would change their layouts. Ranking every net of the tree by its
+driver's distance would pick a leaf almost always and clock the SRAMs a stage late. After the tree, ``make
+tree`` reports each port register's offset from the mean arrival of every ``clk_core`` register and each
+SRAM's arrival against the leaf of the registers nearest it, at SS on estimates, and stops this part's flow
+on an SRAM that is not earlier (``SRAM_CLOCK_LATE = stop``).
+
+Leakage recovery. A stage on the routed database, before the hold ECO, swaps SLVT cells to the LVT cell of
+the same footprint, most setup slack first, on the flow's own extraction, and undoes every swap that takes an
+end under the margin (``flow/vt_swap.tcl``, ``make swap``). No cell moves or changes size and no wire is
+routed again; fill, extraction and the GDS run again as in the flow. Repair's own power recovery is not used:
+it also downsizes cells, times a routed design on estimates, and saved about a tenth of the leakage on this
+kit. The margin follows from release 1.4's record. The flow's extraction read +35.7 ps where sign-off read
++40.3 ps, so sign-off reads about 4.6 ps more. The hold ECO then spends setup on the ends that it pads. The
+swap therefore keeps 25 ps on the flow's extraction, which is about +29.6 ps at sign-off before the ECO, and
+it leaves alone every cell in the fan-in of an end under the ECO's 12 ps hold margin at FF, and the other
+loads of those cones' nets, whose input capacitance would speed up the cones. The worst setup at sign-off is
+then expected at about +25 to +30 ps. With 45 % of the SLVT cells swapped, the cells' leakage at SS falls
+about 0.44 mW (SLVT leaks 6.3 to 6.4 times as much as LVT at SS).
+
+Budgets. Without ``clkbuf_sram_6`` on the detour, the 43-register branch is about +13 ps on placement
+estimates, and a tree without the 101.5 um leaf-to-leaf wire should put it with the rest (-12.4 to +9.5 ps).
+A new tree moves every register's arrival, so the first routed trial is timed by class against run 32 before
+the swap. Power should fall about 0.5 mW in the tree and 0.44 mW in leakage (about 97.9 mW in all), and the
+drop with it (VSS about 2.60 %).
+
+Release 1.5's manifest and views are in ``release/1.5``, and the part's manifest check and ``[[rebuilt]]``
+entries read them; ``release/1.4`` stays as released and is rebuilt from its release commit.
+
+Result. The first routed trial (run 40) built the tree that run 39 read, hung every SRAM's buffer on a driver
+4.4 to 39.3 um from its pin, and read the SRAMs 33.8 to 160.3 ps ahead of their neighbours. The rule takes the
+nearest driver at whatever depth, so an SRAM whose nearest candidate is high in the tree is clocked far ahead;
+its inputs pay that in setup, and none fell under +74.6 ps. Before the swap the trial read +46.7 ps at SS on
+sign-off's extraction, with 321 ends under +76 ps against run 32's 1,452. The swap (run 41) returned 9,456 of
+11,466 SLVT cells to LVT, far more than the 45 % planned, because the new tree left most paths with more slack.
+
+============================== ============================ ============================ ========
+Figure                         Release 1.4                  Release 1.5 (run 41)         Target
+============================== ============================ ============================ ========
+Port-register spread           31.0 ps at SS                17.9 / 15.7 / 14.8 ps        met
+                                                            (SS / TT / FF)
+Clock-tree buffers, TT         6.38 mW                      6.06 mW                      missed
+Cell leakage at SS, no SRAMs   1.85 mW                      1.14 mW                      met
+SLVT share                     20.6 %                       3.3 %                        reported
+Setup at SS                    +40.3 ps                     +28.9 ps                     met
+Hold at FF                     +11.96 ps                    +11.76 ps                    met
+Static drop VDD / VSS          2.04 / 2.62 %                2.05 / 2.59 %                met
+Power, workload at TT          98.51 mW                     97.83 mW                     met
+============================== ============================ ============================ ========
+
+The tree's power target stays open at 6.06 mW. Its cause is the clock wire of the part's register placement,
+which the respin keeps, and the other trees that run 39 tried (BUFx8 or BUFx12 at every sink cluster, a 25 um
+diameter) took more power on the same estimates.

@@ -48,6 +48,9 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 38  2026-12-25 a40b7fa clean sign-off, grade   +46.1    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
 38  2026-12-25 a40b7fa clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
 38  2026-12-25 a40b7fa clean sign-off, c-1200  +40.3    0          +12.0     0 (2,134 edges over adj.)   0 (0)  24,689
+39  2026-12-25 1be3904 tree step only, c-1200  -        -          -         not run (tree step only)    -      -
+40  2026-12-25 23bf630 GDS, timing, c-1200     +46.7    0          +5.5      0 (1,687 edges over adj.)   0      24,595
+41  2026-12-25 23bf630 swap, ECO, record       +28.9    0          +11.8     0 (1,687 edges over adj.)   0      24,622
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
