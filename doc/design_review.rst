@@ -469,8 +469,8 @@ held. The faults found:
      - The builder's options by part and grade in ``tools/tools.mk``, every part keeping today's string;
        OpenROAD's options alone in the part's layout file (its buffer list, from run 39's cause).
      - run 39 (the cause: the leaf buffer, not a builder option); run 42, a clean rebuild of the four parts:
-       the DEFs of releases 1.1 to 1.3 match their manifests, and the part's tree stage log shows
-       ``-buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" ... -no_inverters -max_sink_slew 60 -max_skew 30``
+       the DEFs of releases 1.1 to 1.3 match their manifests, and the part's tree stage log shows its buffer
+       list (BUFx8 and BUFx12) with the builder's options unchanged
    * - E3
      - Repair's power recovery saved about 10 % of the leakage on this kit (1.85 to 1.67 mW against 1.41),
        downsizes cells unless told not to, and times a routed design on estimates; the repair on extracted

@@ -51,6 +51,10 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 39  2026-12-25 1be3904 tree step only, c-1200  -        -          -         not run (tree step only)    -      -
 40  2026-12-25 23bf630 GDS, timing, c-1200     +46.7    0          +5.5      0 (1,687 edges over adj.)   0      24,595
 41  2026-12-25 23bf630 swap, ECO, record       +28.9    0          +11.8     0 (1,687 edges over adj.)   0      24,622
+42  2026-12-25 2e5f453 clean sign-off          +50.6    0          +11.9     0 (2,096 edges over adj.)   0 (0)  24,483
+42  2026-12-25 2e5f453 clean sign-off, grade   +46.1    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
+42  2026-12-25 2e5f453 clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+42  2026-12-25 2e5f453 clean sign-off, c-1200  +28.9    0          +11.8     0 (1,687 edges over adj.)   0 (0)  24,622
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -65,7 +69,7 @@ run 22 (the grade's first layout), run 23 (release 1.1 rebuilt against its manif
 from a clean checkout, release 1.2), run 25 (the compact derivative's first floorplan), run 26 (its second,
 judged at global routing), run 27 (release 1.1 rebuilt with its feed points in its own file), run 28 (the
 grade rebuilt against release 1.2's manifest), run 29 (the derivative from a clean checkout, release 1.3) and
-run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles), run 37 (three DRC samples of each part) and run 38 (the four parts rebuilt after the tree builder's options moved). Run 2's area and run 1's are those after placement, since
+run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles), run 37 (three DRC samples of each part) run 38 (the four parts rebuilt after the tree builder's options moved), run 39 (why the compact part's tree at 1.2 GHz had ten-sink leaves), run 40 (its first routed trial with the new tree), run 41 (the Vt swap, the hold ECO and the record run on it) and run 42 (the four parts rebuilt with release 1.5). Run 2's area and run 1's are those after placement, since
 the tree step reports none. From run 11 on, the area is the final report's design area (cells and
 SRAMs, without fill), and the overflow is that at the end of global routing.
 
@@ -110,3 +114,12 @@ and signed each off again; every DEF matched its manifest, so its rows repeat th
 drew two more DRC samples of each released layout and counted the windows that three samples read; its DRC
 column is the deck's markers in those samples. Run 38 rebuilt and signed off the four parts again after the
 tree builder's own options moved into ``tools/``; every DEF matched its manifest once more.
+
+Runs 39 to 41 concern release 1.5 of the compact part at 1.2 GHz. Run 39 ran the tree step alone on release
+1.4's placement with one setting changed at a time and built nothing else. Run 40 is the part's first layout
+with the new tree, read before the swap and the hold ECO (its hold is before the ECO, its area the flow's final
+report's). Run 41 is the same layout after the swap and the ECO; its slacks are its record run's, its area the
+ECO's final report's. Run 42 rebuilt all four parts from a clean checkout and signed each off; the released
+parts' rows repeat their released figures, and the compact part's row is run 41's layout again.
+``layout_compact_1200_release15.png`` and ``layout_compact_1200_release15_routed.png`` show release 1.5's layout
+of the part.

@@ -7,9 +7,7 @@ options that the place-and-route tool has and OpenROAD has not: the clock tree s
 the stage reports (``flow/report_stage.tcl``) extracted with the tool's option for timing. Commits 1b6a8c6
 and a40b7fa moved both into ``tools/`` (``CTS_BUILDER_ARGS``, which the flow's make passes to the stock flow,
 and ``tools/extract_timing.tcl``). The tree's options stay the same, with the builder's own after the
-clustering options, as the clock tree stage's log shows::
-
-   clock_tree_synthesis -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_inverters -max_sink_slew 60 -max_skew 30
+clustering options, as the clock tree stage's log shows (the line is quoted in ``tools/README.rst``).
 
 ``tools/tools.mk`` is in every stage's content hash, so every stage of every part ran again. As in run 36, the
 four parts were built from a clean checkout of a40b7fa in a build folder of their own and signed off with their

@@ -3,11 +3,9 @@ Run 39: why the compact part's tree at 1.2 GHz has ten-sink leaves
 
 Release 1.4's ``clk_core`` tree (run 32, rebuilt bit for bit in run 38) has 2,368 buffers and 81,188 um of
 clock wire, where the compact derivative at 1.1 GHz, with the same options, has 2,010 buffers and 73,642 um.
-The clock tree stage's log gives the same bound on a leaf for both parts::
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 32.6 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets another) and drive 24 pin(s) at most (-sink_clustering_size).
-
-That is, a leaf takes registers until its slew reaches 32.6 ps at the last clock pin, or until it has 24.
+The tree builder's log gives the same bound on a leaf for both parts (its message is quoted in
+``tools/README.rst``): a leaf takes registers until its slew reaches 32.6 ps at the last clock pin, or until it
+has 24 (``-sink_clustering_size``).
 
 Where the leaves differ
 -----------------------
@@ -42,9 +40,9 @@ timer's default activity, for comparing trees only.
 Tree step on release 1.4's placement       Buffers Leaves by sinks                   Clock wire  Buffer power
 ========================================== ======= ================================= =========== ===========
 Released options                           2,368   298 of 10, 185 of 9, 89 of 11     81,188 um   5.23 mW
-No sink slew limit (``-max_sink_slew``)    2,368   the same                          81,188 um   -
+No sink slew limit                         2,368   the same                          81,188 um   -
 No skew bound                              2,368   the same                          81,188 um   -
-No timing (``-no_timing``)                 -       226 of 10, 171 of 11              -           -
+Tree built without timing                  -       226 of 10, 171 of 11              -           -
 Diameter 80 um instead of 40 um            2,163   274 of 10, 225 of 9               84,029 um   -
 Release 1.3's constraints (909 ps)         2,368   299 of 10, 183 of 9               81,016 um   -
 BUFx4 off the buffer list                  2,058   113 of 20, 64 of 19               79,536 um   4.98 mW

@@ -6,7 +6,7 @@ into the SRAMs' write data::
 
    u_hold.u_pair2.u_high.u_macro/wd_in[8] (fakeram_256x128)  179.60  141.12  -38.47 (VIOLATED)
 
-Two things were wrong. The stage report extracted without ``-for_timing``, and the router's
+Two things were wrong. The stage report extracted without the tool's option for timing (now in ``tools/extract_timing.tcl``), and the router's
 extraction then leaves the timer without wires until the SPEF is written and read again. The report
 timed a layout with no wire load, in which the SRAM clocks, with their 25 fF pins, came 27 ps after
 the registers that feed them. With the wires, the same layout missed hold by 2.5 ps at worst, and six

@@ -43,15 +43,18 @@ allows; it is neither padded nor cut ([runs/sizing.rst](runs/sizing.rst)).
 | `pollux_pfe` | 909 ps | 172.922 x 274.275 | +50.6 ps | +11.9 ps | 1.77 / 2.28 % | 2.4 % | 89.2 mW | [1.1](runs/release-1.1.rst), run 20 |
 | `pollux_pfe_1200` | 833 ps | 172.922 x 274.275 | +46.1 ps | +11.5 ps | 1.88 / 2.39 % | 11.7 % | 97.5 mW | [1.2](runs/release-1.2.rst), run 22 |
 | `pollux_pfe_compact` | 909 ps | 154.66 x 244.84 | +42.0 ps | +11.5 ps | 1.59 / 2.51 % | 5.2 % | 89.1 mW | [1.3](runs/release-1.3.rst), run 25 |
-| `pollux_pfe_compact_1200` | 833 ps | 154.66 x 244.84 | +40.3 ps | +11.96 ps | 2.04 / 2.62 % | 20.6 % | 98.5 mW | [1.4](runs/release-1.4.rst), run 32 |
+| `pollux_pfe_compact_1200` | 833 ps | 154.66 x 244.84 | +28.9 ps | +11.76 ps | 2.05 / 2.59 % | 3.3 % | 97.8 mW | [1.5](runs/release-1.5.rst), run 41 |
 
 Each figure is from the sign-off report of the run named, and `runs/signoff.csv` holds the recorded ones.
 Every part's release run gave SIGNOFF PASS with every release bar, and each release record has the part's
-targets, what changed and what closed. Runs 36 and 38 rebuilt all four layouts from clean checkouts of
-3b099fb and a40b7fa to their manifests (`release/*/layout.sha256`) and signed each off again with the same
-figures ([runs/run38.rst](runs/run38.rst)). The integration notes give power by
-cell class ([doc/integration.rst](doc/integration.rst), *Power*); most of it is SRAM power that rests on
-placeholder views.
+targets, what changed and what closed. Release 1.5 replaced release 1.4's layout of the compact part at
+1.2 GHz with a new clock tree and a Vt swap after routing: port-register skew 17.9 ps (was 31.0), cells'
+leakage at SS 1.14 mW (was 1.85), the same pins and pin order. Release 1.4's layout is rebuilt from commit
+1be3904 (`make signoff-compact-1200` there). Run 42 rebuilt all four layouts from a clean checkout of 2e5f453
+to their manifests (`release/*/layout.sha256`) and signed each off with the figures above
+([runs/run42.rst](runs/run42.rst)); release 1.5's figures are run 41's layout (commit 23bf630), the same
+DEFs. The integration notes give power by cell class ([doc/integration.rst](doc/integration.rst), *Power*);
+most of it is SRAM power that rests on placeholder views.
 
 ## Building
 
@@ -64,17 +67,18 @@ the `signoff` command, which is the project's sign-off. `build/` is scratch; lin
 |---|---|
 | `make test` | The test command: `signoff run signoff/pollux_pfe.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | Every testbench run in the simulator and in Verilator |
-| `make signoff` | Release 1.1 from the sources to GDS, the hold ECO, the manifest check, the views, the full sign-off run and the project's checks: 38 minutes after the layout, beside another sign-off (run 38) |
-| `make signoff-1200`, `signoff-compact`, `signoff-compact-1200` | The same for each other part, with the released layout that its frozen check starts from: 44, 39 and 41 minutes after the layouts, two side by side (run 38) |
+| `make signoff` | Release 1.1 from the sources to GDS, the hold ECO, the manifest check, the views, the full sign-off run and the project's checks: 31 minutes after the layout, beside another sign-off (run 42) |
+| `make signoff-1200`, `signoff-compact`, `signoff-compact-1200` | The same for each other part, with the released layout that its frozen check starts from: 40, 37 and 34 minutes after the layouts, two side by side (run 42); two sign-off runs take up to about 40 GB, so run no third beside them |
 | `make handoff`, `handoff-1200`, `handoff-compact`, `handoff-compact-1200` | The views for the top (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order, scan chains) |
 | `make record`, `power-classes`, `drc-samples`, `drc-windows` | Figures into `runs/signoff.csv`, power by class, two more DRC samples and the windows read (suffixes as above) |
-| `PART=compact`, `SPEED_GRADE=1200` | Any other target (`synth`, `place`, `grt`, `equiv`, `eco`, ...) for one part; any other pair stops |
+| `PART=compact`, `SPEED_GRADE=1200` | Any other target (`synth`, `place`, `tree`, `grt`, `swap`, `eco`, `equiv`, ...) for one part; any other pair stops |
 | `make model` | The Murphi models of the protocol (outside CI; needs `rumur`) |
 
-From a clean checkout the four layouts take 15 minutes side by side, four threads each (run 38). CI
+From a clean checkout the four layouts take 15 minutes side by side, four threads each (run 42). CI
 (`.ci/run`) runs `make test`, `make test-1200`, the flow of three parts through placement with early sign-off
 and the project's checks, and the equivalence of the 1.1 GHz block's placed netlist with the RTL
-(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of 825ce7f in 13 minutes 46 seconds.
+(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of e20666f in 13 minutes 22 seconds,
+beside a sign-off run.
 
 The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 [the integration notes](doc/integration.rst), [verification](doc/verification.rst),
@@ -83,19 +87,24 @@ The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 
 ## Open
 
+- The compact part at 1.2 GHz misses one target of its respin: its clock-tree buffers take 6.06 mW at TT
+  against 5.84 mW (release 1.4: 6.38). The rest is clock wire that follows its register placement, which the
+  respin keeps; three other trees were worse ([runs/run39.rst](runs/run39.rst), [run 41](runs/run41.rst)).
 - The derivatives' rows run over the plan's budget of about 55 %: channel 2 of the compact derivative at
   60.0 %, channels 1 to 3 of the compact part at 1.2 GHz at 56.2 to 56.8 % (runs 25 and 32).
-- SLVT shares are readings: no step returns SLVT cells to LVT after routing.
+- SLVT shares of the other three parts are readings (up to 11.7 %): only the compact part at 1.2 GHz has the
+  Vt swap after routing.
+- The SRAM clock step of releases 1.1 to 1.3 takes the net above the nearest leaf's parent wherever its
+  driver stands, and those parts keep it so that their layouts rebuild. On the tree's estimates one SRAM of
+  the 1.2 GHz grade is clocked 3.4 ps after the registers around it (`make tree`); its sign-off passes. The
+  compact part at 1.2 GHz clocks its SRAMs 34 to 160 ps ahead of their neighbours under the new rule.
 - Hold margins are readings of each layout on sign-off's extraction, not bounds (thinnest +11.5 ps).
 - SRAM figures are estimates: typical-only views, empty cells in the GDS, and sign-off adds the configured
   SRAM power on top of the views' own, so power and drop carry more SRAM power than the specification's figures.
-- The compact part at 1.2 GHz reads VSS 2.62 %, 0.38 points under the limit.
+- The compact part at 1.2 GHz reads VSS 2.59 %, 0.41 points under the limit.
 - DRC reads a sample: three samples read 204 and 201 of the 504 windows of the 1.1 GHz block and the grade,
-  and 172 and 176 of the 400 of the compact parts (run 37); the other windows are unread.
-- Sign-off's `rtl` check leaves 847 to 896 of 51,048 compare points to random runs; the project's
+  and 172 and 176 of the 400 of the compact parts (run 37, release 1.4's layout for the last); the other
+  windows are unread.
+- Sign-off's `rtl` check leaves 847 to 958 of 51,048 compare points to random runs; the project's
   equivalence run proves each placed netlist equal to the RTL.
 - One mutant survives (bit 27 of a counter, about 134 million cycles away).
-- The compact part at 1.2 GHz's port registers of `clk_core` spread 31.0 ps at SS (allowance 41.65 ps):
-  one branch of 43 receive and replay input registers runs through a 101.5 um detour, on which the flow's
-  SRAM clock step also hung an SRAM's buffer. That step's choice of net is a fault of the flow
-  ([release 1.4](runs/release-1.4.rst)).
