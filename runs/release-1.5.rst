@@ -184,7 +184,8 @@ Open
   1.2 GHz grade is clocked 3.4 ps after the registers around it (``make tree``), and its sign-off passes.
 - The new rule takes the nearest driver at any depth, so this part's SRAMs are clocked 34 to 160 ps ahead of
   their neighbours; their inputs keep +38.5 ps or more at SS.
-- DRC read 80 of the 400 windows of this layout; no further sample was drawn.
+- DRC is sampled: run 42's draw and two more (``--seed 2`` and ``--seed 3``, both passing) read 178 of the
+  layout's 400 windows; the other 222 were not read by the deck.
 
 Views
 -----

@@ -53,3 +53,9 @@ A first release run of the part, started beside the second pair of sign-off runs
 kernel when the machine ran out of memory (exit 137 after 13 minutes, ``Out of memory: Killed process ...
 (python3)``); CI was stopped with it. Two sign-off runs side by side take up to about 40 of the machine's 47 GB.
 The release run was then made alone on the same build, beside CI (*Release 1.5*).
+
+After the release run, two more draws of sign-off's DRC sample on the part's layout (``make drc-samples``,
+``--seed 2`` and ``--seed 3``, each in its own folder) passed, and the three samples read 178 distinct windows of
+the die's 400 (``make drc-windows``); 222 windows were read by none::
+
+   pollux_pfe_compact_1200: 3 samples read 178 distinct windows of 400; 222 windows read by none

@@ -103,8 +103,8 @@ The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
   SRAM power on top of the views' own, so power and drop carry more SRAM power than the specification's figures.
 - The compact part at 1.2 GHz reads VSS 2.59 %, 0.41 points under the limit.
 - DRC reads a sample: three samples read 204 and 201 of the 504 windows of the 1.1 GHz block and the grade,
-  and 172 and 176 of the 400 of the compact parts (run 37, release 1.4's layout for the last); the other
-  windows are unread.
+  172 of the compact derivative's 400 (run 37) and 178 of the 400 of release 1.5's layout (run 42); the other
+  1,053 windows are unread.
 - Sign-off's `rtl` check leaves 847 to 958 of 51,048 compare points to random runs; the project's
   equivalence run proves each placed netlist equal to the RTL.
 - One mutant survives (bit 27 of a counter, about 134 million cycles away).
