@@ -52,9 +52,9 @@ rebuilt to release 1.3's manifest in run 42); setup kept +28.9 ps at SS at 833 p
 against at most 37,943; the drop read 2.05 % (VDD) and 2.59 % (VSS) against 3 %; ``rebuilt`` found release
 1.5's committed pin placement, pin order and abstract equal to the rebuilt views and no Liberty entry
 differing; ``record`` found all 20 figures as run 41 wrote them. The part's row of ``runs/signoff.csv`` was
-written by run 41's record run of the timing and layout groups on this layout; its testbench and synthesis
-figures stay those of release 1.4, since the RTL and the netlist are the same, and run 42's whole run and this
-release run read all 20 of them again. The three checks that do not apply: the kit has no antenna rules, the
+first written by run 41's record run of the timing and layout groups on this layout. A whole record run on
+run 42's build afterwards (``make PART=compact SPEED_GRADE=1200 record RECORD_ONLY=``, which runs every check with
+``--record``: SIGNOFF PASS with 30 checks passed, 23 minutes 26 seconds) wrote the same row, value for value. The three checks that do not apply: the kit has no antenna rules, the
 block has no hardened partition, and no project-specific fault is listed.
 
 Targets of the part
