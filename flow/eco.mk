@@ -15,16 +15,26 @@ ECO_HOLD_MARGIN := 12
 ECO_START_SIGNOFF := $(ECO_BUILD)/start_signoff
 ECO_CONGESTION    := $(FLOW_WORK)/reports/asap7/pollux_pfe/base/congestion_post_repair_timing.rpt
 
-# Leakage recovery ahead of the ECO, by part and grade: the compact part at 1.2 GHz swaps SLVT cells to LVT while
-# every end keeps the setup margin given here in ps, on the flow's extraction (design plan, compact 1.2 GHz
-# respin). The other parts go from the routed flow to the ECO as released.
+# Leakage recovery ahead of the ECO, by part and grade: the compact part at 1.2 GHz and the 1.2 GHz grade swap SLVT
+# cells to LVT while every end keeps the setup margin given here in ps, on the flow's extraction (design plan,
+# compact 1.2 GHz respin and grade leakage recovery). The other parts go from the routed flow to the ECO as released.
 VT_SWAP_MARGIN_compact-1200 := 25
+VT_SWAP_MARGIN_full-1200    := 25
 VT_SWAP_MARGIN := $(VT_SWAP_MARGIN_$(PAIR))
+
+# Hold ends whose cones the swap leaves alone. By default they are read with the functional constraints, scan
+# enable held at 0, under the ECO's margin. The grade reads them as the ECO does, with scan enable free so that the
+# shift hops count, and 3 ps above the ECO's margin, since sign-off's extraction, on which the ECO times, reads
+# hold up to 3 ps worse than the flow's.
+SWAP_HOLD_SCAN_full-1200   := free
+SWAP_HOLD_MARGIN_full-1200 := 15
+SWAP_HOLD_SCAN   := $(or $(SWAP_HOLD_SCAN_$(PAIR)),held)
+SWAP_HOLD_MARGIN := $(or $(SWAP_HOLD_MARGIN_$(PAIR)),$(ECO_HOLD_MARGIN))
 SWAP_BUILD   := $(GRADE_BUILD)/swap
 SWAP_VARIANT := swap
 SWAP_WORK    := $(SWAP_BUILD)/work
 SWAP_RESULTS := $(SWAP_WORK)/results/asap7/pollux_pfe/$(SWAP_VARIANT)
-SWAP_HASH    := $(call content_hash,flow/eco.mk flow/vt_swap.tcl flow/read_constraints.tcl tools/extract_timing.tcl,$(GDS_HASH) $(VT_SWAP_MARGIN) $(ECO_HOLD_MARGIN))
+SWAP_HASH    := $(call content_hash,flow/eco.mk flow/vt_swap.tcl flow/read_constraints.tcl tools/extract_timing.tcl,$(GDS_HASH) $(VT_SWAP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_HOLD_SCAN))
 SWAP_STAMP   := $(SWAP_BUILD)/stamps/swap.$(SWAP_HASH)
 
 # The ECO's start: the swap's layout where the part has one, else the flow's
@@ -47,8 +57,9 @@ swap: $(SWAP_STAMP)
 $(SWAP_STAMP): $(GDS_STAMP)
 	rm -rf $(SWAP_BUILD) && mkdir -p $(SWAP_RESULTS) $(SWAP_BUILD)/stamps
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/scan_chains.txt $(SWAP_RESULTS)/
-	@echo "swap: hold ends under $(ECO_HOLD_MARGIN) ps at the fast corner"
-	SWAP_MODE=hold SWAP_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SWAP_HOLD_ENDS=$(abspath $(SWAP_BUILD))/hold_ends.txt \
+	@echo "swap: hold ends under $(SWAP_HOLD_MARGIN) ps at the fast corner, scan enable $(SWAP_HOLD_SCAN)"
+	SWAP_MODE=hold SWAP_HOLD_MARGIN=$(SWAP_HOLD_MARGIN) SWAP_HOLD_SCAN=$(SWAP_HOLD_SCAN) \
+	  SWAP_HOLD_ENDS=$(abspath $(SWAP_BUILD))/hold_ends.txt \
 	  STAGE_LIBS="$(call corner_libs,$(CORNER_fast))" \
 	  $(call pnr_script,flow/vt_swap.tcl,$(FLOW_RESULTS)/6_final.odb,$(abspath $(SWAP_BUILD))/hold) > $(SWAP_BUILD)/hold.log 2>&1 \
 	  || { tail -20 $(SWAP_BUILD)/hold.log; exit 1; }

@@ -61,11 +61,13 @@ include tools/netlist_sim.mk
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
 
-# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.2), the compact
-# derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.5, which replaced release 1.4's
-# layout of the part; release 1.4 is rebuilt from its own release commit)
+# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.6, the Vt swap and ECO on
+# release 1.2's routed layout, whose manifest's first line pins that start; release 1.2 is rebuilt from its own
+# release commit), the compact derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.5,
+# which replaced release 1.4's layout of the part; release 1.4 is rebuilt from its own release commit)
 RELEASE_MANIFEST := release/1.1/layout.sha256
-GRADE_MANIFEST_1200 := release/1.2/layout.sha256
+GRADE_START_1200 := release/1.2/layout.sha256
+GRADE_MANIFEST_1200 := release/1.6/layout.sha256
 COMPACT_MANIFEST := release/1.3/layout.sha256
 COMPACT_MANIFEST_1200 := release/1.5/layout.sha256
 
@@ -284,9 +286,11 @@ else
 	$(MAKE) --no-print-directory SPEED_GRADE=1100 PART=full release-check
 endif
 
-# The 1.2 GHz grade's layout (release 1.2), rebuilt, against its own manifest
+# The 1.2 GHz grade's layout (release 1.6), rebuilt, against its own manifest, and its flow's DEF against
+# release 1.2's
 grade-check:
 	$(MAKE) --no-print-directory SPEED_GRADE=1200 PART=full eco
+	head -1 $(GRADE_START_1200) | sha256sum --strict --check
 	sha256sum --strict --check $(GRADE_MANIFEST_1200)
 
 # The compact derivative's layout (release 1.3), rebuilt, against its own manifest
@@ -397,13 +401,15 @@ risk-paths-place: place
 	  || { tail -20 $(FLOW_BUILD)/place.risks.log; exit 1; }
 	cat $(FLOW_BUILD)/place.risks.txt
 
-# What the ECO changed (cells by class and size, the touched nets and their wire near the crowded gcells), and the
-# hold ends under the block's margin by path class in a sign-off run (HOLD_RUN, the last full run by default)
+# What the Vt swap, where the part has one, and the ECO changed against the routed flow (cells by class and size,
+# Vt swaps apart, the touched nets and their wire near the crowded gcells), and the hold ends under the block's
+# margin by path class in a sign-off run (HOLD_RUN, the last full run by default)
 HOLD_RUN ?= $(SIGNOFF_OUT)
 HOLD_DEF ?= $(FINAL_BUILD)/final.def
 eco-report: $(ECO_STAMP)
-	$(PYTHON) scripts/eco_cells.py --start $(ECO_START_BUILD)/final.def --final $(ECO_BUILD)/final.def \
-	  --lef-dir $(PLATFORM_COPY)/lef --congestion $(ECO_CONGESTION) > $(ECO_BUILD)/eco_cells.txt
+	$(PYTHON) scripts/eco_cells.py --start $(FLOW_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef-dir $(PLATFORM_COPY)/lef --congestion $(ECO_CONGESTION) \
+	  $(if $(VT_SWAP_MARGIN),--hold-list $(SWAP_BUILD)/hold_ends.txt) > $(ECO_BUILD)/eco_cells.txt
 	cat $(ECO_BUILD)/eco_cells.txt
 	test -s $(HOLD_RUN)/timing/func/FF/sta.tsv
 	$(PYTHON) scripts/hold_margin.py --run $(HOLD_RUN) --def $(HOLD_DEF) --lef-dir $(PLATFORM_COPY)/lef \

@@ -7,7 +7,7 @@ if {![info exists ::env(SWAP_MODE)] || $::env(SWAP_MODE) ni {hold swap}} {
 set mode $::env(SWAP_MODE)
 set required {STAGE_LIBS STAGE_DB PLATFORM_DIR PROJECT_ROOT SWAP_HOLD_ENDS}
 if {$mode eq "hold"} {
-  lappend required SWAP_HOLD_MARGIN
+  lappend required SWAP_HOLD_MARGIN SWAP_HOLD_SCAN
 } else {
   lappend required SWAP_MARGIN SWAP_DB STAGE_PREFIX
 }
@@ -20,6 +20,9 @@ foreach name [concat $::env(STAGE_LIBS) [list $::env(STAGE_DB) $::env(PLATFORM_D
   if {![file isfile $name]} {
     error "file $name not found"
   }
+}
+if {$mode eq "hold" && $::env(SWAP_HOLD_SCAN) ni {held free}} {
+  error "SWAP_HOLD_SCAN must be held or free"
 }
 if {$mode eq "swap" && ![file isfile $::env(SWAP_HOLD_ENDS)]} {
   error "hold end list $::env(SWAP_HOLD_ENDS) not found: run the hold mode at the fast corner first"
@@ -43,6 +46,11 @@ source [file join $::env(PROJECT_ROOT) tools extract_timing.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Free the scan enable for a hold list read as the ECO reads hold, so that the shift hops count too
+if {$mode eq "hold" && $::env(SWAP_HOLD_SCAN) eq "free"} {
+  unset_case_analysis [get_ports scan_en]
+}
 source [file join $::env(PROJECT_ROOT) tools extract_timing.tcl]
 
 # Check that the timer counts in ps, the unit of the margins
@@ -86,8 +94,8 @@ if {$mode eq "hold"} {
     puts $stream $name
   }
   close $stream
-  puts [format "Hold ends: %d under %s ps, hold WNS %+.1f ps, listed in %s (%s)" [dict size $short] $hold_margin \
-    $hold_wns $::env(SWAP_HOLD_ENDS) [elapsed]]
+  puts [format "Hold ends: %d under %s ps with scan enable %s, hold WNS %+.1f ps, listed in %s (%s)" \
+    [dict size $short] $hold_margin $::env(SWAP_HOLD_SCAN) $hold_wns $::env(SWAP_HOLD_ENDS) [elapsed]]
   exit 0
 }
 

@@ -12,11 +12,23 @@ from def_reader import Def, Lef
 from hold_buffers import Netlist, classify
 from hold_margin import read_congestion
 
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 POINT = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)")
 
 
 def is_fill(master):
     return master.startswith(("FILLER", "DECAP", "TAPCELL"))
+
+
+def vt_base(master):
+    """Master name without its threshold-voltage suffix."""
+    return VT_SUFFIX.sub("", master)
+
+
+def vt_of(master):
+    match = VT_SUFFIX.search(master)
+    return VT_NAMES[match.group(1)] if match else "other"
 
 
 def route_segments(route):
@@ -48,6 +60,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF the ECO ended with")
     parser.add_argument("--lef-dir", required=True, help="folder with the cell LEFs")
     parser.add_argument("--congestion", required=True, help="congestion report of the start's global routing")
+    parser.add_argument("--hold-list", help="hold ends whose cones the Vt swap left alone")
     options = parser.parse_args()
 
     lef = Lef(sorted(glob.glob(os.path.join(options.lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))))
@@ -66,12 +79,34 @@ def main():
     moved = [name for name, item in final.components.items()
              if name in start.components and not is_fill(item[0]) and start.components[name][1:3] != item[1:3]]
 
-    print("Cells: %d added, %d removed, %d resized, %d moved" % (len(added), len(removed), len(resized), len(moved)))
+    # A Vt swap keeps the cell's function, size and footprint and changes only its threshold voltage
+    swapped = {name for name in resized if vt_base(start.components[name][0]) == vt_base(final.components[name][0])}
+    print("Cells: %d added, %d removed, %d resized (%d Vt swaps, %d sizes), %d moved"
+          % (len(added), len(removed), len(resized), len(swapped), len(resized) - len(swapped), len(moved)))
+    by_vt = Counter("%s to %s" % (vt_of(start.components[name][0]), vt_of(final.components[name][0])) for name in swapped)
+    for name, count in by_vt.most_common():
+        print("  Vt %-31s %5d" % (name, count))
     by_class = Counter(classify(netlist, name) for name in added)
     for name, count in by_class.most_common():
         print("  %-34s %5d" % (name, count))
     for master, count in Counter(final.components[name][0] for name in added).most_common():
         print("  size %-29s %5d" % (master, count))
+
+    # Ends that the new cells pad, against the swap's hold list
+    if options.hold_list:
+        with open(options.hold_list) as stream:
+            lines = stream.read().split("\n")
+        header = re.match(r"# (\d+) ", lines[0])
+        listed = {line.replace("\\", "") for line in lines[1:] if line.strip()}
+        if not header or int(header.group(1)) != len(listed):
+            print("FAIL: %s does not begin with the count of its ends" % options.hold_list)
+            return 1
+        padded = set()
+        for name in added:
+            for inst, pin in netlist.sinks(netlist.net_of.get((name, "Y"))):
+                padded.add(pin if inst == "PIN" else "%s/%s" % (inst.replace("\\", ""), pin))
+        print("Padded ends: %d, %d of them in the swap's hold list of %d ends"
+              % (len(padded), len(padded & listed), len(listed)))
 
     # Nets on the new cells' pins, and every net whose wiring differs from the start
     touched = {net for net, terms in final.nets.items() if any(inst in added for inst, _ in terms)}

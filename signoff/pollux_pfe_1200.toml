@@ -3,8 +3,8 @@
 include = ["signoff/pollux_pfe_1200.limits.toml", "signoff/pollux_pfe.common.toml"]
 design = "designs/pollux_pfe_1200.json"
 
-# The grade is built by its own flow in its own folder (make signoff-1200), with release 1.1's floorplan and pins,
-# and its routed database gets the same hold-margin ECO as release 1.1.
+# The grade is built by its own flow in its own folder (make signoff-1200), with release 1.1's floorplan and pins.
+# Its routed database gets a Vt swap for leakage, then the same hold-margin ECO as release 1.1.
 [vars]
 layout = "build/grade1200/eco"
 
@@ -13,11 +13,24 @@ synth = "build/grade1200/flow/synth/pollux_pfe.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# A drop-in for release 1.1: the same ports, pins, pin order and outline as release 1.1's layout, which make
-# signoff-1200 rebuilds and checks against its manifest first
+# The swap and the ECO start from release 1.2's routed layout, the flow's final DEF, which make signoff-1200
+# rebuilds and checks against the first line of release 1.2's manifest. They may only change cells' Vt and size
+# and add hold buffers. The grade stays a drop-in for release 1.1, with the same ports, pins, pin order and
+# outline: release 1.2's release run compared this same start with release 1.1's layout, and the flow's pin
+# check holds the pins at the floorplan and placement stages.
 [frozen]
-start = "build/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/grade1200/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+
+# Targets of the leakage recovery (design plan, grade leakage recovery): no cell moved, and power below release
+# 1.2's 97.48 mW
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 97.47
 
 # Supply feed points of release 1.1's die, which the grade keeps: the bumps of a flip-chip array over the block, 6 by
 # 8 at 31.2 um across and 34.4 um along, with VDD and VSS alternating as on a checkerboard, so that each rail has a
@@ -217,19 +230,19 @@ vars = { PFE_SPEED_GRADE = "1200" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.2's views of the grade, committed, against those that make handoff-1200 builds from the rebuilt layout
+# Release 1.6's views of the grade, committed, against those that make handoff-1200 builds from the rebuilt layout
 [[rebuilt]]
-committed = "release/1.2/pollux_pfe.pin_placement.tcl"
+committed = "release/1.6/pollux_pfe.pin_placement.tcl"
 built = "$layout/handoff/pollux_pfe.pin_placement.tcl"
 
 [[rebuilt]]
-committed = "release/1.2/pollux_pfe.pins"
+committed = "release/1.6/pollux_pfe.pins"
 built = "$layout/handoff/pollux_pfe.pins"
 
 [[rebuilt]]
-committed = "release/1.2/pollux_pfe.lef"
+committed = "release/1.6/pollux_pfe.lef"
 built = "$layout/handoff/pollux_pfe.lef"
 
 [[rebuilt]]
-committed = "release/1.2/pollux_pfe.*.lib"
+committed = "release/1.6/pollux_pfe.*.lib"
 built = "$layout/handoff/pollux_pfe.*.lib"
