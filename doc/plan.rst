@@ -306,6 +306,68 @@ rows, 12 % read data from the pair select to replay, 11 % inside the pair select
 search, so the faster grade should add few repeaters there. The SRAM paths keep more than 26 ps at 833 ps.
 Global routing's overflow and the band's gcells are read again on the grade's first run.
 
+Leakage recovery (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 closed the grade with SLVT on 11.7 % of its instances (6,853 of 58,815), which puts the cells'
+leakage at SS at 1.41 mW with the SRAMs out (2.70 mW less the SRAMs' 1.29 mW, run 36). No step returned those
+cells to LVT once routing had left them slack. Release 1.6 adds the Vt swap of the compact part at 1.2 GHz to
+the grade as an ECO on release 1.2's routed database. The grade's flow through routing and GDS is not
+touched, so its final DEF still matches the first line of release 1.2's manifest, and the placement, tree,
+wiring, skew and SRAM clocks are release 1.2's. The swap (``make swap``) runs on that database, and the hold
+ECO then starts from the swap's layout.
+
+============================== ============================ ========================================
+Figure                         Release 1.2                  Target of release 1.6
+============================== ============================ ========================================
+Cell leakage at SS, no SRAMs   1.41 mW                      at most 1.15 mW
+SLVT share                     11.7 %                       reported
+Flow's final DEF               ``ebc94d83...``              unchanged
+Setup at SS                    +46.1 ps                     at least 0; about +25 to +30 ps expected
+Hold at FF                     +11.5 ps                     goal +10 ps at every corner, by the ECO
+Static drop VDD / VSS          1.88 / 2.39 %                under 3 %
+Power, workload at TT          97.48 mW                     below release 1.2's; about 97.3 mW
+============================== ============================ ========================================
+
+Swap. SLVT cells go to the LVT cell of the same footprint, most setup slack first, and a swap that takes an
+end under the margin is undone. No cell moves, no other size changes and no net is routed again. The margin is
+release 1.5's, 25 ps on the flow's extraction. The grade's flow read +36.6 ps there before its ECO and +46.1 ps
+at sign-off after it, but that 9.5 ps offset between the two extractions does not carry over. After a swap,
+hundreds of ends sit at the margin, and sign-off's worst is the one whose offset is smallest (release 1.5: 5.5
+ps before its swap, 2.1 ps after it, then +28.9 ps after the ECO), so about +25 to +30 ps is expected at
+sign-off.
+
+Hold list. The swap leaves alone every cell in the fan-in of an end that the ECO is expected to pad, and the
+other loads of those cones' nets. The ECO reads hold with scan enable free, so that the shift hops count, on
+sign-off's extraction, which reads hold 1 to 3 ps worse than the flow's. In release 1.2, 314 of the 476 ends
+that the ECO padded were shift hops. The grade therefore lists its hold ends at FF with scan enable free and
+under 15 ps, the ECO's 12 ps margin and 3 ps for the extraction (``SWAP_HOLD_SCAN`` and ``SWAP_HOLD_MARGIN``
+in ``flow/eco.mk``). The compact part at 1.2 GHz keeps its own list (scan enable held at 0, 12 ps), so that
+release 1.5's swap is unchanged.
+
+Leakage. Release 1.5 swapped 82 % of its SLVT cells because its new tree left most paths with slack. The grade
+keeps its tree, and its worst end lies 11.6 ps above the margin. At 63 to 68 nW saved per swap at SS, 1.15 mW
+needs about 60 % of the 6,853 cells swapped. The first swap on release 1.2's routed database (run 44) listed
+1,562 hold ends, kept 337 SLVT cells in their cones, and swapped 5,256 of the 6,853 (76.7 %). On the flow's
+extraction it read the cells' leakage at SS at 1.059 mW (1.408 mW before), SLVT on 2.7 % of the timed cells,
+and setup +25.4 ps (+36.6 ps before). The hold ECO adds a few hundred LVT delay cells, so the cells' leakage
+at SS is expected at about 1.07 mW in the power-by-class table of the sign-off run, against the 1.15 mW
+target.
+
+Configuration. As for release 1.1's hold ECO, the grade's sign-off configuration compares the final layout
+with the ECO's start, release 1.2's flow DEF, which the manifest pins. ``[frozen]`` keeps ports, pins, pin
+order, outline, placement, clock tree and logic; its figures must read no cell moved, and cells resized equal
+to the swaps plus the ECO's resizes. The drop-in property against release 1.1 (ports, pins, pin order,
+outline) rests on release 1.2's release run, which judged the same start, and on the project's pin check at
+the floorplan and placement stages. The power target is a goal of the configuration; the leakage at SS comes
+from the power-by-class script. ``make eco-report`` counts Vt swaps apart from resizes, against the flow's DEF.
+
+Record and release. The grade's row of ``runs/signoff.csv`` holds +46.1 ps, and ``record`` allows 2 % of the
+period (16.7 ps), so a reading under +29.4 ps fails it. The row is renewed from the swapped layout's whole
+record run before the sign-off and release runs, and release 1.2's figures stay in its release record.
+Release 1.6's manifest (the flow's DEF, the swap's and the ECO's) and views go into ``release/1.6``, the
+grade's manifest check and ``[[rebuilt]]`` entries read them, and ``release/1.2`` stays as released.
+
 Memories
 --------
 

@@ -59,16 +59,17 @@ Cause and options
 -----------------
 
 The builder drives the dense leaves of this placement with BUFx4, and the slew aim then bounds them at about
-ten sinks. None of the builder's own options (sink slew, skew bound) nor the diameter, the period, the
-clock-pin load or the register spread sets the leaf size. The part's layout settings therefore list BUFx8 and
+ten sinks. Neither of the builder's options tried here (sink slew, skew bound) nor the diameter, the period,
+the clock-pin load or the register spread sets the leaf size. The builder's own option for the aim itself,
+which its message names, was not tried; run 43 did. The part's layout settings therefore list BUFx8 and
 BUFx12 alone (``CTS_BUF_LIST``, an OpenROAD option, in ``flow/compact1200.mk``); the builder's options, now
 chosen by part and grade in ``tools/tools.mk``, stay the released string for all four parts, the 30 ps skew
 bound with them. A BUFx8 or BUFx12 forced onto every sink cluster keeps more buffers or costs more power.
 
 On these estimates the tree falls 4.7 % in power, which scales release 1.4's 6.38 mW at TT to about 6.08 mW,
-over the 5.84 mW target. The rest of the gap to the compact is the clock wire (79,536 against 73,642 um), which
-follows the part's register placement; the respin keeps that placement, so this is the best tree found, and
-the target is read again on the sign-off run.
+over the 5.84 mW target. This run put the rest of the gap to the compact down to the clock wire (79,536
+against 73,642 um). That does not hold: run 43 kept the same wire with a 48 ps aim and read about 5.74 mW
+scaled to TT, so the aim, not the wire, bounds the tree's power.
 
 The runs were scratch runs of the tree step, not committed; the first routed trial (run 40) built the same tree
 in the flow (2,058 buffers, 79,536 um).
