@@ -455,7 +455,8 @@ flow-image: place
 # Floorplan by unit and routing of the final layout, two small pictures
 layout-pictures: $(FINAL_STAMP)
 	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_pictures.py --def $(FINAL_BUILD)/final.def \
-	  --gds $(FINAL_BUILD)/final.gds --lef-dir $(PLATFORM_COPY)/lef --out $(FINAL_BUILD)/layout
+	  --gds $(FINAL_BUILD)/final.gds --lef-dir $(PLATFORM_COPY)/lef --out $(FINAL_BUILD)/layout \
+	  $(if $(VT_SWAP_MARGIN),--start $(FLOW_BUILD)/final.def)
 
 final-image: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen STAGE_PREFIX=$(abspath $(FLOW_BUILD))/final STAGE_IMAGE=$(abspath $(FLOW_BUILD))/final.png \

@@ -232,6 +232,67 @@ def floorplan_picture(design, lef, out, width):
     render(layout, layers, box, out, width)
 
 
+def vt_of(master):
+    if master.endswith("_ASAP7_75t_SL"):
+        return "SLVT"
+    if master.endswith("_ASAP7_75t_L"):
+        return "LVT"
+    return None
+
+
+def vt_picture(design, lef, start, out, width):
+    """Cells by threshold voltage, with the cells that went from SLVT to LVT since the start layout."""
+    dbu = 1.0 / design.dbu
+    die = design.die
+    layout = db.Layout()
+    layout.dbu = dbu
+    top = layout.create_cell("vt")
+    kinds = ("LVT", "SLVT", "SLVT to LVT")
+    colors = ("#d0d0d0", "#d62728", "#2ca02c")
+    layer = {number: layout.layer(number, 0) for number in [DIE, SRAM, TEXT] + [UNIT_BASE + index for index in range(3)]}
+    line = int(0.6 * design.dbu)
+    top.shapes(layer[DIE]).insert(ring(db.Box(*die), line))
+
+    # Cells by Vt, each swapped cell drawn over the rest
+    counts = Counter()
+    for name, (master, x, y, orient, status) in design.components.items():
+        vt = vt_of(master)
+        if vt is None or master.startswith(PHYSICAL) or x is None:
+            continue
+        size = lef.size.get(master)
+        if not size:
+            continue
+        kind = vt
+        if start is not None and vt == "LVT" and name in start.components and vt_of(start.components[name][0]) == "SLVT":
+            kind = "SLVT to LVT"
+        counts[kind] += 1
+        w, h = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
+        top.shapes(layer[UNIT_BASE + kinds.index(kind)]).insert(
+            db.Box(x, y, x + int(w * design.dbu), y + int(h * design.dbu)))
+    print("Pictures: cells by Vt: %s" % ", ".join("%s %d" % (kind, counts[kind]) for kind in kinds))
+
+    # SRAM outlines
+    for name, (master, x, y, orient, status) in design.components.items():
+        if master.startswith("fakeram") and x is not None:
+            w, h = lef.size[master]
+            top.shapes(layer[SRAM]).insert(ring(db.Box(x, y, x + int(w * design.dbu), y + int(h * design.dbu)), line))
+
+    # Legend to the east of the die
+    lx = die[2] * dbu + 8.0
+    ly = die[3] * dbu - 6.0
+    for index, kind in enumerate(kinds):
+        if kind == "SLVT to LVT" and start is None:
+            continue
+        top.shapes(layer[UNIT_BASE + index]).insert(db.DBox(lx, ly, lx + 5.0, ly + 5.0).to_itype(dbu))
+        label(layout, top, layer[TEXT], "%s (%d)" % (kind, counts[kind]), lx + 7.0, ly + 0.8, 3.5, dbu)
+        ly -= 7.5
+
+    layers = [(UNIT_BASE + index, colors[index]) for index in range(3)]
+    layers += [(DIE, "#000000"), (SRAM, "#000000"), (TEXT, "#000000")]
+    box = db.DBox(die[0] * dbu - 4.0, die[1] * dbu - 4.0, die[2] * dbu + 90.0, die[3] * dbu + 4.0)
+    render(layout, layers, box, out, width)
+
+
 def routing_picture(design, lef, gds, out, width):
     layout = db.Layout()
     options = db.LoadLayoutOptions()
@@ -286,7 +347,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--out", required=True, help="prefix of the two pictures")
+    parser.add_argument("--start", help="layout before a Vt swap, whose SLVT cells that are now LVT are drawn apart")
+    parser.add_argument("--out", required=True, help="prefix of the pictures")
     parser.add_argument("--width", type=int, default=800)
     options = parser.parse_args()
 
@@ -297,9 +359,14 @@ def main():
     design = Def(options.def_file)
     lef = Lef(lef_files)
     floorplan_picture(design, lef, options.out + ".floorplan.png", options.width)
+    start = None
+    if options.start:
+        print("Pictures: reading %s" % options.start, flush=True)
+        start = Def(options.start)
+    vt_picture(design, lef, start, options.out + ".vt.png", options.width)
     print("Pictures: reading %s" % options.gds, flush=True)
     routing_picture(design, lef, options.gds, options.out + ".routing.png", options.width)
-    for suffix in ("floorplan", "routing"):
+    for suffix in ("floorplan", "vt", "routing"):
         if os.path.getsize("%s.%s.png" % (options.out, suffix)) > 300 * 1024:
             print("Pictures: %s.%s.png is over 300 kB" % (options.out, suffix))
             return 1
