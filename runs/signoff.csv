@@ -30,8 +30,8 @@ pollux_pfe_1200,exceptions,17
 pollux_pfe_1200,hold_slack_ns,0.011541
 pollux_pfe_1200,max_delays_ns,10.833
 pollux_pfe_1200,period_ns,0.833
-pollux_pfe_1200,power_mw,97.4768
-pollux_pfe_1200,setup_slack_ns,0.046083
+pollux_pfe_1200,power_mw,97.3837
+pollux_pfe_1200,setup_slack_ns,0.029032
 pollux_pfe_1200,synth_cells,49542
 pollux_pfe_1200,timed_endpoints,70701
 pollux_pfe_1200,wire_length_um,705079

@@ -22,11 +22,16 @@ gds = "$layout/final.gds"
 start = "build/grade1200/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
-# Targets of the leakage recovery (design plan, grade leakage recovery): no cell moved, and power below release
-# 1.2's 97.48 mW
+# Targets of the leakage recovery (design plan, grade leakage recovery): no cell moved, the resized cells exactly
+# the swap's 5,256 Vt swaps since the hold ECO resizes none, and power below release 1.2's 97.48 mW
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 5256
+max = 5256
 
 [[goal]]
 figure = "power_mw"
