@@ -468,7 +468,8 @@ held. The faults found:
      - medium
      - The builder's options by part and grade in ``tools/tools.mk``, every part keeping today's string;
        OpenROAD's options alone in the part's layout file (its buffer list, from run 39's cause).
-     - run 39 (the cause: the leaf buffer, not a builder option); run 42, a clean rebuild of the four parts:
+     - run 39 (the leaf buffer picked under the builder's default slew aim; run 43 later set the aim itself);
+       run 42, a clean rebuild of the four parts:
        the DEFs of releases 1.1 to 1.3 match their manifests, and the part's tree stage log shows its buffer
        list (BUFx8 and BUFx12) with the builder's options unchanged
    * - E3
@@ -500,3 +501,76 @@ held. The faults found:
        ``release/1.4`` kept; release 1.4 rebuilt from its release commit.
      - run 42 (``make signoff-compact-1200`` from a clean checkout: the three DEFs match
        ``release/1.5/layout.sha256``, ``rebuilt`` on release 1.5's views); ``release/1.4`` unchanged
+
+Grade leakage recovery review
+-----------------------------
+
+The leakage recovery of the 1.2 GHz grade (release 1.6) was reviewed in the same way, by two reviewers with
+the requirements, the plan and the released project. They recomputed the release 1.2 figures in the plan's
+table (1.41 = 2.70 - 1.29 mW, 11.7 % = 6,853 / 58,815, hold +11.5 ps, drop 1.88 / 2.39 %, 97.48 mW) and
+checked the per-part switch of the swap (``VT_SWAP_MARGIN`` by part and grade, the grade timed at 833 ps),
+that the flow's DEF stays out of every hash that the change touches, that the other parts' ECOs and release
+1.5's swap rerun on unchanged inputs, and the shift mode and the TT and FF corners. They held. The faults
+found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The leakage estimate borrowed release 1.5's swap rate of 82 %, which came with a new tree (321 ends
+       under +76 ps against 1,452). The grade keeps its tree and its worst end lies 11.6 ps above the 25 ps
+       margin (16.2 ps there). At 63 to 68 nW per swap, 1.15 mW needs about 60 % swapped; at 45 % the grade
+       would read about 1.17 to 1.22 mW.
+     - medium
+     - Run the swap first on release 1.2's routed database, read its count and leakage, and state the
+       expected figure from that reading before the ECO and sign-off.
+     - run 44: 5,256 of 6,853 SLVT cells swapped (76.7 %), 1.408 to 1.059 mW on the flow's extraction, about
+       1.07 mW stated in the plan before the ECO; the power table by class of the grade's sign-off run
+       (runs 45 and 46)
+   * - F2
+     - The plan added release 1.2's 9.5 ps offset between the flow's extraction and sign-off's to the margin
+       (+30 to +35 ps). After a swap, sign-off's worst is the end with the smallest offset, so about +25 to
+       +30 ps; and the grade's row of ``runs/signoff.csv`` (+46.1 ps) with ``record``'s 16.7 ps would fail
+       any reading under +29.4 ps.
+     - low
+     - Expected setup about +25 to +30 ps; the grade's row renewed from the swapped layout's whole record run
+       before the sign-off and release runs; release 1.2's figures kept in its release record.
+     - run 45 (sign-off's extraction read +23.9 ps before the ECO, the whole record run wrote the row); the
+       grade's sign-off and release runs with ``record`` passing on the renewed row (run 46, release 1.6)
+   * - F3
+     - The grade's ``[frozen]`` compared only ports, pins, pin order and outline with release 1.1's layout; a
+       swap or ECO that moved cells or touched the tree would pass, and only the project's cell count looked,
+       counting Vt swaps as resizes.
+     - medium
+     - ``[frozen]`` against release 1.2's flow DEF, which its manifest pins, keeping ports, pins, pin order,
+       outline, placement, clock tree and logic; goals of no cell moved and of resized cells equal to the
+       swaps plus the ECO's; the cell count lists Vt swaps apart.
+     - runs 45 and 46: ``frozen`` with 0 cells moved and 5,256 resized, all Vt swaps by
+       ``scripts/eco_cells.py``; ``make signoff-1200`` checks the flow's DEF against release 1.2's manifest
+   * - F4
+     - The swap's hold list read the functional constraints with scan enable held at 0 on the flow's
+       extraction, where the ECO frees scan enable and times on sign-off's extraction, which reads hold 1 to
+       3 ps worse. In release 1.2, 314 of the ECO's 476 ends were shift hops, so the list could hold at most
+       162 of them.
+     - low
+     - For this part and grade alone, the hold ends listed with scan enable free and under 15 ps (the ECO's
+       12 ps and 3 ps); release 1.5's swap unchanged.
+     - run 44 (1,562 ends listed); run 45: 471 of the ECO's 475 padded ends were in the list, and the ECO read
+       the same 461 ends under its margin at FF as on release 1.2; release 1.5's swap and ECO DEFs rebuilt to
+       their manifest (run 46)
+   * - F5
+     - Run 39's tree power is at SS on placement estimates with default activity; release 1.5's tree reads
+       4.98 mW there and 6.06 mW in sign-off's TT workload figure, so any tree would seem to beat 5.84 mW.
+     - low
+     - Judge a scratch tree against the target scaled to the same basis, or time it at TT with the
+       workload's activity; read the setup cost against release 1.5's tree on the same estimates.
+     - run 43: release 1.5's tree stage read 5.158 mW on its basis (factor 1.175 to sign-off's figure, so
+       the target is 4.97 mW there); the 48 ps aim read 4.887 mW, about 5.74 mW scaled, and about 1.5 ps
+       less register-to-register setup
+

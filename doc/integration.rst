@@ -241,26 +241,28 @@ report (``scripts/leakage_corner.tcl``, no activity needed). A class row is inte
 leakage of every class is in its own row, and the rows add up to sign-off's total. Hold buffers are the cells
 that hold repair and the ECO inserted; the small delay cells that setup repair also uses count as logic.
 
-================================ ============ ================ ============ ============ ============
-mW                               pollux_pfe   pollux_pfe_1200  compact      compact at   compact at
-                                                               derivative   1.2 GHz,     1.2 GHz,
-                                                                            release 1.4  release 1.5
-================================ ============ ================ ============ ============ ============
-SRAMs, from their Liberty views  29.82        32.54            29.83        32.55        32.55
-SRAMs, configured figures        36.00        39.60            36.00        39.60        39.60
-Flip-flops                       9.10         9.88             9.04         9.88         9.90
-Clock-tree buffers               5.60         6.08             5.35         6.38         6.06
-Clock gates                      0.38         0.41             0.38         0.42         0.45
-Logic                            6.56         7.14             6.68         7.66         7.52
-Hold buffers                     0.38         0.36             0.41         0.48         0.33
-Leakage at TT, every class       1.40         1.47             1.42         1.55         1.42
-Total (sign-off's power check)   89.25        97.48            89.09        98.51        97.83
-Leakage at SS, every class       2.33         2.70             2.42         3.14         2.43
-================================ ============ ================ ============ ============ ============
+================================ ============ ============ ============ ============ ============ ============
+mW                               pollux_pfe   1.2 GHz      1.2 GHz      compact      compact at   compact at
+                                              grade,       grade,       derivative   1.2 GHz,     1.2 GHz,
+                                              release 1.2  release 1.6               release 1.4  release 1.5
+================================ ============ ============ ============ ============ ============ ============
+SRAMs, from their Liberty views  29.82        32.54        32.54        29.83        32.55        32.55
+SRAMs, configured figures        36.00        39.60        39.60        36.00        39.60        39.60
+Flip-flops                       9.10         9.88         9.88         9.04         9.88         9.90
+Clock-tree buffers               5.60         6.08         6.08         5.35         6.38         6.06
+Clock gates                      0.38         0.41         0.41         0.38         0.42         0.45
+Logic                            6.56         7.14         7.11         6.68         7.66         7.52
+Hold buffers                     0.38         0.36         0.36         0.41         0.48         0.33
+Leakage at TT, every class       1.40         1.47         1.41         1.42         1.55         1.42
+Total (sign-off's power check)   89.25        97.48        97.38        89.09        98.51        97.83
+Leakage at SS, every class       2.33         2.70         2.35         2.42         3.14         2.43
+================================ ============ ============ ============ ============ ============ ============
 
-The first four columns are from run 36, the sign-off runs of a clean checkout with the layouts of releases 1.1
-to 1.4. The last is release 1.5's layout of the compact part at 1.2 GHz (run 41; run 42's clean sign-off read
-the same total), whose Vt swap returned 9,456 SLVT cells to LVT. Most of each total is SRAM power that rests on
+The columns of release 1.1 (``pollux_pfe``), release 1.2, the compact derivative and release 1.4 are from run
+36, the sign-off runs of a clean checkout with the layouts of releases 1.1 to 1.4. Release 1.6 of the 1.2 GHz
+grade is run 45's record run, whose Vt swap returned 5,256 SLVT cells to LVT on release 1.2's routed layout
+and so changed only the logic and the leakage. Release 1.5 of the compact part at 1.2 GHz is run 41 (run 42's
+clean sign-off read the same total), whose Vt swap returned 9,456 SLVT cells to LVT. Most of each total is SRAM power that rests on
 placeholder views. The kit's SRAM views are typical only and give every macro about the same power whatever its
 shape and activity (3.11 mW per macro at 1.1 GHz and 3.38 mW at 1.2 GHz, leakage included). Sign-off then adds
 the configured figures that the specification gives for the drop, 4 mW for each 256x128 macro and 2 mW for each
@@ -323,8 +325,9 @@ Least hold margin of a port      18.4 ps               18.4 ps (``scan_in[7]``)
 -------------
 
 ``pollux_pfe_1200`` is the same RTL, outline, pins, pin order, M7 keep-out and M9 supply pins as the 1.1 GHz
-block, laid out again at an 833 ps ``clk_core`` (run 24, commit listed in the README). Swap its views for the
-1.1 GHz block's and keep the block where it is. ``make handoff-1200`` builds them into
+block, laid out again at an 833 ps ``clk_core`` (release 1.2, run 24). Release 1.6 keeps that layout and
+returns 5,256 of its 6,853 SLVT cells to LVT after routing, with the same hold ECO (runs 44 and 45). The
+figures below are release 1.6's. Swap its views for the 1.1 GHz block's and keep the block where it is. ``make handoff-1200`` builds them into
 ``build/grade1200/eco/handoff`` under the same file names, and ``make handoff-readings-1200`` reads them back.
 The pin order file and the pin placement are byte for byte those of release 1.1, and so are the 1,513 pins
 of the abstract; the abstract's exact M7 metal differs, and every kept M7 track is still free (1,024 of the
@@ -345,8 +348,8 @@ Item                                 1.1 GHz block           1.2 GHz grade
 ``clk_core`` mean arrival, fast      178.4 ps                184.7 ps
 ``clk_reg`` mean arrival, slow       82.7 ps                 68.9 ps
 ``clk_reg`` mean arrival, fast       56.1 ps                 45.1 ps
-Power (workload, TT)                 89.2 mW                 97.5 mW
-Static drop, VDD / VSS               1.77 / 2.28 %           1.88 / 2.39 %
+Power (workload, TT)                 89.2 mW                 97.4 mW
+Static drop, VDD / VSS               1.77 / 2.28 %           1.87 / 2.38 %
 ==================================== ======================= =======================
 
 Each interface keeps its share of the core period, rounded up to the next picosecond. The arrivals are read
@@ -371,22 +374,26 @@ The margins against the grade's budgets, read as in *Port budgets*:
 Interface                      Budget     Input margin  Output margin Hold, fast
 ============================== ========== ============= ============= =============
 Fault intake ``flt_``          295 ps     326.4 ps      115.3 ps      24.4 ps
-Receive stream ``rx_``         335 ps     103.2 ps      133.2 ps      18.9 ps
-Replay stream ``rpl_``         335 ps     90.3 ps       107.1 ps      21.1 ps
-Scheduler ``sch_``             377 ps     69.8 ps       112.4 ps      29.2 ps
-Responder ``rsp_``             377 ps     72.7 ps       112.4 ps      32.5 ps
-Event-ring writes ``axi_``     418 ps     117.7 ps      96.6 ps       28.9 ps
-Doorbell ``db_``               418 ps     221.9 ps      103.9 ps      28.5 ps
-Register port ``reg_``         2.0 ns     1614.0 ps     1722.7 ps     21.0 ps
-Scan inputs, chains 0 to 6     416.5 ps   184.8 ps                    26.4 ps
+Receive stream ``rx_``         335 ps     73.6 ps       133.2 ps      18.9 ps
+Replay stream ``rpl_``         335 ps     59.3 ps       89.1 ps       21.1 ps
+Scheduler ``sch_``             377 ps     55.8 ps       112.4 ps      29.2 ps
+Responder ``rsp_``             377 ps     55.2 ps       112.4 ps      34.6 ps
+Event-ring writes ``axi_``     418 ps     117.7 ps      82.4 ps       28.9 ps
+Doorbell ``db_``               418 ps     221.9 ps      95.2 ps       28.5 ps
+Register port ``reg_``         2.0 ns     1613.9 ps     1708.4 ps     21.0 ps
+Scan inputs, chains 0 to 6     416.5 ps   164.4 ps                    26.4 ps
 Scan input, chain 7            2.0 ns     1885.8 ps                   18.3 ps
 ============================== ========== ============= ============= =============
 
-The grade keeps at least +10 ps of hold slack at every corner in both modes (+11.5 ps at FF), from the same
-hold ECO as the 1.1 GHz block, and +46.1 ps of setup slack at SS. Its scan chains have the same lengths
-(seven of 2,309 flops on ``clk_core``, 79 on ``clk_reg``) but another order: use its own
-``pollux_pfe.chains``. SLVT cells make up 11.7 % of its instances against 2.4 % in the 1.1 GHz block, so its
-leakage is higher; the power above includes it. The known limits below hold for the grade as well.
+The swap slowed the paths that had slack, those behind the ports among them, so the input margins of
+``rx_``, ``rpl_``, ``sch_``, ``rsp_`` and the scan inputs and the output margins of ``rpl_``, ``axi_``,
+``db_`` and ``reg_`` are 9 to 31 ps smaller than release 1.2's. Every margin stays above 55 ps, and the
+clock arrivals and hold margins are release 1.2's within 2.1 ps. The grade keeps at least +10 ps of hold slack at
+every corner in both modes (+11.5 ps at FF), from the same hold ECO as the 1.1 GHz block, and +29.0 ps of
+setup slack at SS (release 1.2: +46.1 ps). Its scan chains have the same lengths (seven of 2,309 flops on
+``clk_core``, 79 on ``clk_reg``) but another order: use its own ``pollux_pfe.chains``. SLVT cells make up
+2.7 % of its instances (release 1.2: 11.7 %; the 1.1 GHz block 2.4 %), and the cells' leakage at SS without
+the SRAMs is 1.06 mW (release 1.2: 1.41 mW). The known limits below hold for the grade as well.
 
 Compact derivative
 ------------------

@@ -368,6 +368,24 @@ record run before the sign-off and release runs, and release 1.2's figures stay 
 Release 1.6's manifest (the flow's DEF, the swap's and the ECO's) and views go into ``release/1.6``, the
 grade's manifest check and ``[[rebuilt]]`` entries read them, and ``release/1.2`` stays as released.
 
+Result. The hold ECO on the swapped layout (run 45) padded the same 475 ends with the same 476 buffers as
+release 1.2's, 471 of those ends in the swap's hold list, and sign-off read it as follows:
+
+============================== ============================ ============================ ========
+Figure                         Release 1.2                  Release 1.6 (run 45)         Target
+============================== ============================ ============================ ========
+Cell leakage at SS, no SRAMs   1.41 mW                      1.06 mW                      met
+SLVT share                     11.7 % (6,853)               2.7 % (1,597)                reported
+Flow's final DEF               ``ebc94d83...``              ``ebc94d83...``              met
+Setup at SS                    +46.1 ps                     +29.0 ps                     met
+Hold at FF                     +11.5 ps                     +11.54 ps                    met
+Static drop VDD / VSS          1.88 / 2.39 %                1.87 / 2.38 %                met
+Power, workload at TT          97.48 mW                     97.38 mW                     met
+============================== ============================ ============================ ========
+
+``frozen`` found no change of ports, pins, pin order, outline, clock tree, logic or placement against the
+flow's DEF, with 476 cells added, 5,256 resized (every one a Vt swap) and none moved.
+
 Memories
 --------
 
@@ -744,6 +762,16 @@ Static drop VDD / VSS          2.04 / 2.62 %                2.05 / 2.59 %       
 Power, workload at TT          98.51 mW                     97.83 mW                     met
 ============================== ============================ ============================ ========
 
-The tree's power target stays open at 6.06 mW. Its cause is the clock wire of the part's register placement,
-which the respin keeps, and the other trees that run 39 tried (BUFx8 or BUFx12 at every sink cluster, a 25 um
-diameter) took more power on the same estimates.
+The tree's power target stays open at 6.06 mW. The other trees that run 39 tried (BUFx8 or BUFx12 at every
+sink cluster, a 25 um diameter) took more power on the same estimates, and all of them kept the builder's leaf
+slew aim of 32.6 ps, which it takes from the libraries. The aim, not the clock wire, bounds the figure. Sign-off
+limits the clock-pin slew to 60 ps at TT, about 88 ps at SS where the builder times, and the released sink slew
+setting caps the aim at 48 ps. A 48 ps aim costs a register-to-register path about 1.6 ps at SS (clock-to-output
+up 2.9 ps, setup down 1.3 ps, for SDFHx1). Tried on release 1.5's placement (run 43), it kept the same clock
+wire with 1,764 buffers instead of 2,074 and read about 5.74 mW scaled to sign-off's basis, at about 1.5 ps of
+register-to-register setup on estimates. Its SRAM clock step needs a 70 um reach for the descriptor SRAM. A
+respin with it is a later job.
+
+The SRAM rule by driver distance does not bound the depth of the net that it picks. Release 1.5's SRAMs hang
+as high as the tree's first levels, 34 to 160 ps ahead of their neighbours, where one buffer stage was meant.
+Sign-off passes, and the release keeps it as it stands.

@@ -133,7 +133,8 @@ sinks) and took BUFx4 off this part's buffer list; the same placement then gives
 2,058 buffers. The rest of the gap to the compact derivative is clock wire (79,536 against 73,642 um), which
 follows the part's register placement that the respin keeps. Three other trees tried on that placement (BUFx8
 or BUFx12 at every sink cluster, a 25 um cluster diameter) took more power on the same estimates, so the
-target stays open with the best figure, 6.06 mW.
+target stays open with the best figure, 6.06 mW. Run 43 later showed that the wire is not the bound: a 48 ps
+leaf slew aim kept the same wire with 310 fewer buffers, about 5.74 mW scaled to TT.
 
 The run's notes: the ``rtl`` check leaves 943 register next states and 15 SRAM inputs, 958 of 51,048 compare
 points, to 64 random runs of 20,000 cycles (no difference); the deck ran on 80 of the die's 400 windows; the

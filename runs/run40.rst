@@ -34,11 +34,17 @@ tree (``clknet_1_0_0``) is clocked far ahead. The SRAM's inputs pay that in setu
 
 The same report on the released parts' tree databases reads one SRAM of the 1.2 GHz grade (release 1.2,
 ``u_hold.u_pair3.u_low.u_macro``) 3.4 ps later than the leaf of its neighbours on estimates; the released
-parts keep their rule, and the report only lists such an SRAM there. Seen failing once on a bad input
-(``tests/cases/sram_late_clock.tcl`` moved ``clkbuf_sram_0`` onto the output of its neighbours' leaf)::
+parts keep their rule, and the report only lists such an SRAM there. Seen failing once on a bad input:
+``tests/cases/sram_late_clock.tcl`` moved ``clkbuf_sram_0`` onto the output of its neighbours' leaf in a copy
+of the tree stage's database, which was put into a build folder of its own (``build/tree_case``) with the
+part's stamps, and the project's own target then stopped with exit 2 (``make PART=compact SPEED_GRADE=1200
+GRADE_BUILD=build/tree_case tree``)::
 
    Tree: u_desc.u_ram.u_macro clocked at 388.8 ps, -48.9 ps ahead of clkbuf_leaf_283_clk_core (20 registers at 339.9 ps)
-   Error: report_tree.tcl, 177 1 SRAM clocked no earlier than the leaf of the registers around it; see /tmp/treerep/late.tree.txt
+   Error: report_tree.tcl, 177 1 SRAM clocked no earlier than the leaf of the registers around it; see build/tree_case/flow/cts.tree.txt
+
+A first quotation of this failure in this record gave the path of a scratch folder outside the checkout; the
+lines above are the target's own, from the working build of release 1.6.
 
 Routing
 -------
