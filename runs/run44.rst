@@ -31,13 +31,13 @@ Swap
 
 The swap itself took 89 s, and fill, extraction and the GDS ran again after it as in the flow.
 
-============================== ============== ==============
+============================== =============== ==============
 Flow's extraction              Before the swap After the swap
-============================== ============== ==============
-Setup WNS at SS                +36.6 ps       +25.4 ps
-Cells' leakage at SS, no SRAMs 1.408 mW       1.059 mW
-SLVT cells                     6,853 (11.7 %) 1,597 (2.7 %)
-============================== ============== ==============
+============================== =============== ==============
+Setup WNS at SS                +36.6 ps        +25.4 ps
+Cells' leakage at SS, no SRAMs 1.408 mW        1.059 mW
+SLVT cells                     6,853 (11.7 %)  1,597 (2.7 %)
+============================== =============== ==============
 
 The swap returned 76.7 % of the SLVT cells to LVT, between the 60 % that the 1.15 mW target needs and release
 1.5's 82 %. The saving is 66 nW per swap at SS, within the 63 to 68 nW that the plan took. The cells' leakage
