@@ -58,6 +58,10 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 43  2026-12-25 9b06d27 tree step only, c-1200  -        -          -         not run (tree step only)    -      -
 44  2026-12-25 b653a03 swap, grade             +25.4    0          +4.3      0 (88 edges over adj.)      0      24,447
 45  2026-12-25 2eec07b ECO and record, grade   +29.0    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
+46  2026-12-25 2eec07b clean sign-off          +50.6    0          +11.9     0 (2,096 edges over adj.)   0 (0)  24,483
+46  2026-12-25 2eec07b clean sign-off, grade   +29.0    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
+46  2026-12-25 2eec07b clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
+46  2026-12-25 2eec07b clean sign-off, c-1200  +28.9    0          +11.8     0 (1,687 edges over adj.)   0 (0)  24,622
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -72,7 +76,7 @@ run 22 (the grade's first layout), run 23 (release 1.1 rebuilt against its manif
 from a clean checkout, release 1.2), run 25 (the compact derivative's first floorplan), run 26 (its second,
 judged at global routing), run 27 (release 1.1 rebuilt with its feed points in its own file), run 28 (the
 grade rebuilt against release 1.2's manifest), run 29 (the derivative from a clean checkout, release 1.3) and
-run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles), run 37 (three DRC samples of each part) run 38 (the four parts rebuilt after the tree builder's options moved), run 39 (why the compact part's tree at 1.2 GHz had ten-sink leaves), run 40 (its first routed trial with the new tree), run 41 (the Vt swap, the hold ECO and the record run on it), run 42 (the four parts rebuilt with release 1.5), run 43 (a leaf slew aim for that part's tree), run 44 (the first Vt swap on the 1.2 GHz grade's routed layout) and run 45 (the grade's hold ECO after the swap and its record run). Run 2's area and run 1's are those after placement, since
+run 30 (the same in one go, with release 1.3's manifest), runs 31 to 35 (the compact derivative at 1.2 GHz), run 36 (the four released parts rebuilt after the file titles), run 37 (three DRC samples of each part) run 38 (the four parts rebuilt after the tree builder's options moved), run 39 (why the compact part's tree at 1.2 GHz had ten-sink leaves), run 40 (its first routed trial with the new tree), run 41 (the Vt swap, the hold ECO and the record run on it), run 42 (the four parts rebuilt with release 1.5), run 43 (a leaf slew aim for that part's tree), run 44 (the first Vt swap on the 1.2 GHz grade's routed layout), run 45 (the grade's hold ECO after the swap and its record run) and run 46 (the four parts rebuilt with release 1.6). Run 2's area and run 1's are those after placement, since
 the tree step reports none. From run 11 on, the area is the final report's design area (cells and
 SRAMs, without fill), and the overflow is that at the end of global routing.
 
@@ -131,6 +135,7 @@ Runs 43 to 46 concern release 1.6. Run 43 ran the compact part's tree stage at 1
 aim, in scratch copies, and built nothing else. Run 44 is the swap stage on release 1.2's routed layout of the
 1.2 GHz grade; its slacks are the flow's extraction before the hold ECO (setup at SS, hold at FF), its area the
 swap's final report's. Run 45 is the same layout after the ECO; its slacks are its record run's, its area the
-ECO's final report's. ``layout_1200_release16_vt.png`` shows release 1.6's cells by Vt, the swapped cells
+ECO's final report's. Run 46 rebuilt all four parts from a clean checkout and signed each off; every row repeats
+its part's released figures. ``layout_1200_release16_vt.png`` shows release 1.6's cells by Vt, the swapped cells
 apart; its floorplan and routing pictures are release 1.2's, ``layout_1200.png`` and
 ``layout_1200_routed.png``, byte for byte.

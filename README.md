@@ -41,7 +41,7 @@ allows; it is neither padded nor cut ([runs/sizing.rst](runs/sizing.rst)).
 | Part | Clock | Die, um | Setup, SS | Hold, FF | Drop VDD / VSS | SLVT | Power | Release |
 |---|---|---|---|---|---|---|---|---|
 | `pollux_pfe` | 909 ps | 172.922 x 274.275 | +50.6 ps | +11.9 ps | 1.77 / 2.28 % | 2.4 % | 89.2 mW | [1.1](runs/release-1.1.rst), run 20 |
-| `pollux_pfe_1200` | 833 ps | 172.922 x 274.275 | +46.1 ps | +11.5 ps | 1.88 / 2.39 % | 11.7 % | 97.5 mW | [1.2](runs/release-1.2.rst), run 22 |
+| `pollux_pfe_1200` | 833 ps | 172.922 x 274.275 | +29.0 ps | +11.5 ps | 1.87 / 2.38 % | 2.7 % | 97.4 mW | [1.6](runs/release-1.6.rst), run 45 |
 | `pollux_pfe_compact` | 909 ps | 154.66 x 244.84 | +42.0 ps | +11.5 ps | 1.59 / 2.51 % | 5.2 % | 89.1 mW | [1.3](runs/release-1.3.rst), run 25 |
 | `pollux_pfe_compact_1200` | 833 ps | 154.66 x 244.84 | +28.9 ps | +11.76 ps | 2.05 / 2.59 % | 3.3 % | 97.8 mW | [1.5](runs/release-1.5.rst), run 41 |
 
@@ -49,11 +49,13 @@ Each figure is from the sign-off report of the run named, and `runs/signoff.csv`
 Every part's release run gave SIGNOFF PASS with every release bar, and each release record has the part's
 targets, what changed and what closed. Release 1.5 replaced release 1.4's layout of the compact part at
 1.2 GHz with a new clock tree and a Vt swap after routing: port-register skew 17.9 ps (was 31.0), cells'
-leakage at SS 1.14 mW (was 1.85), the same pins and pin order. Release 1.4's layout is rebuilt from commit
-1be3904 (`make signoff-compact-1200` there). Run 42 rebuilt all four layouts from a clean checkout of 2e5f453
-to their manifests (`release/*/layout.sha256`) and signed each off with the figures above
-([runs/run42.rst](runs/run42.rst)); release 1.5's figures are run 41's layout (commit 23bf630), the same
-DEFs. The integration notes give power by cell class ([doc/integration.rst](doc/integration.rst), *Power*);
+leakage at SS 1.14 mW (was 1.85), the same pins and pin order. Release 1.6 gave the 1.2 GHz grade the same
+Vt swap as an ECO on release 1.2's routed layout, which it keeps: cells' leakage at SS 1.06 mW (was 1.41),
+SLVT 2.7 % (was 11.7 %), setup +29.0 ps (was +46.1). Release 1.4's layout is rebuilt from commit 1be3904 and
+release 1.2's from commit 9b06d27 (`make signoff-compact-1200` and `make signoff-1200` there). Run 46 rebuilt
+all four layouts from a clean checkout of 2eec07b to their manifests (`release/*/layout.sha256`) and signed
+each off with the figures above ([runs/run46.rst](runs/run46.rst)); release 1.5's figures are run 41's layout
+(commit 23bf630) and release 1.6's run 45's (commit 2eec07b), the same DEFs. The integration notes give power by cell class ([doc/integration.rst](doc/integration.rst), *Power*);
 most of it is SRAM power that rests on placeholder views.
 
 ## Building
@@ -74,11 +76,12 @@ the `signoff` command, which is the project's sign-off. `build/` is scratch; lin
 | `PART=compact`, `SPEED_GRADE=1200` | Any other target (`synth`, `place`, `tree`, `grt`, `swap`, `eco`, `equiv`, ...) for one part; any other pair stops |
 | `make model` | The Murphi models of the protocol (outside CI; needs `rumur`) |
 
-From a clean checkout the four layouts take 15 minutes side by side, four threads each (run 42). CI
+From a clean checkout the four layouts, with both Vt swaps and every ECO, take 31 minutes side by side, four
+threads each (run 46). CI
 (`.ci/run`) runs `make test`, `make test-1200`, the flow of three parts through placement with early sign-off
 and the project's checks, and the equivalence of the 1.1 GHz block's placed netlist with the RTL
-(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of e20666f in 13 minutes 22 seconds,
-beside a sign-off run.
+(`make ci-flow ci-compact ci-compact-1200`); it passed on a clean clone of e981c8d in 21 minutes 15 seconds,
+beside a sign-off run; the later commits change documents only.
 
 The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 [the integration notes](doc/integration.rst), [verification](doc/verification.rst),
@@ -88,16 +91,19 @@ The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 ## Open
 
 - The compact part at 1.2 GHz misses one target of its respin: its clock-tree buffers take 6.06 mW at TT
-  against 5.84 mW (release 1.4: 6.38). The rest is clock wire that follows its register placement, which the
-  respin keeps; three other trees were worse ([runs/run39.rst](runs/run39.rst), [run 41](runs/run41.rst)).
+  against 5.84 mW (release 1.4: 6.38). The tree builder's leaf slew aim bounds it, not the clock wire: a 48 ps
+  aim, derived from sign-off's 60 ps clock-pin limit, read about 5.74 mW on the same placement, an estimate
+  ([runs/run43.rst](runs/run43.rst)). A respin with it, which also needs a longer reach for the SRAM clock
+  step, is not done.
 - The derivatives' rows run over the plan's budget of about 55 %: channel 2 of the compact derivative at
   60.0 %, channels 1 to 3 of the compact part at 1.2 GHz at 56.2 to 56.8 % (runs 25 and 32).
-- SLVT shares of the other three parts are readings (up to 11.7 %): only the compact part at 1.2 GHz has the
-  Vt swap after routing.
+- SLVT shares of the 1.1 GHz block (2.4 %) and the compact derivative (5.2 %) are readings: only the two
+  1.2 GHz parts have the Vt swap after routing.
 - The SRAM clock step of releases 1.1 to 1.3 takes the net above the nearest leaf's parent wherever its
   driver stands, and those parts keep it so that their layouts rebuild. On the tree's estimates one SRAM of
   the 1.2 GHz grade is clocked 3.4 ps after the registers around it (`make tree`); its sign-off passes. The
-  compact part at 1.2 GHz clocks its SRAMs 34 to 160 ps ahead of their neighbours under the new rule.
+  compact part at 1.2 GHz clocks its SRAMs 34 to 160 ps ahead of their neighbours under the new rule, which
+  does not bound the depth of the net that it picks.
 - Hold margins are readings of each layout on sign-off's extraction, not bounds (thinnest +11.5 ps).
 - SRAM figures are estimates: typical-only views, empty cells in the GDS, and sign-off adds the configured
   SRAM power on top of the views' own, so power and drop carry more SRAM power than the specification's figures.
