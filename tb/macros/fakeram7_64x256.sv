@@ -11,14 +11,16 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
 
-  // A write replaces the word and leaves the read port unchanged.
+  // Read port as the macro gives it: every enabled cycle reads, so a write returns the old word,
+  // and a cycle without ce_in leaves no valid output. Random words stand in for that output.
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
-      end else begin
-        rd_out <= memory[addr_in];
       end
+    end else begin
+      rd_out <= 256'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
     end
   end
 
