@@ -55,6 +55,7 @@ module pfe_desc_queue
   // writer
   writer_state_t        writer_state;
   logic                 fetch;
+  logic                 fetch_q;
   logic                 address_pending;
   logic                 data_pending;
   logic                 address_done;
@@ -178,15 +179,25 @@ module pfe_desc_queue
     end
   end
 
-  // Register the descriptor fields
-  // Only the writer reads this memory, and a write leaves the read output alone, so the
-  // output holds the fetched descriptor until the next fetch and can be loaded every cycle.
+  // Register the descriptor fields in the cycle after the read
+  // The macro's output is valid only in that cycle: a write returns the old word and an idle
+  // cycle leaves it undefined. The fields then hold until the write's transfer.
   assign read_descriptor = descriptor_t'(ram_read_data);
 
   always_ff @(posedge clk) begin
-    data_gen <= read_descriptor.gen;
-    data_index <= read_descriptor.index;
-    data_fields <= read_descriptor.fields;
+    if (reset) begin
+      fetch_q <= 1'b0;
+    end else begin
+      fetch_q <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_q) begin
+      data_gen <= read_descriptor.gen;
+      data_index <= read_descriptor.index;
+      data_fields <= read_descriptor.fields;
+    end
   end
 
   always_comb begin

@@ -64,6 +64,7 @@ module pfe_qp_state
   logic        ram_enable;
   logic [7:0]  ram_address;
   logic [63:0] ram_read_data;
+  logic        walk_read_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -119,18 +120,28 @@ module pfe_qp_state
     .read_data  (ram_read_data)
   );
 
-  // Register the read word
-  // Only the walk reads this memory, and a write leaves the read output alone, so the
-  // register can load every cycle and still hold the last word read.
+  // Register the read word in the cycle after the walk's read
+  // The macro's output is valid only in that cycle: a join's write returns the old word and an
+  // idle cycle leaves it undefined, while the word must hold until the request is loaded.
   assign read_word = qp_word_t'(ram_read_data);
 
   always_ff @(posedge clk) begin
-    walk_next <= read_word.next;
-    walk_next_valid <= read_word.next_valid;
-    walk_dir <= read_word.dir;
-    walk_psn <= read_word.psn;
-    walk_index <= read_word.index;
-    walk_gen <= read_word.gen;
+    if (reset) begin
+      walk_read_q <= 1'b0;
+    end else begin
+      walk_read_q <= walk_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_read_q) begin
+      walk_next <= read_word.next;
+      walk_next_valid <= read_word.next_valid;
+      walk_dir <= read_word.dir;
+      walk_psn <= read_word.psn;
+      walk_index <= read_word.index;
+      walk_gen <= read_word.gen;
+    end
   end
 
   // Keep the slot's new epoch from its read
