@@ -56,6 +56,7 @@ module pfe_desc_queue
   writer_state_t        writer_state;
   logic                 fetch;
   logic                 fetch_q;
+  logic                 retry;
   logic                 address_pending;
   logic                 data_pending;
   logic                 address_done;
@@ -128,6 +129,7 @@ module pfe_desc_queue
   assign address_done = axi_awvalid & axi_awready;
   assign data_done = axi_wvalid & axi_wready;
   assign response = axi_bvalid & axi_bready;
+  assign retry = response & (axi_bresp != 2'b00);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,8 +161,12 @@ module pfe_desc_queue
             writer_state <= WRITER_RESPONSE;
           end
         end
+        // Send the same write again after an error response, so that no fault is lost
         WRITER_RESPONSE: begin
-          if (response) begin
+          if (retry) begin
+            bready_q <= 1'b0;
+            writer_state <= WRITER_FETCH;
+          end else if (response) begin
             bready_q <= 1'b0;
             writer_state <= WRITER_IDLE;
           end
@@ -181,7 +187,7 @@ module pfe_desc_queue
 
   // Register the descriptor fields in the cycle after the read
   // The macro's output is valid only in that cycle: a write returns the old word and an idle
-  // cycle leaves it undefined. The fields then hold until the write's transfer.
+  // cycle leaves it undefined. The fields then hold through every retry.
   assign read_descriptor = descriptor_t'(ram_read_data);
 
   always_ff @(posedge clk) begin
@@ -208,7 +214,7 @@ module pfe_desc_queue
     write_descriptor.fields = data_fields;
   end
 
-  // Count responses
+  // Count OKAY responses
   // The response comes late from the port, so it is registered and added at the next edge.
   // The count seen in a cycle includes it, because the writer may fetch in the next cycle.
   always_ff @(posedge clk) begin
@@ -216,13 +222,13 @@ module pfe_desc_queue
       response_q <= 1'b0;
       producer_q <= '0;
     end else begin
-      response_q <= response;
+      response_q <= response & ~retry;
       producer_q <= producer_q + 32'(response_q);
     end
   end
 
   assign producer_now = producer_q + 32'(response_q);
-  assign axi_error_event = response & (axi_bresp != 2'b00);
+  assign axi_error_event = retry;
   assign producer = producer_now;
 
   // Take a credit at the fetch and add returned credits, saturating
