@@ -32,15 +32,17 @@ export PFE_PART := $(PART)
 
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/elab.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include model/model.mk
 
-.PHONY: help test test-1200 ci signoff clean
+.PHONY: help test test-1200 reset-cone ci signoff clean
 
 help:
 	@echo "make test      sign-off of the lock, design, testbench, coverage and mutants (the CI test command)"
 	@echo "make bench     every testbench run in the simulator"
+	@echo "make reset-cone no register kept through a core reset takes logic from its asynchronous assertion"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     floorplan, power grid and placement"
@@ -49,7 +51,7 @@ help:
 	@echo "make swap      the 1.2 GHz grade and the compact part at 1.2 GHz: SLVT cells to LVT on the routed database,"
 	@echo "               ahead of the hold ECO"
 	@echo "make ci        everything that CI runs"
-	@echo "make signoff   release 1.0's flow to GDS, the hold ECO on it and the full sign-off run of the ECO layout"
+	@echo "make signoff   the flow to GDS, the hold ECO on it and the full sign-off run of the ECO layout"
 	@echo "make record    the layout's figures into runs/signoff.csv (after a passing sign-off run)"
 	@echo "make eco-report what the ECO changed, and the hold ends under the margin by path class"
 	@echo "make power-classes power by cell class at TT from the last full sign-off run, and leakage at SS"
@@ -72,8 +74,17 @@ test:
 test-1200:
 	signoff run signoff/pollux_pfe_1200.toml --only design,bench -j 4 --out build/grade1200/signoff/test
 
+# No register that a core reset leaves as it is may take logic from the core reset's asynchronous assertion
+RESET_SYNCHRONIZERS := u_core_reset.stages u_reg_reset.stages u_reg_reset_local.sync_out u_reg_reset_to_core.sync_out \
+                       u_core_reset_to_handshake.sync_out
+reset-cone: $(SIM_CELLS)
+	$(call rtl_elab,$(GRADE_BUILD)/reset_cone/flat.sv)
+	$(PYTHON) scripts/check_reset_cone.py --flat $(GRADE_BUILD)/reset_cone/flat.sv --top $(DESIGN_TOP) \
+	  --macros $(SIM_MACROS) --resets $(RESET_SYNCHRONIZERS) --takers u_core_reset_to_handshake \
+	  --work $(GRADE_BUILD)/reset_cone
+
 # what CI runs after the test command
-ci: test test-1200 ci-flow ci-compact
+ci: test test-1200 reset-cone ci-flow ci-compact
 
 clean:
 	rm -rf build/*

@@ -5,7 +5,7 @@ module pfe_reg_block
 (
   input  logic                        clk,
   input  logic                        reset,
-  input  logic                        run,
+  input  logic                        handshake_run,
   input  logic                        handshake_reset,
 
   // handshake with the register port
@@ -72,10 +72,12 @@ module pfe_reg_block
 
   // Detect a request and perform it in the next cycle
   // Detection and the access itself wait while the core is in reset, so an access in flight
-  // is performed once the core runs again rather than answered unperformed.
+  // is performed once the core runs again rather than answered unperformed. They take the core
+  // reset from a synchronizer of their own, because its asynchronous assertion would reach these
+  // registers at different times and could perform an access twice or never.
   // A register reset that reaches this half drops a pending access, so the access must not be
   // performed in the cycle the reset arrives either.
-  assign perform = perform_pending & run & ~handshake_reset;
+  assign perform = perform_pending & handshake_run & ~handshake_reset;
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
@@ -84,7 +86,7 @@ module pfe_reg_block
       acknowledge_q <= 1'b0;
       read_data_q <= '0;
     end else begin
-      if (run & ~perform_pending & (request_sync != request_seen)) begin
+      if (handshake_run & ~perform_pending & (request_sync != request_seen)) begin
         request_seen <= request_sync;
         perform_pending <= 1'b1;
       end

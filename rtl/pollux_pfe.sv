@@ -90,6 +90,8 @@ module pollux_pfe #(
   logic reg_to_core_sync;
   logic reg_handshake_reset;
   logic core_handshake_reset;
+  logic core_to_handshake_sync;
+  logic core_handshake_run;
 
   // fault intake to descriptor queue and QP state
   logic                               desc_write;
@@ -237,6 +239,18 @@ module pollux_pfe #(
 
   assign reg_handshake_reset = scan_mode ? ~rst_reg_n : ~reg_local_sync;
   assign core_handshake_reset = scan_mode ? ~rst_reg_n : ~reg_to_core_sync;
+
+  // Stop the core half of the handshake on a copy of the core reset that a plain synchronizer
+  // asserts and releases. core_run itself asserts asynchronously and only gates the outputs. The
+  // copy follows core_run rather than the port, so the handshake never runs before the core.
+  pfe_sync u_core_reset_to_handshake (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .async_in (core_run),
+    .sync_out (core_to_handshake_sync)
+  );
+
+  assign core_handshake_run = scan_mode ? rst_core_n : core_to_handshake_sync;
 
   // Fault intake and table
   pfe_fault_table #(.FT_ENTRIES(FT_ENTRIES)) u_fault (
@@ -506,7 +520,7 @@ module pollux_pfe #(
   pfe_reg_block u_regs (
     .clk                (clk_core),
     .reset              (core_reset),
-    .run                (core_run),
+    .handshake_run      (core_handshake_run),
     .handshake_reset    (core_handshake_reset),
     .request_toggle     (request_toggle),
     .request_write      (request_write),

@@ -85,7 +85,7 @@ reason = "scan flops replace the plain ones after the floorplan, are stitched by
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's reset synchronizer"
+reason = "asserted asynchronously and released through each domain's reset synchronizer; the register handshake takes rst_reg_n through plain two-stage synchronizers in both clocks, and the core reset through a plain two-stage synchronizer of its synchronizer's output in clk_core, which asserts and releases it in step with the clock"
 
 [[crossing]]
 scheme = "synchroniser"
