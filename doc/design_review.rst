@@ -574,3 +574,86 @@ found:
        the target is 4.97 mW there); the 48 ps aim read 4.887 mW, about 5.74 mW scaled, and about 1.5 ps
        less register-to-register setup
 
+
+Review of the release 2 repairs
+-------------------------------
+
+Release 2 repairs three faults of the RTL that every earlier part shared: a descriptor write answered with an
+error lost its fault, two read paths loaded SRAM read data in cycles without a read, and the core reset's
+asynchronous assertion reached the registers of the register handshake. The changed sections of the plan and
+the interface were reviewed by a reader who had the requirements, the plan and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A retry that took its address anew from the ring registers, while the driver moves the ring with two
+       writes (``RING_BASE_LO``, then ``RING_BASE_HI``), goes to a torn base; an OKAY there loses the fault.
+     - high
+     - A retry keeps the address and descriptor of its first write (interface, *Event writer* and *Where
+       requests meet*).
+     - ``bad_response`` (ring base written between a failed write and its retry)
+   * - G2
+     - A ring that answers every write with DECERR takes a retry every three cycles until a core reset.
+     - low
+     - None: a retry limit or a back-off would drop or delay the fault that the retry keeps. ``AXI_ERRORS``
+       shows the failure, and a core reset ends it.
+     - ``bad_response`` (errors in a row)
+   * - G3
+     - A write answered with SLVERR may still have reached memory. A driver that takes descriptors by their
+       valid bit takes it, and again after the retry, and returns a credit too many.
+     - medium
+     - The interface tells the driver to take descriptors only up to ``PRODUCER``.
+     - the testbench's host takes a descriptor only at its OKAY response
+   * - G4
+     - The retry's address and the ring-base row of *Where requests meet* could be read two ways, and EXOKAY
+       is neither SLVERR nor DECERR.
+     - low
+     - The row states that a retry keeps its address; any response but OKAY is retried.
+     - ``bad_response``
+   * - G5
+     - A core reset after the address transfer and before the data transfer drops ``axi_wvalid`` before its
+       transfer, so a slave that runs on pairs the address with the next write's data.
+     - low
+     - The integration notes make ``rst_core_n`` the reset of the ``axi_`` interface and its slave.
+     - integration notes, *Resets*
+   * - G6
+     - The plan's sentence on the macros' read port could be read as acting in the cycle of the read.
+     - low
+     - The plan states the output of the cycle after a read, a write and an idle cycle.
+     - SRAM models of the testbench
+   * - G7
+     - A handshake copy of the core reset taken from ``rst_core_n`` and released near an edge can run one
+       cycle before the core leaves reset, so a pending write is performed while the core still clears it.
+     - high
+     - The copy is taken from the core reset synchronizer's output; the handshake runs from the core's third
+       cycle out of reset.
+     - ``make reset-cone``; ``reset_phase`` and ``reset_access``
+   * - G8
+     - The edges at which the handshake still acts after ``rst_core_n`` falls were left open.
+     - low
+     - The interface names them, with one edge more or less where the fall is close to an edge.
+     - ``reset_access``
+   * - G9
+     - A read of ``STATUS`` during a core reset returns the free counts, while the register table gave every
+       reset value as zero.
+     - low
+     - The table gives ``STATUS`` after reset (``N`` free entries, 128 free cells).
+     - ``reset_access``
+   * - G10
+     - Whether a register reset clears the core half of the handshake while the core is in reset was open.
+     - low
+     - The interface states that it does, whatever the core reset does.
+     - ``reset_phase`` (both resets)
+   * - G11
+     - The plan said every other flip-flop is reset from the reset synchronizer, which the handshake's plain
+       synchronizers contradict.
+     - low
+     - The plan and the interface were reworded.
+     - review of the text

@@ -108,7 +108,8 @@ Reset               Minimum length          Release
 Both resets are active low and assert asynchronously. The ready and valid outputs of the core fall as soon
 as ``rst_core_n`` falls. No order of release is required, and neither release needs to be aligned to a
 clock edge. At power-up, assert both and hold them for the longer of the two lengths. ``rst_core_n`` does
-not reset the register port, so an access that waits through a core reset is performed afterwards. Drop
+not reset the register port, so an access in flight when it falls is performed once, before the reset
+reaches the handshake or after the core leaves reset (*Pollux-PFE interface*, *Resets*). Drop
 ``reg_req`` while ``rst_reg_n`` is low, or the request is taken again after the reset. A core reset ends
 every diversion: the receive pipeline must restart every slot's epoch at zero, and must send nothing after
 the reset that it made before it (no record, packet or marker, and no marker still owed).

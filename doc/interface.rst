@@ -201,21 +201,21 @@ Registers
 The registers live in the ``clk_core`` domain. Addresses not listed read as zero and ignore writes.
 
 ======== ================= ====== ===============================================================
-Address  Name              Access Description (reset value 0 throughout)
+Address  Name              Access Description (reset value 0 but for ``STATUS``)
 ======== ================= ====== ===============================================================
 0x00     ``RING_BASE_LO``  RW     Ring base address, bits 31:0. Bits 4:0 are read as zero.
 0x04     ``RING_BASE_HI``  RW     Ring base address, bits 63:32.
 0x08     ``RING_SIZE``     RW     Bits 4:0: log2 of the ring's entries (0 to 16; larger values act as 16).
 0x0C     ``CREDIT``        RW     Read: ring credits. Write: adds ``wdata[15:0]`` to the credits, which saturate at 65,535.
-0x10     ``PRODUCER``      RO     Descriptors written and responded to, modulo 2^32.
-0x14     ``STATUS``        RO     Bits 5:0 free fault entries, bits 15:8 free cells, bits 22:16 queued descriptors.
+0x10     ``PRODUCER``      RO     Descriptors written with an OKAY response, modulo 2^32.
+0x14     ``STATUS``        RO     Bits 5:0 free fault entries, bits 15:8 free cells, bits 22:16 queued descriptors (``N`` and 128 free after reset).
 0x18     ``FAULTS``        RO     Entries allocated.
 0x1C     ``COALESCED``     RO     Records that hit an open entry.
 0x20     ``STALE_ACKS``    RO     Doorbells that named no open entry of that generation.
 0x24     ``JOINS_SKIPPED`` RO     Joins that did nothing: the slot was already on a fault's list, or the record was late.
 0x28     ``RESUMED``       RO     Resume requests sent on ``sch_`` and ``rsp_``.
 0x2C     ``REPLAYED``      RO     Packets replayed (counted at the transfer of the last beat).
-0x30     ``AXI_ERRORS``    RO     Write responses other than OKAY.
+0x30     ``AXI_ERRORS``    RO     Write responses other than OKAY. The writer sends each such descriptor again.
 0x34     ``STRAY_MARKERS`` RO     End-of-diversion markers that ended no hold: for a free slot, or of another epoch.
 ======== ================= ====== ===============================================================
 
@@ -350,9 +350,17 @@ Event writer
 The writer has one write outstanding at a time. When it is idle, a descriptor is queued, the credits are
 not zero and F2 does not write the queue in that cycle, it reads the oldest descriptor and takes one
 credit. Two cycles later ``axi_awvalid`` and ``axi_wvalid`` rise together, with the address of descriptor
-``PRODUCER``. Each stays high until its own transfer. ``axi_bready`` is high from the cycle after both
-transfers until the response. At the response ``PRODUCER`` increments (and ``AXI_ERRORS`` if ``bresp`` is
-not OKAY), and the writer is idle in the next cycle.
+``PRODUCER`` and the descriptor read. Each stays high, with its address or data unchanged, until its own
+transfer. ``axi_bready`` is high from the cycle after both transfers until the response. At an OKAY
+response ``PRODUCER`` increments, and the writer is idle in the next cycle.
+
+Any other response (EXOKAY, SLVERR or DECERR) counts in ``AXI_ERRORS``, and the writer sends the same write
+again, with the same address and descriptor and without taking a credit: ``axi_awvalid`` and
+``axi_wvalid`` rise together two cycles after the response. The writer retries until a write gets OKAY,
+however many responses fail, and later descriptors wait in the queue meanwhile. Every fault therefore
+reaches the ring, and you can mend the mapping of a ring page that fails without a core reset. A write that
+failed may still have reached memory, so take descriptors from the ring only up to ``PRODUCER``, never by
+their valid bit alone, to avoid taking one twice.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -385,7 +393,7 @@ A doorbell repeated, or for a reused entry                Stale: counted, no eff
 Two doorbells for one entry in consecutive cycles         The first closes it; the second is stale.
 A receive write and a replay read on one memory pair      The write wins; the read waits.
 A descriptor write and the writer's read in one cycle     The write wins; the read waits a cycle.
-A register write to the ring base during a write          It applies to descriptors issued afterwards.
+A register write to the ring base during a write          It applies to descriptors issued afterwards. A retry keeps the address of its first write.
 Resume requests of several entries                        One walk at a time, lowest closed entry first.
 Eligible slots for replay                                 Round-robin by packet.
 ========================================================= ==============================================================
@@ -393,7 +401,7 @@ Eligible slots for replay                                 Round-robin by packet.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock.
+Each reset may be asserted at any time and is released through a two-stage synchronizer in its own clock.
 While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_req``, ``rpl_tvalid``,
 ``sch_valid``, ``rsp_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, from the moment
 ``rst_core_n`` falls, and the data outputs are zero. The core leaves reset two ``clk_core`` edges after
@@ -402,8 +410,8 @@ While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_re
 =================== ======================= =================================================================
 Reset               Minimum length          Effect
 =================== ======================= =================================================================
-``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register, counter and slot epoch to zero, and ends every diversion (see *Diversions and epochs*). The register port is not reset: a request waits undetected while the core is in reset, is detected in the core's first cycle out of reset and performed in the next, and ``reg_ack`` is not affected.
-``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
+``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register, counter and slot epoch to zero, and ends every diversion (see *Diversions and epochs*). The register port is not reset, and ``reg_ack`` is not affected. The core half of its handshake stops on a copy of the core reset taken through a plain two-stage synchronizer in ``clk_core``: it still acts at the edges that end the cycle in which ``rst_core_n`` falls and the cycle after it (one edge more or less where the fall is close to an edge), and runs again from the core's third cycle out of reset. An access performed at those edges is acknowledged, its write is lost to the reset, and its read returns the value of its cycle. An access detected and not yet performed when the handshake stops is performed in the core's third cycle out of reset. A request that comes later waits undetected, is detected in the core's third cycle out of reset and performed in the fourth. Every access is performed once and acknowledged once.
+``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake, whether or not the core is in reset. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
 both                the longer of the two   Everything above.
 =================== ======================= =================================================================
 

@@ -99,7 +99,8 @@ are flip-flops in the rx intake.
 
 The walk takes the lowest closed entry once no join for it is in F2 or F3, so every join that hit the
 entry before it closed is on the list when the head is read. Per slot it spends one cycle reading, one
-with the data on the SRAM output (registered at its end), and one or more loading the resume request.
+with the data on the SRAM output (registered at its end, in that cycle only), and one or more loading the
+resume request, while the registered word holds.
 It marks the slot resumed when it issues the read. It frees the entry at the load of the last request.
 Because the walk only sets resumed flags and hands requests to ``sch_`` and ``rsp_``, an entry's release
 never depends on replay progress (second review, case 6).
@@ -181,15 +182,25 @@ Event writer
 
 The queue is a FIFO with read and write pointers over the 64x256 SRAM. F2's writes take the port; the
 writer reads in a cycle without a write, registers the SRAM output into the ``axi_wdata`` register at the
-edge after the read data appears, and raises both valids there. One write is outstanding at a time, which
-is ample: a new fault needs one descriptor, and the table holds at most ``N`` faults.
+edge after the read data appears, and only there, and raises both valids there. One write is outstanding
+at a time, which is ample: a new fault needs one descriptor, and the table holds at most ``N`` faults.
+A write that gets any response but OKAY is sent again from the same registers, address and descriptor,
+until it gets OKAY. A descriptor is the only place where the driver learns a
+fault id, so dropping it would leave its entry open and its flows held until a core reset.
 
 Register block and handshake
 ----------------------------
 
 The register port in ``clk_reg`` registers the request's address, write flag and data, and flips its
 request toggle. The core half synchronizes the toggle in two stages, compares it with a third register,
-performs the access in the next cycle, registers the read data and flips the acknowledge toggle. The
+performs the access in the next cycle, registers the read data and flips the acknowledge toggle.
+Detection and the perform stop during a core reset on a copy of the core reset synchronizer's output that
+a plain two-stage synchronizer in ``clk_core`` asserts and releases, never on the asynchronously asserting
+core reset itself. That reset would reach ``request_seen``, ``perform_pending``, ``acknowledge_q`` and the
+read data register at different times at the edge where it arrives, and an access could then be performed
+twice or never. The copy is taken from the synchronizer's output rather than from ``rst_core_n``, so that
+the handshake never runs in a cycle in which the core is still in reset; it starts two cycles after the
+core. The
 register half synchronizes that toggle in two stages, detects the change, and raises ``reg_ack`` with
 the read data. Address, data and read data cross as held data, qualified by the synchronized toggles.
 
@@ -204,7 +215,8 @@ clk_reg     4.0 ns     ``pfe_reg_port`` and its synchronizers
 =========== ========== ===================================================================
 
 Each reset has an asynchronously asserting synchronizer in its own domain (``pfe_reset_sync``), bypassed
-in scan mode. All other flip-flops use synchronous resets from it, because ASAP7 scan flip-flops have no
+in scan mode. All other flip-flops use synchronous resets, from it or, in the register handshake, from
+plain synchronizers, because ASAP7 scan flip-flops have no
 asynchronous reset. Ready and valid outputs are ANDed with the synchronizer's output, which falls at
 once, so no transfer is offered or taken at the edge that enters reset. Data outputs are ANDed with their
 valid.
@@ -214,8 +226,8 @@ half of the handshake, and the register half is reset by a second plain two-stag
 ``clk_reg`` rather than by the asynchronously asserting one. The core half therefore stops detecting
 requests before the register half clears its toggle (second review, case 4). The core reset does not
 reach the register half at all: the core half keeps its toggles through a core reset, so an access in
-flight is performed after the core leaves reset instead of being acknowledged unperformed or repeated
-(first review, R5). This departs from the first plan, in which either reset cleared both halves.
+flight is performed once, before the handshake's own synchronizer of the core reset stops it or after the
+core leaves reset, instead of being acknowledged unperformed or repeated (first review, R5). This departs from the first plan, in which either reset cleared both halves.
 
 Clock gates with a test enable from ``scan_en`` are instantiated only through ``pfe_clock_gate``, on
 register rows written as a whole (fault-table entries, cell metadata rows, slot rows). Scan flip-flops
@@ -400,8 +412,12 @@ descriptor queue    ``fakeram7_64x256``  1     33.25 x 46.8
 The withdrawn ``fakeram7_256x256`` shape is never instantiated. The flow works from a run-time copy of the
 platform that leaves its views out, and a project check fails if the name appears in a netlist, DEF, LEF
 list or GDS. The macros have a typical timing view only, so figures that rest on them are estimates and
-sign-off derates them by 10%. Each has a behavioural model of its own in the testbench folder, in which a
-write replaces the word and leaves the read output unchanged.
+sign-off derates them by 10%. The macros read in every enabled cycle: in the cycle after a read the output
+holds the word read, after a write the old word of its address, and after a cycle without ``ce_in`` it is
+undefined. Every read
+path therefore registers the read output in the cycle after its read and only then (descriptor fields,
+the walk's word, the replay's holding register and FIFO). The behavioural model of each macro in the
+testbench folder gives the same read port, with a random word in each cycle without ``ce_in``.
 
 Floorplan
 ---------
