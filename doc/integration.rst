@@ -72,7 +72,8 @@ Clock            Period     Shift period             Notes
 
 Both clocks come from the top and enter on the south edge. The block was signed off with 27 ps of setup and
 8 ps of hold uncertainty on each. The crossings between the two clocks are inside the block, so you need
-no relation between them.
+no relation between them. ``clk_reg`` may stop between accesses while ``rst_reg_n`` is high; a register
+reset needs four running ``clk_reg`` cycles.
 
 The port budgets below count from the mean clock arrival at the block's registers. Balance the registers of
 the top that talk to the block to that arrival. The models also carry a clock tree path for each clock pin,
@@ -109,7 +110,8 @@ Both resets are active low and assert asynchronously. The ready and valid output
 as ``rst_core_n`` falls. No order of release is required, and neither release needs to be aligned to a
 clock edge. At power-up, assert both and hold them for the longer of the two lengths. ``rst_core_n`` does
 not reset the register port, so an access in flight when it falls is performed once, before the reset
-reaches the handshake or after the core leaves reset (*Pollux-PFE interface*, *Resets*). Drop
+reaches the handshake or after the core leaves reset (*Pollux-PFE interface*, *Resets*). ``rst_core_n`` is
+the reset of the ``axi_`` interface. Reset its slave with it, because a write in flight is abandoned. Drop
 ``reg_req`` while ``rst_reg_n`` is low, or the request is taken again after the reset. A core reset ends
 every diversion: the receive pipeline must restart every slot's epoch at zero, and must send nothing after
 the reset that it made before it (no record, packet or marker, and no marker still owed).
@@ -159,7 +161,10 @@ Receive pipeline
 
 The receive pipeline of the NIC drives ``flt_`` and ``rx_`` and takes ``rpl_``, and the block's hold and
 replay are correct only if it keeps the rules of *Pollux-PFE interface*, sections *Receive stream* and
-*Diversions and epochs*:
+*Diversions and epochs*. Connect ``rx_`` point to point, or only through components that pass a transfer
+with ``rx_tkeep`` all zero unchanged and in order, since AXI4-Stream lets other components remove it. A
+marker is such a transfer, and a removed marker leaves its slot resumed, so that a later diversion's packets
+are released under the old resume. The rules are:
 
 * A packet has 2 to 128 beats. Every beat but the last has all 32 bytes valid, and the last has bytes 0 to
   ``k-1`` valid.

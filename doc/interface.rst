@@ -62,7 +62,8 @@ Field            Bits        Meaning
 reserved         191:157     Ignored.
 ================ =========== ============================================================
 
-The page tag of a record is ``{mkey[31:8], va[51:12]}``, 64 bits.
+The page tag of a record is ``{mkey[31:8], va[51:12]}``, 64 bits. The block reads ``flt_data`` only in the
+cycle of the transfer, so the source may change or withdraw a record before it is taken.
 
 Receive stream (west edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +289,8 @@ that entry is in F2 or F3 (it waits for that entry rather than take a higher one
 list becomes free at the edge after the take. Otherwise, for each slot on its list, from the head, it:
 
 #. reads the slot's word, in the first cycle after the take (or after the previous slot's load) in which
-   F3 does not write the QP-state memory. At that edge the slot stops being listed and becomes resumed;
+   F3 does not write the QP-state memory. Only a join that lists its slot writes the QP-state memory. At
+   that edge the slot stops being listed and becomes resumed;
 #. has the word in the next cycle, and from the cycle after that loads the resume request into the
    ``sch_`` or ``rsp_`` output register, by the slot's direction, in the first cycle in which that register
    is empty or is transferring. ``RESUMED`` counts it, and the request is valid from the next cycle.
@@ -327,7 +329,8 @@ A slot stays resumed, and its packets keep being replayed, until the replay engi
 that ends the hold. Each slot keeps a 4-bit epoch, zero after reset, which the walk's read of the slot
 increments; the resume request carries the new value. Markers are kept in order with the slot's packets:
 
-* A marker takes a cell like a packet start (so it needs a candidate cell for ``rx_tready``). In R1, if
+* A marker takes a cell like a packet start (so it needs a candidate cell for ``rx_tready``). In R1, the
+  cycle in which a packet or marker joins its slot's list, two cycles after its last beat is taken, if
   the slot is free (neither listed nor resumed, with an empty list), the marker counts in
   ``STRAY_MARKERS`` and its cell is freed at the end of R1. Otherwise it joins the slot's list like a
   one-cell packet.
@@ -391,7 +394,7 @@ A slot faults again before its marker arrives             The marker joins the l
 A join for a slot during its replay                       The packet in progress is finished; the rest wait for the new fault.
 A doorbell repeated, or for a reused entry                Stale: counted, no effect.
 Two doorbells for one entry in consecutive cycles         The first closes it; the second is stale.
-A receive write and a replay read on one memory pair      The write wins; the read waits.
+A receive write and a replay read on one memory pair      The write wins; the read waits. Beat ``b`` of cell ``c`` lies in memory pair ``(c + b) mod 4`` and is written in the cycle after it is taken.
 A descriptor write and the writer's read in one cycle     The write wins; the read waits a cycle.
 A register write to the ring base during a write          It applies to descriptors issued afterwards. A retry keeps the address of its first write.
 Resume requests of several entries                        One walk at a time, lowest closed entry first.
@@ -411,7 +414,7 @@ While the core is in reset, ``flt_ready``, ``rx_tready``, ``db_ready``, ``rpl_re
 Reset               Minimum length          Effect
 =================== ======================= =================================================================
 ``rst_core_n``      4 ``clk_core`` cycles   Empties the fault table, descriptor queue, hold buffer, QP lists and replay; sets every register, counter and slot epoch to zero, and ends every diversion (see *Diversions and epochs*). The register port is not reset, and ``reg_ack`` is not affected. The core half of its handshake stops on a copy of the core reset taken through a plain two-stage synchronizer in ``clk_core``: it still acts at the edges that end the cycle in which ``rst_core_n`` falls and the cycle after it (one edge more or less where the fall is close to an edge), and runs again from the core's third cycle out of reset. An access performed at those edges is acknowledged, its write is lost to the reset, and its read returns the value of its cycle. An access detected and not yet performed when the handshake stops is performed in the core's third cycle out of reset. A request that comes later waits undetected, is detected in the core's third cycle out of reset and performed in the fourth. Every access is performed once and acknowledged once.
-``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake, whether or not the core is in reset. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
+``rst_reg_n``       4 ``clk_reg`` cycles    Resets the register port and both halves of its handshake, whether or not the core is in reset. ``reg_ack`` and ``reg_rdata`` are low from the moment ``rst_reg_n`` falls. An access that the core half has performed before the reset reaches it stays performed but is not acknowledged; any other access in flight is abandoned. No access starts until the reset ends; if ``reg_req`` is still high then, a new access starts, so the master must drop its request during the reset to avoid repeating it. The core registers keep their values.
 both                the longer of the two   Everything above.
 =================== ======================= =================================================================
 
