@@ -17,3 +17,9 @@ export CTS_BUF_LIST      = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # stops the flow on an SRAM clocked no earlier than the registers around it
 export SRAM_CLOCK_RULE   = driver
 export SRAM_CLOCK_LATE   = stop
+
+# SRAM clock reach: in release 2.4's placement the nearest driver of a net above a parent of a leaf stands 60.8 um
+# from the descriptor SRAM's clock pin and 80.1 um from the low SRAM of hold-buffer pair 0, beyond the clustering
+# diameter of 40 um that served release 1.5. 100 um still keeps the wire under the 136.5 um that the leaf rule gave
+# release 1.4, and the tree report stops the flow on an SRAM that is not clocked ahead of its neighbours.
+export SRAM_CLOCK_REACH  = 100

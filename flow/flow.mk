@@ -61,19 +61,18 @@ include tools/netlist_sim.mk
 # Settings of the flow's own scripts
 export PROJECT_ROOT := $(CURDIR)
 
-# The checksums of each release's layout: release 1.1's, the 1.2 GHz grade's (release 1.6, the Vt swap and ECO on
-# release 1.2's routed layout, whose manifest's first line pins that start; release 1.2 is rebuilt from its own
-# release commit), the compact derivative's (release 1.3) and the compact derivative's at 1.2 GHz (release 1.5,
-# which replaced release 1.4's layout of the part; release 1.4 is rebuilt from its own release commit)
-RELEASE_MANIFEST := release/1.1/layout.sha256
-GRADE_START_1200 := release/1.2/layout.sha256
-GRADE_MANIFEST_1200 := release/1.6/layout.sha256
-COMPACT_MANIFEST := release/1.3/layout.sha256
-COMPACT_MANIFEST_1200 := release/1.5/layout.sha256
+# The checksums of each part's released layout: the 1.1 GHz block's (release 2.1), the 1.2 GHz grade's (release
+# 2.2), the compact derivative's (release 2.3) and the compact derivative's at 1.2 GHz (release 2.4). Releases 1.1
+# to 1.6 came from the RTL before the repairs of release 2 and are rebuilt from their own release commits.
+RELEASE_MANIFEST := release/2.1/layout.sha256
+GRADE_MANIFEST_1200 := release/2.2/layout.sha256
+COMPACT_MANIFEST := release/2.3/layout.sha256
+COMPACT_MANIFEST_1200 := release/2.4/layout.sha256
 
-# Committed pin placement from which each part at 1.2 GHz places its pins, one file per part and grade: the
-# 1.2 GHz grade keeps release 1.1's pins and the compact derivative at 1.2 GHz release 1.3's. The compact
+# Committed pin placement from which a part places its pins, one file per part and grade: the 1.1 GHz block and
+# the 1.2 GHz grade keep release 1.1's pins and the compact derivative at 1.2 GHz release 1.3's. The compact
 # derivative at 1.1 GHz maps its pins from release 1.1's pin order instead.
+PART_PINS_full-1100    := release/1.1/pollux_pfe.pin_placement.tcl
 PART_PINS_full-1200    := release/1.1/pollux_pfe.pin_placement.tcl
 PART_PINS_compact-1200 := release/1.3/pollux_pfe.pin_placement.tcl
 PART_PINS := $(PART_PINS_$(PAIR))
@@ -92,10 +91,12 @@ define stage_report
 	))
 endef
 
-# Layout settings: the released outline's (flow/config.mk), or the compact derivative's, which include them, or
-# the compact derivative's at 1.2 GHz, which include the compact's. The flow's steps run one at a time (-j 1):
+# Layout settings: the released outline's (flow/config.mk), the 1.1 GHz block's, which include them with release
+# 1.1's pins, the compact derivative's, which include them too, or the compact derivative's at 1.2 GHz, which
+# include the compact's. The flow's steps run one at a time (-j 1):
 # given several steps under a parent's job slots, the flow would start a step before the one whose database it
 # reads had written it.
+LAYOUT_MK_full-1100    := flow/full1100.mk
 LAYOUT_MK_compact-1100 := flow/compact.mk
 LAYOUT_MK_compact-1200 := flow/compact.mk flow/compact1200.mk
 LAYOUT_ARGS   := -j 1 $(if $(LAYOUT_MK_$(PAIR)),DESIGN_CONFIG=$(abspath $(lastword $(LAYOUT_MK_$(PAIR)))))
@@ -105,10 +106,14 @@ LAYOUT_CONFIG := flow/config.mk $(LAYOUT_MK_$(PAIR))
 content_hash = $(firstword $(shell cat $(1) /dev/null | cat - <(echo '$(2)') | sha256sum))
 SHELL := /bin/bash
 
-SYNTH_HASH := $(call content_hash,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SPEED_GRADE))
+# Synthesis reads the design file's top and file list only, so its bench runs do not count
+SYNTH_HASH := $(call content_hash,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/config.mk,$(DESIGN_TOP) $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SPEED_GRADE))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/m7_keepout.tcl,$(SYNTH_HASH) $(LAYOUT_DONT_USE))
 ifneq ($(SPEED_GRADE),1100)
 FLOORPLAN_HASH := $(call content_hash,flow/grade$(SPEED_GRADE).mk flow/pins_release.tcl $(RELEASE_PINS),$(FLOORPLAN_HASH))
+endif
+ifeq ($(PAIR),full-1100)
+FLOORPLAN_HASH := $(call content_hash,flow/full1100.mk flow/pins_release.tcl $(RELEASE_PINS),$(FLOORPLAN_HASH))
 endif
 ifeq ($(PART),compact)
 FLOORPLAN_HASH := $(call content_hash,flow/compact.mk flow/macro_place_compact.tcl flow/pins_compact.tcl $(RELEASE_PIN_ORDER),$(FLOORPLAN_HASH))
@@ -132,7 +137,7 @@ GRT_STAMP       := $(FLOW_STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 GDS_STAMP       := $(FLOW_STAMPS)/gds.$(GDS_HASH)
 
-# The hold-margin ECO on the routed database of release 1.0 (flow/eco.mk) gives the layout that is signed off
+# The hold-margin ECO on the flow's routed database (flow/eco.mk) gives the layout that is signed off
 include flow/eco.mk
 FINAL_BUILD   := $(ECO_BUILD)
 FINAL_RESULTS := $(ECO_RESULTS)
@@ -277,7 +282,8 @@ reset-x: $(FINAL_STAMP) $(NETLIST_SIM_CELLS)
 	$(call netlist_sim,reset_x,tests/netlist/reset_x_tb.sv,reset_x_tb,$(FINAL_BUILD)/final.v,)
 	grep -q "^RESET X PASS" $(NETLIST_SIM_BUILD)/reset_x.log
 
-# Release 1.1's layout, rebuilt, against its manifest: a change to a shared flow file may not move it
+# The 1.1 GHz block's layout (release 2.1), rebuilt, against its manifest: a change to a shared flow file may not
+# move it
 release-check:
 ifeq ($(PAIR),full-1100)
 	$(MAKE) --no-print-directory $(FINAL_STAMP)
@@ -286,29 +292,28 @@ else
 	$(MAKE) --no-print-directory SPEED_GRADE=1100 PART=full release-check
 endif
 
-# The 1.2 GHz grade's layout (release 1.6), rebuilt, against its own manifest, and its flow's DEF against
-# release 1.2's
+# The 1.2 GHz grade's layout (release 2.2), rebuilt, against its own manifest
 grade-check:
 	$(MAKE) --no-print-directory SPEED_GRADE=1200 PART=full eco
-	head -1 $(GRADE_START_1200) | sha256sum --strict --check
 	sha256sum --strict --check $(GRADE_MANIFEST_1200)
 
-# The compact derivative's layout (release 1.3), rebuilt, against its own manifest
+# The compact derivative's layout (release 2.3), rebuilt, against its own manifest
 compact-check:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST)
 
-# The compact derivative's layout at 1.2 GHz (release 1.5), rebuilt, against its own manifest
+# The compact derivative's layout at 1.2 GHz (release 2.4), rebuilt, against its own manifest
 compact-check-1200:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 eco
 	sha256sum --strict --check $(COMPACT_MANIFEST_1200)
 
 # Whole flow from the sources to GDS, the ECO, the views, the full sign-off run and the project's own checks.
 # The run compares its figures with runs/signoff.csv and the committed views with those just built. The views
-# take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. Each
-# part's frozen check starts from a released layout, so that is rebuilt and checked first: release 1.1's for the
-# 1.2 GHz grade and the compact derivative, release 1.3's for the compact derivative at 1.2 GHz. Each released
-# part is also checked against its own manifest.
+# take the parasitics of a run of sign-off's extraction on the same layout, the same as the full run's. The frozen
+# checks of the compact parts start from another part's released layout, so that is rebuilt and checked first: the
+# 1.1 GHz block's for the compact derivative, the compact derivative's for the compact derivative at 1.2 GHz. The
+# 1.2 GHz grade rebuilds the 1.1 GHz block beside it, whose pins it shares. Each part is also checked against its
+# own manifest.
 SIGNOFF_OUT := $(GRADE_BUILD)/signoff/full
 RELEASED_CHECKS_full-1100    := release-check
 RELEASED_CHECKS_full-1200    := release-check grade-check
@@ -320,7 +325,7 @@ signoff: $(FINAL_STAMP) $(RELEASED_CHECKS_$(PAIR))
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -40 $(SIGNOFF_OUT).log; \
 	  $(MAKE) --no-print-directory risk-paths final-checks scan-shift reset-x || status=1; exit $$status
 
-# The 1.2 GHz grade: release 1.1's layout and the grade's are built side by side, four threads each, then the
+# The 1.2 GHz grade: the 1.1 GHz block's layout and the grade's are built side by side, four threads each, then the
 # target runs on the grade
 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 power-classes-1200 \
 drc-samples-1200 drc-windows-1200:
@@ -333,7 +338,7 @@ release-layout:
 grade-layout-1200:
 	$(MAKE) --no-print-directory SPEED_GRADE=1200 PART=full eco
 
-# The compact derivative: release 1.1's layout (its frozen start) and the derivative's are built side by side, four
+# The compact derivative: the 1.1 GHz block's layout (its frozen start) and the derivative's are built side by side, four
 # threads each, then the target runs on the derivative in build/compact
 signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
 power-classes-compact drc-samples-compact drc-windows-compact:
@@ -350,7 +355,7 @@ early-compact checks-compact:
 ci-compact:
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 early checks
 
-# The compact derivative at 1.2 GHz: release 1.3's layout, rebuilt and checked against its manifest (its frozen
+# The compact derivative at 1.2 GHz: the compact derivative's layout, rebuilt and checked against its manifest (its frozen
 # start), and the part's own layout are built side by side, four threads each, then the target runs on the part in
 # build/compact1200
 signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
