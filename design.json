@@ -68,7 +68,11 @@
       "+test=stale_ack +seed=9",
       "+test=late_packet +seed=10",
       "+test=full_table +seed=11",
-      "+test=overlap_hold +seed=12"
+      "+test=overlap_hold +seed=12",
+      "+test=bad_response +seed=13",
+      "+test=write_stall +seed=14",
+      "+test=walk_stall +seed=15",
+      "+test=reset_access +seed=16"
     ]
   },
   "spec": "doc/interface.rst",

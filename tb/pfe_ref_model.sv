@@ -102,10 +102,12 @@ module pfe_ref_model #(
   logic [1:0] port_reset_sync;
   logic [1:0] port_half_reset_sync;
   logic [1:0] core_half_reset_sync;
+  logic [1:0] core_half_run_sync;
   logic       core_up;
   logic       port_up;
   logic       port_half_up;
   logic       core_half_up;
+  logic       core_half_run;
 
   // fault table
   entry_state_e entry_state [ENTRIES];
@@ -390,10 +392,16 @@ module pfe_ref_model #(
   always @(posedge clk_core)
     core_half_reset_sync <= {core_half_reset_sync[0], rst_reg_n};
 
+  // The core half detects and performs accesses on its own plain copy of the core
+  // reset, so it stops two edges after the fall and runs again two edges after the core.
+  always @(posedge clk_core)
+    core_half_run_sync <= {core_half_run_sync[0], core_up};
+
   assign core_up = scan_mode ? rst_core_n : core_reset_sync[1];
   assign port_up = scan_mode ? rst_reg_n : port_reset_sync[1];
   assign port_half_up = scan_mode ? rst_reg_n : port_half_reset_sync[1];
   assign core_half_up = scan_mode ? rst_reg_n : core_half_reset_sync[1];
+  assign core_half_run = scan_mode ? rst_core_n : core_half_run_sync[1];
 
   // drive the outputs from state
   always_comb begin
@@ -560,7 +568,7 @@ module pfe_ref_model #(
       aw_taken = axi_awvalid && axi_awready;
       w_taken = axi_wvalid && axi_wready;
       b_taken = axi_bready && axi_bvalid;
-      register_write = access_pending && core_half_up && port_we;
+      register_write = access_pending && core_half_up && core_half_run && port_we;
 
       // compare the record in F1, allocate on a miss
       hit = 1'b0;
@@ -977,13 +985,18 @@ module pfe_ref_model #(
             writer_phase <= WRITER_RESPONSE;
           end
         end
+        // Send the same address and descriptor again after an error response,
+        // without a new read or credit.
         WRITER_RESPONSE: begin
           if (b_taken) begin
             b_ready_q <= 1'b0;
-            producer <= producer + 1;
-            if (axi_bresp != 2'b00)
+            if (axi_bresp == 2'b00) begin
+              producer <= producer + 1;
+              writer_phase <= WRITER_IDLE;
+            end else begin
               count_axi_errors <= count_axi_errors + 1;
-            writer_phase <= WRITER_IDLE;
+              writer_phase <= WRITER_FETCH;
+            end
           end
         end
         default: writer_phase <= WRITER_IDLE;
@@ -1033,15 +1046,16 @@ module pfe_ref_model #(
                  cell_epoch[replay_cell], marker_stray ? "stray" : "hold ends");
       if (fetch)
         $display("%t model: writer reads descriptor", $time);
-      if (access_pending && core_half_up)
+      if (access_pending && core_half_up && core_half_run)
         $display("%t model: register access %h we %b", $time, port_addr, port_we);
 `endif
     end
   end
 
   // pass accesses to the core
-  // The core reset does not reach this half. A request waits, undetected,
-  // while the core is in reset, and is detected in its first cycle out of it.
+  // The core reset reaches this half only through its own synchronizer. An access
+  // performed in the two cycles after the fall is acknowledged, but a write there is
+  // lost to the reset. A request waits, undetected, until the copy rises again.
   // An access still pending when the register reset arrives is dropped.
   always @(posedge clk_core) begin
     if (!core_half_up) begin
@@ -1055,12 +1069,12 @@ module pfe_ref_model #(
       req_meta <= req_toggle;
       req_sync <= req_meta;
       if (access_pending) begin
-        if (core_up) begin
+        if (core_half_run) begin
           access_pending <= 1'b0;
           ack_toggle <= !ack_toggle;
           access_rdata <= port_we ? 32'b0 : register_value(port_addr);
         end
-      end else if (core_up && req_sync != req_seen) begin
+      end else if (core_half_run && req_sync != req_seen) begin
         req_seen <= req_sync;
         access_pending <= 1'b1;
       end

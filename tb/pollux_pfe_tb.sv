@@ -44,6 +44,9 @@ module pollux_pfe_tb;
   localparam int MARKER_STRAY = 2;
   localparam int MARKER_UNSURE = 3;
 
+  // Walk phase of the model that loads a resume request
+  localparam int MODEL_WALK_LOAD = 3;
+
   // Grant policies
   localparam int GNT_RANDOM = 0;
   localparam int GNT_DELAY = 1;
@@ -282,6 +285,9 @@ module pollux_pfe_tb;
   longint      rx_taken_cycles = 0;
   longint      rx_stall_cycles = 0;
   int          max_latency = 0;
+  longint      retried_writes = 0;
+  longint      queue_writes_in_stall = 0;
+  longint      walk_holds = 0;
 
   // Bench view of the block, cleared by the core reset
   record_t      flt_queue[$];
@@ -353,6 +359,18 @@ module pollux_pfe_tb;
   bit           b_pending = 1'b0;
   int           b_countdown = 0;
   logic [1:0]   b_resp_next = 2'b00;
+  logic [1:0]   bresp_plan[$];
+  int           b_delay_plan[$];
+  int           write_stall_min = 0;
+  int           write_stall_max = 0;
+  int           aw_stall = -1;
+  int           w_stall = -1;
+  logic [63:0]  write_address = '0;
+  logic [255:0] write_data = '0;
+  bit           retry_due = 1'b0;
+  logic [63:0]  retry_address = '0;
+  logic [255:0] retry_data = '0;
+  logic [63:0]  last_ring_address = '0;
   logic [63:0]  ring_bases[$];
   int           ring_sizes[$];
   logic [63:0]  ring_base_now = '0;
@@ -375,7 +393,7 @@ module pollux_pfe_tb;
   longint       open_faults = 0;
   longint       resumes = 0;
   longint       replayed = 0;
-  longint       b_responses = 0;
+  longint       ring_writes = 0;
   longint       axi_error_count = 0;
   longint       stale_expected = 0;
   longint       stray_certain = 0;
@@ -415,6 +433,9 @@ module pollux_pfe_tb;
   int           reg_wait = 0;
   int unsigned  reg_next_id = 1;
   int unsigned  reg_completed = 0;
+  int unsigned  reg_ack_rises = 0;
+  longint       reg_start_ps = 0;
+  bit           reg_ack_high = 1'b0;
   logic [31:0]  reg_results[int unsigned];
   bit           reg_abandoned[int unsigned];
   bit           reg_background = 1'b0;
@@ -1092,11 +1113,11 @@ module pollux_pfe_tb;
       fail("axi_awlen, axi_awsize or axi_awburst is wrong");
     foreach (ring_bases[i]) begin
       foreach (ring_sizes[j]) begin
-        offset = (64'(b_responses) & ((64'd1 << ring_sizes[j]) - 64'd1)) << 5;
+        offset = (64'(ring_writes) & ((64'd1 << ring_sizes[j]) - 64'd1)) << 5;
         if (d_axi_awaddr === (ring_bases[i] | offset)) found = 1'b1;
       end
     end
-    if (!found) fail($sformatf("descriptor %0d written to %0h, off the ring", b_responses, d_axi_awaddr));
+    if (!found) fail($sformatf("descriptor %0d written to %0h, off the ring", ring_writes, d_axi_awaddr));
   endfunction
 
   function automatic void host_notice(logic [15:0] key, logic [63:0] tag);
@@ -1161,24 +1182,47 @@ module pollux_pfe_tb;
     host_notice(key, info.tag);
   endfunction
 
+  // A descriptor is in the ring only once its write got OKAY. A write that got any other
+  // response must come again with the same address and descriptor.
   function automatic void observe_axi();
     if (d_axi_awvalid === 1'b1 && aw_done) fail("a second write address before the response");
     if (d_axi_wvalid === 1'b1 && w_done) fail("a second write data beat before the response");
     if (d_axi_awvalid === 1'b1 && axi_awready) begin
       aw_done = 1'b1;
-      check_address();
+      aw_stall = -1;
+      write_address = d_axi_awaddr;
+      if (!retry_due) check_address();
+      else if (d_axi_awaddr !== retry_address)
+        fail($sformatf("a retried write went to %0h, its failed write to %0h", d_axi_awaddr, retry_address));
+      else if (d_axi_awlen !== 8'd0 || d_axi_awsize !== 3'd5 || d_axi_awburst !== 2'd1)
+        fail("axi_awlen, axi_awsize or axi_awburst is wrong");
     end
     if (d_axi_wvalid === 1'b1 && axi_wready) begin
       w_done = 1'b1;
+      w_stall = -1;
+      write_data = d_axi_wdata;
       if (d_axi_wstrb !== '1 || d_axi_wlast !== 1'b1) fail("axi_wstrb or axi_wlast is wrong");
-      take_descriptor(d_axi_wdata);
+      if (retry_due && d_axi_wdata !== retry_data)
+        fail($sformatf("a retried write carries %0h, its failed write %0h", d_axi_wdata, retry_data));
     end
     if (axi_bvalid && d_axi_bready === 1'b1) begin
-      b_responses++;
-      if (axi_bresp != 2'b00) axi_error_count++;
       b_pending = 1'b0;
       aw_done = 1'b0;
       w_done = 1'b0;
+      if (axi_bresp == 2'b00) begin
+        if (retry_due) retried_writes++;
+        retry_due = 1'b0;
+        last_ring_address = write_address;
+        ring_writes++;
+        take_descriptor(write_data);
+      end else begin
+        if (!retry_due) begin
+          retry_address = write_address;
+          retry_data = write_data;
+        end
+        retry_due = 1'b1;
+        axi_error_count++;
+      end
     end
   endfunction
 
@@ -1450,11 +1494,21 @@ module pollux_pfe_tb;
     rsp_ready = chance(rsp_percent);
     axi_awready = chance(aw_percent);
     axi_wready = chance(w_percent);
+    if (write_stall_max > 0) begin
+      // hold each channel off for a drawn number of cycles from its valid, then take it
+      if (d_axi_awvalid === 1'b1 && aw_stall < 0) aw_stall = pick(write_stall_min, write_stall_max);
+      if (d_axi_wvalid === 1'b1 && w_stall < 0) w_stall = pick(write_stall_min, write_stall_max);
+      axi_awready = aw_stall == 0;
+      axi_wready = w_stall == 0;
+      if (aw_stall > 0) aw_stall--;
+      if (w_stall > 0) w_stall--;
+    end
 
     if (aw_done && w_done && !b_pending) begin
       b_pending = 1'b1;
-      b_countdown = pick(0, b_delay_max);
-      b_resp_next = chance(bresp_error_percent) ? 2'(pick(1, 3)) : 2'b00;
+      b_countdown = b_delay_plan.size() > 0 ? b_delay_plan.pop_front() : pick(0, b_delay_max);
+      if (bresp_plan.size() > 0) b_resp_next = bresp_plan.pop_front();
+      else b_resp_next = chance(bresp_error_percent) ? 2'(pick(1, 3)) : 2'b00;
     end
     if (b_pending && b_countdown > 0) b_countdown--;
     axi_bvalid = b_pending && b_countdown == 0;
@@ -1478,6 +1532,18 @@ module pollux_pfe_tb;
     observe_resume();
     observe_axi();
     observe_db();
+    count_hazards();
+  endfunction
+
+  // Count the cycles that the stall tests aim at: a queue write while write data waits, and a
+  // QP-state write while the walk waits to load a request. The model tells when they happen.
+  function automatic void count_hazards();
+    if (((d_axi_awvalid === 1'b1 && !axi_awready) || (d_axi_wvalid === 1'b1 && !axi_wready)) && model.f2_valid &&
+        model.f2_miss)
+      queue_writes_in_stall++;
+    if (int'(model.walk_phase) == MODEL_WALK_LOAD && model.f3_valid && !model.listed[model.f3_slot] &&
+        model.f3_epoch == model.epoch[model.f3_slot])
+      walk_holds++;
   endfunction
 
   // Register master
@@ -1551,6 +1617,7 @@ module pollux_pfe_tb;
       0: begin
         if (reg_queue.size() > 0) begin
           reg_current = reg_queue.pop_front();
+          reg_start_ps = reg_next_edge_ps;
           reg_req = 1'b1;
           reg_we = reg_current.we;
           reg_addr = reg_current.addr;
@@ -1572,6 +1639,8 @@ module pollux_pfe_tb;
   function automatic void reg_sample();
     reg_cycle++;
     if (!compare_on) return;
+    if (d_reg_ack === 1'b1 && !reg_ack_high) reg_ack_rises++;
+    reg_ack_high = d_reg_ack === 1'b1;
     compare("reg_ack", reg_cycle, m_reg_ack, d_reg_ack);
     compare("reg_rdata", reg_cycle, m_reg_rdata, d_reg_rdata);
     if (!rst_reg_n && d_reg_ack !== 1'b0) fail("reg_ack is high during the register reset");
@@ -1720,8 +1789,13 @@ module pollux_pfe_tb;
     open_faults = 0;
     resumes = 0;
     replayed = 0;
-    b_responses = 0;
+    ring_writes = 0;
     axi_error_count = 0;
+    retry_due = 1'b0;
+    aw_stall = -1;
+    w_stall = -1;
+    bresp_plan.delete();
+    b_delay_plan.delete();
     stale_expected = 0;
     stray_certain = 0;
     stray_possible = 0;
@@ -1953,8 +2027,8 @@ module pollux_pfe_tb;
   function automatic bit block_busy();
     return markers_owed() || flt_queue.size() > 0 || late_records.size() > 0 || rx_queue.size() > 0 ||
            db_queue.size() > 0 || held_packets > 0 || host_pending.size() > 0 || open_faults > 0 || aw_done ||
-           w_done || b_pending || rpl_active || grant_pending || d_rpl_req === 1'b1 || d_sch_valid === 1'b1 ||
-           d_rsp_valid === 1'b1 || d_axi_awvalid === 1'b1 || d_axi_wvalid === 1'b1;
+           w_done || b_pending || retry_due || rpl_active || grant_pending || d_rpl_req === 1'b1 ||
+           d_sch_valid === 1'b1 || d_rsp_valid === 1'b1 || d_axi_awvalid === 1'b1 || d_axi_wvalid === 1'b1;
   endfunction
 
   task automatic check_register(logic [7:0] addr, string name, longint expected);
@@ -1968,6 +2042,12 @@ module pollux_pfe_tb;
     int waited = 0;
     logic [31:0] status;
     logic [31:0] value;
+    logic [7:0] addresses[10] = '{STATUS, FAULTS, COALESCED, STALE_ACKS, JOINS_SKIPPED, RESUMED, REPLAYED, PRODUCER,
+                                  AXI_ERRORS, STRAY_MARKERS};
+    string names[10] = '{"STATUS", "FAULTS", "COALESCED", "STALE_ACKS", "JOINS_SKIPPED", "RESUMED", "REPLAYED",
+                         "PRODUCER", "AXI_ERRORS", "STRAY_MARKERS"};
+    logic [31:0] counts[10];
+    longint expected[10];
     note("draining");
     rx_paused = 1'b0;
     workload_generate = 1'b0;
@@ -2007,19 +2087,18 @@ module pollux_pfe_tb;
     credit_return = 1'b0;
     while (reg_state != 0 || reg_queue.size() > 0) @(posedge clk_reg);
 
+    // Read them in one loop to keep the compiled bench small.
     note("checking the registers");
-    reg_read(STATUS, status);
+    expected = '{0, descriptors, records_accepted - descriptors, stale_expected, records_accepted - records_listing,
+                 resumes, replayed, ring_writes, axi_error_count, 0};
+    foreach (addresses[i]) reg_read(addresses[i], counts[i]);
+    status = counts[0];
     if (status[5:0] != entries || status[15:8] != CELLS || status[22:16] != 0)
       fail($sformatf("STATUS reads %08h when drained", status));
-    check_register(FAULTS, "FAULTS", descriptors);
-    check_register(COALESCED, "COALESCED", records_accepted - descriptors);
-    check_register(STALE_ACKS, "STALE_ACKS", stale_expected);
-    check_register(JOINS_SKIPPED, "JOINS_SKIPPED", records_accepted - records_listing);
-    check_register(RESUMED, "RESUMED", resumes);
-    check_register(REPLAYED, "REPLAYED", replayed);
-    check_register(PRODUCER, "PRODUCER", b_responses);
-    check_register(AXI_ERRORS, "AXI_ERRORS", axi_error_count);
-    reg_read(STRAY_MARKERS, value);
+    for (int i = 1; i < 9; i++)
+      if (counts[i] !== 32'(expected[i])) fail($sformatf("%s reads %0d, expected %0d", names[i], counts[i],
+                                                         32'(expected[i])));
+    value = counts[9];
     if (value < stray_certain || value > stray_certain + stray_possible)
       fail($sformatf("STRAY_MARKERS reads %0d, expected %0d to %0d", value, stray_certain,
                      stray_certain + stray_possible));
@@ -3157,6 +3236,333 @@ module pollux_pfe_tb;
       fail($sformatf("STRAY_MARKERS rose by %0d for fifteen markers of past epochs", stray_after - stray_before));
   endtask
 
+  // Error responses to descriptor writes
+  task automatic test_bad_response();
+    int slots[8];
+    logic [63:0] page;
+    logic [63:0] other;
+    logic [63:0] base = 64'h0000_0000_0090_0000;
+    logic [63:0] moved;
+    logic [15:0] key;
+    logic [31:0] value;
+    longint errors_before;
+    longint writes_before;
+    reset_all();
+    setup_ring(base, 4, 64);
+    host_auto = 1'b0;
+    marker_auto = 1'b0;
+    aw_percent = 100;
+    w_percent = 100;
+    b_delay_max = 2;
+
+    note("SLVERR on the first write of entry 0, then three hits and four other pages");
+    bresp_plan.push_back(2'b10);
+    page = new_tag();
+    foreach (slots[i]) slots[i] = new_slot();
+    void'(push_record(slots[0], page));
+    push_packet(slots[0], pick(2, 8));
+    wait_records_taken();
+    cycles(6);
+    for (int i = 1; i < 4; i++) begin
+      void'(push_record(slots[i], page));
+      push_packet(slots[i], pick(2, 8));
+    end
+    for (int i = 4; i < 8; i++) void'(push_record(slots[i], new_tag()));
+    wait_records_taken();
+    wait_rx_taken();
+    wait_descriptors(5);
+    fault_key_of(page, key);
+    if (key != 16'h0001) fail($sformatf("page P has fault (%0d, %0d), expected (0, 1)", key[15:8], key[7:0]));
+    check_register(FAULTS, "FAULTS", 5);
+    check_register(COALESCED, "COALESCED", 3);
+    check_register(PRODUCER, "PRODUCER", 5);
+    check_register(AXI_ERRORS, "AXI_ERRORS", 1);
+    reg_read(STATUS, value);
+    if (value[5:0] != entries - 5) fail($sformatf("STATUS shows %0d free entries with five open", value[5:0]));
+
+    note("acknowledge every fault; the four slots of page P resume");
+    for (int i = 0; i < 5; i++) push_ack(fault_order[i]);
+    wait_fault_resumes(key, 4);
+    for (int i = 0; i < 4; i++) wait_replayed(slots[i]);
+    for (int i = 0; i < 8; i++) send_marker(slots[i]);
+    wait_rx_taken();
+
+    note("several error responses in a row on one write");
+    for (int round = 0; round < 12; round++) begin
+      int count = round % 6 + 1;
+      errors_before = axi_error_count;
+      writes_before = ring_writes;
+      for (int i = 0; i < count; i++) bresp_plan.push_back(i % 3 == 2 ? 2'b01 : (i % 2 == 0 ? 2'b10 : 2'b11));
+      if (round % 4 == 3) b_delay_max = 12;
+      page = new_tag();
+      slots[0] = new_slot();
+      slots[1] = new_slot();
+      void'(push_record(slots[0], page));
+      void'(push_record(slots[1], page));
+      void'(push_record(new_slot(), new_tag()));
+      push_packet(slots[1], pick(2, 6));
+      wait_descriptors(descriptors + 2);
+      if (axi_error_count - errors_before != count || ring_writes - writes_before != 2)
+        fail($sformatf("%0d errors and %0d writes for %0d planned errors", axi_error_count - errors_before,
+                       ring_writes - writes_before, count));
+      b_delay_max = 2;
+      ack_all_described();
+      host_auto = 1'b1;
+      host_delay_min = 2;
+      host_delay_max = 10;
+      fault_key_of(page, key);
+      wait_fault_resumes(key, 2);
+      wait_replayed(slots[1]);
+      host_auto = 1'b0;
+      send_marker(slots[0]);
+      send_marker(slots[1]);
+    end
+
+    note("ring base rewritten between a failed write and its retry");
+    for (int round = 0; round < 6; round++) begin
+      moved = {32'(round + 1), 32'h00a0_0000 + 32'(round) * 32'h0001_0000};
+      errors_before = axi_error_count;
+      page = new_tag();
+      other = new_tag();
+      slots[0] = new_slot();
+      slots[1] = new_slot();
+      bresp_plan.push_back(round % 2 == 0 ? 2'b10 : 2'b11);
+      if (round < 3) begin
+        // rewrite while the failed write waits for its response
+        b_delay_plan.push_back(140);
+        void'(push_record(slots[0], page));
+        while (!(aw_done && w_done)) @(posedge clk_core);
+        void'(reg_post(1'b1, RING_BASE_HI, moved[63:32]));
+        void'(reg_post(1'b1, RING_BASE_LO, moved[31:0]));
+        while (reg_queue.size() > 0 || reg_state != 0) @(posedge clk_reg);
+      end else begin
+        // rewrite while the retry waits for axi_awready
+        void'(push_record(slots[0], page));
+        while (axi_error_count == errors_before) @(posedge clk_core);
+        write_stall_min = 100;
+        write_stall_max = 100;
+        void'(reg_post(1'b1, RING_BASE_HI, moved[63:32]));
+        void'(reg_post(1'b1, RING_BASE_LO, moved[31:0]));
+        while (reg_queue.size() > 0 || reg_state != 0) @(posedge clk_reg);
+      end
+      void'(push_record(slots[1], other));
+      wait_descriptors(descriptors + 2);
+      write_stall_max = 0;
+      if (last_ring_address !== (moved | ((64'(ring_writes - 1) & 64'hf) << 5)))
+        fail($sformatf("the descriptor after the retry went to %0h, the moved ring is at %0h", last_ring_address,
+                       moved));
+      ack_all_described();
+      host_auto = 1'b1;
+      wait_resumes(slots[0], 1);
+      wait_resumes(slots[1], 1);
+      host_auto = 1'b0;
+      send_marker(slots[0]);
+      send_marker(slots[1]);
+    end
+    write_stall_max = 0;
+    drain_and_check();
+  endtask
+
+  // Write channels held off while the queue takes new descriptors
+  task automatic test_write_stall();
+    reset_all();
+    setup_ring(64'h0000_0000_0060_0000, 6, 4000);
+    host_auto = 1'b1;
+    host_delay_min = 4;
+    host_delay_max = 40;
+    marker_auto = 1'b1;
+    marker_delay_max = 30;
+    bresp_error_percent = 3;
+    write_stall_min = 1;
+    for (int step = 0; step < 6; step++) begin
+      write_stall_max = step < 2 ? 6 : 20;
+      note($sformatf("write channels held for 1 to %0d cycles", write_stall_max));
+      repeat (1500) begin
+        @(posedge clk_core);
+        if (flt_queue.size() < 2 && chance(30)) void'(push_record(new_slot(), new_tag()));
+      end
+    end
+    write_stall_max = 0;
+    bresp_error_percent = 0;
+    drain_and_check();
+    $display("FIGURE queue_writes_in_write_stall %0d", queue_writes_in_stall);
+    if (queue_writes_in_stall < 100)
+      fail($sformatf("only %0d queue writes while a write waited", queue_writes_in_stall));
+  endtask
+
+  // Resume registers kept full while joins write the QP-state memory
+  task automatic test_walk_stall();
+    int members[$];
+    int joiners[$];
+    logic [63:0] tag;
+    logic [63:0] others[3];
+    logic [15:0] key;
+    int waited;
+    int phase;
+    reset_all();
+    setup_ring(64'h0000_0000_0070_0000, 6, 4000);
+    for (int round = 0; round < 10; round++) begin
+      host_auto = 1'b0;
+      marker_auto = 1'b0;
+      aw_percent = 100;
+      w_percent = 100;
+      note($sformatf("round %0d: a walk of twelve slots against full resume registers", round));
+      members.delete();
+      joiners.delete();
+      tag = new_tag();
+      foreach (others[i]) others[i] = new_tag();
+      for (int i = 0; i < 12; i++) begin
+        members.push_back(new_slot());
+        void'(push_record(members[i], tag));
+        push_packet(members[i], pick(2, 6));
+      end
+      fault_key_of(tag, key);
+      wait_rx_taken();
+
+      // hold both registers full for long stretches, with short windows that take one request
+      sch_percent = 0;
+      rsp_percent = 0;
+      push_ack(key);
+      waited = 0;
+      phase = pick(20, 80);
+      while (fault_resumes(key) < members.size() && waited < 6000) begin
+        @(posedge clk_core);
+        waited++;
+        if (joiners.size() < 48 && chance(8)) begin
+          joiners.push_back(new_slot());
+          void'(push_record(joiners[$], others[$urandom % 3]));
+        end
+        if (--phase == 0) begin
+          if (sch_percent == 0) begin
+            sch_percent = 100;
+            rsp_percent = 100;
+            phase = pick(1, 2);
+          end else begin
+            sch_percent = 0;
+            rsp_percent = 0;
+            phase = pick(20, 80);
+          end
+        end
+      end
+      if (fault_resumes(key) < members.size())
+        fail($sformatf("fault (%0d, %0d) resumed %0d of %0d slots", key[15:8], key[7:0], fault_resumes(key),
+                       members.size()));
+      sch_percent = 85;
+      rsp_percent = 85;
+      foreach (members[i]) wait_replayed(members[i]);
+      drain_and_check();
+    end
+    $display("FIGURE walk_loads_held_over_joins %0d", walk_holds);
+    if (walk_holds < 100) fail($sformatf("only %0d cycles with a join while the walk waited to load", walk_holds));
+  endtask
+
+  // Core reset in each core cycle of a register access, at several reset lengths
+  task automatic test_reset_access();
+    int lengths[4] = '{4, 5, 7, 11};
+    string names[5] = '{"a write of CREDIT", "a read of CREDIT", "a write of STALE_ACKS",
+                        "a read of STALE_ACKS", "a read of STATUS"};
+    reset_all();
+    for (int kind = 0; kind < 5; kind++) begin
+      note($sformatf("core reset across %s", names[kind]));
+      foreach (lengths[i]) begin
+        if (kind >= 2 && i % 3 != 0) continue;
+        for (int offset = -2; offset < 24; offset++) reset_during_access(kind, lengths[i], offset);
+      end
+    end
+    setup_ring(64'h0000_0000_0080_0000, 4, 16);
+    scan_traffic();
+    drain_and_check();
+  endtask
+
+  // Kind 0 writes CREDIT, 1 reads it, 2 writes STALE_ACKS (read only), 3 reads it and 4 reads STATUS.
+  task automatic reset_during_access(int kind, int length, int offset);
+    logic [7:0] addr = kind < 2 ? CREDIT : (kind < 4 ? STALE_ACKS : STATUS);
+    bit write = kind % 2 == 0 && kind < 4;
+    logic [31:0] credit_before;
+    logic [31:0] stale_before;
+    logic [31:0] status_before;
+    logic [31:0] value;
+    int unsigned id;
+    int unsigned rises;
+    longint start_ps;
+    bit acked_before;
+    string what = $sformatf("%s %02h, reset %0d cycles from %0d", write ? "write" : "read", addr, length, offset);
+
+    // known values ahead of the access
+    if (kind < 2) begin
+      reg_write(CREDIT, 32'(pick(1, 9)));
+      reg_read(CREDIT, credit_before);
+    end else if (kind < 4) begin
+      repeat (2) push_doorbell(8'(pick(entries, 255)), $urandom);
+      while (db_queue.size() > 0) @(posedge clk_core);
+      cycles(3);
+      reg_read(STALE_ACKS, stale_before);
+    end else begin
+      reg_read(STATUS, status_before);
+    end
+    while (reg_state != 0) @(posedge clk_reg);
+    rises = reg_ack_rises;
+
+    // start the access and drop the core reset in the chosen core cycle
+    id = reg_post(write, addr, 32'h0003_0003);
+    #(ns(DRIVE_PS + 1));
+    while (!(reg_state == 1 && reg_current.id == id)) begin
+      @(posedge clk_reg);
+      #(ns(DRIVE_PS + 1));
+    end
+    start_ps = reg_start_ps + longint'(offset) * core_period_ps +
+               core_period_ps * ((offset + length) % 4 * 2 + 1) / 8;
+    if (now_ps() > start_ps) fail($sformatf("%s: the reset came late", what));
+    wait_until_ps(start_ps);
+    off_edge();
+    acked_before = reg_completed >= id;
+    assert_core_reset();
+    cycles(length);
+    #(ns(core_period_ps * ((offset + 2 * length) % 4 + 1) / 5));
+    release_core_reset();
+    reg_wait_for(id);
+    while (reg_state != 0) @(posedge clk_reg);
+    if (reg_abandoned[id]) fail($sformatf("%s: the access was abandoned", what));
+    if (reg_ack_rises - rises != 1) fail($sformatf("%s: reg_ack rose %0d times", what, reg_ack_rises - rises));
+
+    // a read returns the value before the reset or its reset value
+    if (kind == 4) begin
+      if (reg_results[id] !== status_before || status_before !== {16'h0, 8'(CELLS), 8'(entries)})
+        fail($sformatf("%s: read %08h, %08h before the reset", what, reg_results[id], status_before));
+    end else if (!write) begin
+      logic [31:0] previous = kind == 1 ? credit_before : stale_before;
+      if (reg_results[id] !== previous && reg_results[id] !== '0)
+        fail($sformatf("%s: read %0d, expected %0d or zero", what, reg_results[id], previous));
+      if (offset < 0 && reg_results[id] !== '0)
+        fail($sformatf("%s: read %0d, requested during the reset", what, reg_results[id]));
+      if (acked_before && reg_results[id] !== previous)
+        fail($sformatf("%s: read %0d, acknowledged before the reset with %0d", what, reg_results[id], previous));
+    end
+
+    // only credits written after the reset remain, each once
+    reg_read(CREDIT, value);
+    if (kind == 0) begin
+      if (value !== 32'd3 && value !== 32'd0) fail($sformatf("%s: CREDIT reads %0d, expected 0 or 3", what, value));
+      if (offset < 0 && value !== 32'd3)
+        fail($sformatf("%s: CREDIT reads %0d for a write requested during the reset", what, value));
+      if (acked_before && value !== 32'd0)
+        fail($sformatf("%s: CREDIT reads %0d for a write done before the reset", what, value));
+    end else if (value !== '0) begin
+      fail($sformatf("%s: CREDIT reads %0d", what, value));
+    end
+    if (kind == 2 || kind == 3) begin
+      reg_read(STALE_ACKS, value);
+      if (value !== '0) fail($sformatf("%s: STALE_ACKS reads %0d after the reset", what, value));
+    end
+    if (offset % 4 == 0) begin
+      reg_read(CREDIT, credit_before);
+      reg_write(CREDIT, 32'd7);
+      reg_read(CREDIT, value);
+      if (value !== credit_before + 32'd7)
+        fail($sformatf("%s: CREDIT went from %0d to %0d for a write of 7", what, credit_before, value));
+    end
+  endtask
+
   // Run control
   task automatic finish_run();
     $display("FIGURE replay_latency_cycles %0d", max_latency);
@@ -3220,6 +3626,10 @@ module pollux_pfe_tb;
       "late_packet":   test_late_packet();
       "full_table":    test_full_table();
       "overlap_hold":  test_overlap_hold();
+      "bad_response":  test_bad_response();
+      "write_stall":   test_write_stall();
+      "walk_stall":    test_walk_stall();
+      "reset_access":  test_reset_access();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
