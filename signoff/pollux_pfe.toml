@@ -3,9 +3,9 @@
 include = ["signoff/pollux_pfe.limits.toml", "signoff/pollux_pfe.common.toml"]
 design = "design.json"
 
-# The layout is release 1.0's routed database with the hold-margin ECO (flow/eco.mk), which may only add hold
-# buffers and change sizes. The start is release 1.0's final DEF, which the unchanged flow rebuilds. The ECO reads
-# sign-off's extraction of that start from a run with layout = build/flow.
+# The layout is the flow's routed database with the hold-margin ECO (flow/eco.mk), which may only add hold buffers
+# and change sizes. The start is the flow's final DEF. The ECO reads sign-off's extraction of that start from a run
+# with layout = build/flow.
 [vars]
 layout = "build/eco"
 
@@ -18,7 +18,7 @@ gds = "$layout/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
-# Supply feed points of release 1.1's die: the bumps of a flip-chip array over the block, 6 by 8 at 31.2 um across
+# Supply feed points of the die: the bumps of a flip-chip array over the block, 6 by 8 at 31.2 um across
 # and 34.4 um along, with VDD and VSS alternating as on a checkerboard, so that each rail has a bump every 2,000 um2
 # or so and no point of the core is more than 42 um from a bump of either rail. Each bump lands as a 16 um pad on the
 # M9 straps below it, which are the block's supply pins, and feeds them at points 2 um apart along every strap of its
@@ -221,19 +221,19 @@ vars = { PFE_SPEED_GRADE = "1100" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.1's views, committed, against those that make handoff builds from the rebuilt layout
+# Release 2.1's views, committed, against those that make handoff builds from the rebuilt layout
 [[rebuilt]]
-committed = "release/1.1/pollux_pfe.pin_placement.tcl"
+committed = "release/2.1/pollux_pfe.pin_placement.tcl"
 built = "$layout/handoff/pollux_pfe.pin_placement.tcl"
 
 [[rebuilt]]
-committed = "release/1.1/pollux_pfe.pins"
+committed = "release/2.1/pollux_pfe.pins"
 built = "$layout/handoff/pollux_pfe.pins"
 
 [[rebuilt]]
-committed = "release/1.1/pollux_pfe.lef"
+committed = "release/2.1/pollux_pfe.lef"
 built = "$layout/handoff/pollux_pfe.lef"
 
 [[rebuilt]]
-committed = "release/1.1/pollux_pfe.*.lib"
+committed = "release/2.1/pollux_pfe.*.lib"
 built = "$layout/handoff/pollux_pfe.*.lib"

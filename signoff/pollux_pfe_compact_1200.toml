@@ -8,7 +8,8 @@ include = [
 design = "designs/pollux_pfe_1200.json"
 
 # The part is built by its own flow in its own folder (make signoff-compact-1200, PART=compact SPEED_GRADE=1200),
-# in the compact derivative's outline with its pins placed from release 1.3's committed pin placement. Its routed
+# in the compact derivative's outline with its pins placed from release 1.3's committed pin placement, which the
+# compact derivative's layout keeps. Its routed
 # database gets a Vt swap for leakage, then the same hold-margin ECO as the other parts.
 [vars]
 layout = "build/compact1200/eco"
@@ -18,8 +19,8 @@ synth = "build/compact1200/flow/synth/pollux_pfe.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# A drop-in for release 1.3's compact derivative: the same ports, pins, pin order and outline as its layout, which
-# make signoff-compact-1200 rebuilds and checks against its manifest first
+# A drop-in for the compact derivative: the same ports, pins, pin order and outline as its layout (release 2.3),
+# which make signoff-compact-1200 rebuilds and checks against its manifest first
 [frozen]
 start = "build/compact/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -34,20 +35,20 @@ vars = { PFE_SPEED_GRADE = "1200" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.5's views of the part, committed, against those that make handoff-compact-1200 builds from the rebuilt
+# Release 2.4's views of the part, committed, against those that make handoff-compact-1200 builds from the rebuilt
 # layout
 [[rebuilt]]
-committed = "release/1.5/pollux_pfe.pin_placement.tcl"
+committed = "release/2.4/pollux_pfe.pin_placement.tcl"
 built = "$layout/handoff/pollux_pfe.pin_placement.tcl"
 
 [[rebuilt]]
-committed = "release/1.5/pollux_pfe.pins"
+committed = "release/2.4/pollux_pfe.pins"
 built = "$layout/handoff/pollux_pfe.pins"
 
 [[rebuilt]]
-committed = "release/1.5/pollux_pfe.lef"
+committed = "release/2.4/pollux_pfe.lef"
 built = "$layout/handoff/pollux_pfe.lef"
 
 [[rebuilt]]
-committed = "release/1.5/pollux_pfe.*.lib"
+committed = "release/2.4/pollux_pfe.*.lib"
 built = "$layout/handoff/pollux_pfe.*.lib"
