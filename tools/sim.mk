@@ -11,25 +11,20 @@ SIM_MACROS  := $(wildcard tb/macros/*.sv)
 SIM_CELLS   := $(SIM_BUILD)/cells.sv
 
 # Runs, one name each, with their plusargs
-RUNS ?= workload coalesce qp_order join_burst ack_race reg_reset pair_conflict \
-        reset_phase stale_ack late_packet full_table overlap_hold bad_response write_stall walk_stall \
-        reset_access
-RUN_workload      := +test=workload +seed=1
-RUN_coalesce      := +test=coalesce +seed=2
-RUN_qp_order      := +test=qp_order +seed=3
-RUN_join_burst    := +test=join_burst +seed=4
-RUN_ack_race      := +test=ack_race +seed=5
-RUN_reg_reset     := +test=reg_reset +seed=6
-RUN_pair_conflict := +test=pair_conflict +seed=7
-RUN_reset_phase   := +test=reset_phase +seed=8 +verilator+rand+reset+2 +verilator+seed+8
-RUN_stale_ack     := +test=stale_ack +seed=9
-RUN_late_packet   := +test=late_packet +seed=10
-RUN_full_table    := +test=full_table +seed=11
-RUN_overlap_hold  := +test=overlap_hold +seed=12
-RUN_bad_response  := +test=bad_response +seed=13
-RUN_write_stall   := +test=write_stall +seed=14
-RUN_walk_stall    := +test=walk_stall +seed=15
-RUN_reset_access  := +test=reset_access +seed=16
+RUNS ?= workload coalesce qp_order join_burst-walk_stall ack_race-stale_ack reg_reset-reset_access \
+        pair_conflict reset_phase bad_response-write_stall late_packet full_table overlap_hold
+RUN_workload                 := +test=workload +seed=1
+RUN_coalesce                 := +test=coalesce +seed=2
+RUN_qp_order                 := +test=qp_order +seed=3
+RUN_join_burst-walk_stall    := +test=join_burst+walk_stall +seed=4
+RUN_ack_race-stale_ack       := +test=ack_race+stale_ack +seed=5
+RUN_reg_reset-reset_access   := +test=reg_reset+reset_access +seed=6
+RUN_pair_conflict            := +test=pair_conflict +seed=7
+RUN_reset_phase              := +test=reset_phase +seed=8 +verilator+rand+reset+2 +verilator+seed+8
+RUN_bad_response-write_stall := +test=bad_response+write_stall +seed=9
+RUN_late_packet              := +test=late_packet +seed=10
+RUN_full_table               := +test=full_table +seed=11
+RUN_overlap_hold             := +test=overlap_hold +seed=12
 
 # Poppy takes the random start state as an option rather than a plusarg
 POPPY_reset_phase := --two-state=random:8 --two-state-module pollux_pfe
