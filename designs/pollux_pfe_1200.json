@@ -60,19 +60,15 @@
       "+test=workload +seed=1",
       "+test=coalesce +seed=2",
       "+test=qp_order +seed=3",
-      "+test=join_burst +seed=4",
-      "+test=ack_race +seed=5",
-      "+test=reg_reset +seed=6",
+      "+test=join_burst+walk_stall +seed=4",
+      "+test=ack_race+stale_ack +seed=5",
+      "+test=reg_reset+reset_access +seed=6",
       "+test=pair_conflict +seed=7",
       "+test=reset_phase +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=stale_ack +seed=9",
+      "+test=bad_response+write_stall +seed=9",
       "+test=late_packet +seed=10",
       "+test=full_table +seed=11",
-      "+test=overlap_hold +seed=12",
-      "+test=bad_response +seed=13",
-      "+test=write_stall +seed=14",
-      "+test=walk_stall +seed=15",
-      "+test=reset_access +seed=16"
+      "+test=overlap_hold +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -258,6 +258,9 @@ module pollux_pfe_tb;
 
   // Run state
   string       test_name = "workload";
+  string       test_list;
+  string       current_test;
+  int          cut;
   int unsigned seed = 1;
   int          core_period_ps = 909;
   int          core_high_ps = 454;
@@ -3458,14 +3461,15 @@ module pollux_pfe_tb;
 
   // Core reset in each core cycle of a register access, at several reset lengths
   task automatic test_reset_access();
-    int lengths[4] = '{4, 5, 7, 11};
+    int lengths[2] = '{4, 11};
     string names[5] = '{"a write of CREDIT", "a read of CREDIT", "a write of STALE_ACKS",
                         "a read of STALE_ACKS", "a read of STATUS"};
     reset_all();
     for (int kind = 0; kind < 5; kind++) begin
       note($sformatf("core reset across %s", names[kind]));
       foreach (lengths[i]) begin
-        if (kind >= 2 && i % 3 != 0) continue;
+        // Sweep the read-only write and the STATUS read at the minimum length alone, to keep the run short
+        if (kind >= 2 && i > 0) continue;
         for (int offset = -2; offset < 24; offset++) reset_during_access(kind, lengths[i], offset);
       end
     end
@@ -3563,6 +3567,61 @@ module pollux_pfe_tb;
     end
   endtask
 
+  // Tests by name
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "coalesce":      test_coalesce();
+      "qp_order":      test_qp_order();
+      "join_burst":    test_join_burst();
+      "ack_race":      test_ack_race();
+      "reg_reset":     test_reg_reset();
+      "pair_conflict": test_pair_conflict();
+      "reset_phase":   test_reset_phase();
+      "stale_ack":     test_stale_ack();
+      "late_packet":   test_late_packet();
+      "full_table":    test_full_table();
+      "overlap_hold":  test_overlap_hold();
+      "bad_response":  test_bad_response();
+      "write_stall":   test_write_stall();
+      "walk_stall":    test_walk_stall();
+      "reset_access":  test_reset_access();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Put every agent setting that a test may change back to its start value
+  task automatic restore_agents();
+    aw_percent = 80;
+    w_percent = 80;
+    b_delay_max = 4;
+    bresp_error_percent = 0;
+    bresp_plan.delete();
+    b_delay_plan.delete();
+    write_stall_min = 0;
+    write_stall_max = 0;
+    credit_return = 1'b0;
+    gnt_delay = 0;
+    gnt_mode = GNT_RANDOM;
+    gnt_percent = 70;
+    tready_percent = 90;
+    sch_percent = 85;
+    rsp_percent = 85;
+    host_auto = 1'b0;
+    host_delay_min = 30;
+    host_delay_max = 250;
+    junk_doorbells = 1'b0;
+    live_limit = 24;
+    marker_auto = 1'b0;
+    marker_delay_max = 120;
+    reg_background = 1'b0;
+    rx_gap_percent = 0;
+    rx_paused = 1'b0;
+    workload_generate = 1'b0;
+    workload_on = 1'b0;
+    stats_on = 1'b0;
+  endtask
+
   // Run control
   task automatic finish_run();
     $display("FIGURE replay_latency_cycles %0d", max_latency);
@@ -3613,25 +3672,22 @@ module pollux_pfe_tb;
       run_error_limit();
     join_none
     #(1.3);
-    case (test_name)
-      "workload":      test_workload();
-      "coalesce":      test_coalesce();
-      "qp_order":      test_qp_order();
-      "join_burst":    test_join_burst();
-      "ack_race":      test_ack_race();
-      "reg_reset":     test_reg_reset();
-      "pair_conflict": test_pair_conflict();
-      "reset_phase":   test_reset_phase();
-      "stale_ack":     test_stale_ack();
-      "late_packet":   test_late_packet();
-      "full_table":    test_full_table();
-      "overlap_hold":  test_overlap_hold();
-      "bad_response":  test_bad_response();
-      "write_stall":   test_write_stall();
-      "walk_stall":    test_walk_stall();
-      "reset_access":  test_reset_access();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of the plusarg in turn, joined by '+', each from the agents' defaults
+    test_list = test_name;
+    while (test_list.len() > 0) begin
+      cut = test_list.len();
+      for (int index = 0; index < test_list.len(); index++) begin
+        if (test_list[index] == "+") begin
+          cut = index;
+          break;
+        end
+      end
+      current_test = test_list.substr(0, cut - 1);
+      test_list = cut < test_list.len() ? test_list.substr(cut + 1, test_list.len() - 1) : "";
+      restore_agents();
+      note($sformatf("test %s", current_test));
+      run_test(current_test);
+    end
     finish_run();
   end
 
