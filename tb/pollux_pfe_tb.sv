@@ -2495,7 +2495,7 @@ module pollux_pfe_tb;
       @(posedge clk_reg);
       #(ns(DRIVE_PS + 1));
     end while (!(reg_state == 1 && reg_current.id == id));
-    start_ps = reg_next_edge_ps;
+    start_ps = reg_start_ps;
     wait_until_ps(start_ps + 1);
   endtask
 
@@ -2533,7 +2533,8 @@ module pollux_pfe_tb;
       reg_wait_for(id);
       if (reg_abandoned[id]) fail("a core reset abandoned a register access");
       if (done_before) check_after_reset(0, 0, "write finished before the core reset");
-      else if (early) check_after_reset(1, 1, "write sent just before the core reset");
+      // The handshake acts for two core edges after the fall, so an early write may be performed and lost
+      else if (early) check_after_reset(0, 1, "write sent just before the core reset");
       else check_after_reset(0, 1, "write in flight in the core reset");
     end
 
