@@ -62,6 +62,16 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 46  2026-12-25 2eec07b clean sign-off, grade   +29.0    0          +11.5     0 (88 edges over adj.)      0 (0)  24,475
 46  2026-12-25 2eec07b clean sign-off, compact +42.0    0          +11.5     0 (270 edges over adj.)     0 (0)  24,422
 46  2026-12-25 2eec07b clean sign-off, c-1200  +28.9    0          +11.8     0 (1,687 edges over adj.)   0 (0)  24,622
+47  2026-12-26 6540566 pins moved, stopped     -        -          -         -                           -      -
+47  2026-12-26 6540566 CTS stopped, c-1200     -        -          -         not reached                 -      -
+47  2026-12-26 e825c42 GDS, ECO                +33.8    0          +11.1     0 (77 edges over adj.)      0      24,390
+47  2026-12-26 e825c42 GDS, swap, ECO, grade   +21.0    0          +10.8     0 (11 edges over adj.)      0      24,517
+47  2026-12-26 e825c42 GDS, ECO, compact       +38.3    0          +9.1      0 (573 edges over adj.)     0      24,455
+47  2026-12-26 e825c42 GDS, swap, ECO, c-1200  +25.0    0          +8.6      0 (149 edges over adj.)     0      24,715
+48  2026-12-26 795c9fb sign-off, FAIL          +42.0    0          +11.8     run 47's layout             0 (0)  24,390
+48  2026-12-26 795c9fb sign-off, grade, FAIL   +32.4    0          +11.5     run 47's layout             -      24,517
+48  2026-12-26 4f02f4a record only, compact    +45.4    0          +12.0     run 47's layout             -      24,455
+48  2026-12-26 4f02f4a record, probe, c-1200   +30.6    0          +11.0     run 47's layout             -      24,715
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
 DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
@@ -139,3 +149,11 @@ ECO's final report's. Run 46 rebuilt all four parts from a clean checkout and si
 its part's released figures. ``layout_1200_release16_vt.png`` shows release 1.6's cells by Vt, the swapped cells
 apart; its floorplan and routing pictures are release 1.2's, ``layout_1200.png`` and
 ``layout_1200_routed.png``, byte for byte.
+
+Runs 47 and 48 concern release 2, whose RTL repairs three faults of release 1's. Run 47 laid the four parts
+out anew: the first attempt moved the 1.1 GHz block's pins and stopped the compact part at 1.2 GHz at its SRAM
+clock step, and the rows after those two give the flow's own extraction of the final DEFs. Run 48 is sign-off's
+judgement of those layouts (record runs of every part, whole runs of the 1.1 GHz block and the grade). The
+pictures ``layout_release21.png`` to ``layout_release24.png``, with ``_routed`` and, for the two 1.2 GHz parts,
+``_vt`` versions, show release 2's layouts.
+
