@@ -727,8 +727,10 @@ SRAM clocks. Each SRAM's clock buffer hangs one level above the leaves, on a net
 leaf, so that the SRAM is clocked a buffer stage ahead of the registers around it. Release 1.4 took the net
 above the parent of the nearest leaf wherever its driver stood, which put ``clkbuf_sram_6`` on a driver
 136.5 um away. The part now takes, among those nets, the one whose driver is nearest the SRAM's clock pin,
-within the tree's clustering diameter of 40 um, and the flow stops when no driver is that near
-(``SRAM_CLOCK_RULE = driver``). Releases 1.1 to 1.3 keep their rule (``leaf``, the default in
+within a reach, and the flow stops when no driver is that near (``SRAM_CLOCK_RULE = driver``). Release 1.5
+used the tree's clustering diameter of 40 um. Release 2.4's placement leaves the nearest such driver 60.8 um
+from the descriptor SRAM and 80.1 um from the low SRAM of hold-buffer pair 0, so the reach is 100 um, under
+the 136.5 um wire of release 1.4 (run 47). Releases 1.1 to 1.3 keep their rule (``leaf``, the default in
 ``flow/cts.mk``), since the new one would change their layouts. Ranking every net of the tree by its
 driver's distance would pick a leaf almost always and clock the SRAMs a stage late. After the tree, ``make
 tree`` reports each port register's offset from the mean arrival of every ``clk_core`` register and each

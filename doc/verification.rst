@@ -48,9 +48,10 @@ Receive source      Sends packets of 2 to 128 beats and end-of-diversion markers
 Replay sink         Grants ``rpl_req`` at random, after a fixed number of cycles, or never, and drives
                     ``rpl_tready`` at random.
 Resume sinks        Drive ``sch_ready`` and ``rsp_ready`` at random.
-Host                Takes descriptors from the AXI writes, answers each with ``OKAY`` or, in the workload, an
-                    occasional error, acknowledges each fault after a delay and returns ring credits through
-                    the register port.
+Host                Answers each AXI write with ``OKAY`` or, in the workload and the retry runs, an error, and
+                    takes a descriptor only at its ``OKAY`` response. It can hold each write channel off for
+                    a drawn number of cycles, acknowledges each fault after a delay and returns ring credits
+                    through the register port.
 Register master     Holds ``reg_req`` until ``reg_ack``, then drops it. It abandons an access when
                     ``rst_reg_n`` is asserted, and in the workload it reads every address at random.
 =================== ==========================================================================================
@@ -70,6 +71,9 @@ Held behind a marker                   A packet that follows the marker of the s
 Descriptors                            Each names a record that was offered and not described before, with
                                        the record's fields, the next generation of its entry, and an entry
                                        whose previous fault was acknowledged. Its address is on the ring.
+Retries                                A write that got any response but ``OKAY`` comes again with the same
+                                       address and data, and the expected ``PRODUCER`` counts ``OKAY``
+                                       responses only.
 Resume requests                        Each names an acknowledged fault, on the right link, for a record of
                                        that page taken between the fault's allocation and its
                                        acknowledgement, and never twice for one record. The record must be
@@ -84,7 +88,8 @@ Zero data                              Every data output is zero while its valid
                                        while ``reg_ack`` is low or for a write.
 Reset                                  No ready or valid output is high while its reset is asserted, also
                                        2 ps after the reset falls.
-Register handshake                     ``reg_ack`` rises only for a request and falls after ``reg_req``.
+Register handshake                     ``reg_ack`` rises only for a request, exactly once for each access,
+                                       and falls after ``reg_req``.
 Drained state                          At the end of every run, once all traffic has drained, ``STATUS``,
                                        ``FAULTS``, ``COALESCED``, ``STALE_ACKS``, ``JOINS_SKIPPED``,
                                        ``RESUMED``, ``REPLAYED``, ``PRODUCER`` and ``AXI_ERRORS`` equal the
@@ -237,6 +242,30 @@ task of the bench, named here, and its run must end with ``BENCH PASS``.
        epochs* allows. When the grants resume, every packet must leave in order, the markers of resumes 1 to
        15 must be stray and ``STRAY_MARKERS`` must rise by exactly 15, and the marker of resume 16 (epoch 0)
        ends the hold.
+   * - ``bad_response``
+     - The first fault's write (entry 0, generation 1) is answered with SLVERR; three more slots hit its page
+       and four fault on other pages, whose writes succeed. The retry must carry the fault to the ring, and
+       its four slots must be resumed and replayed. Then 1 to 6 errors in a row (SLVERR, DECERR, EXOKAY) on
+       one write, and a ring base written while a failed write waits for its response or while its retry
+       waits for ``axi_awready``: the retry keeps its address and the next descriptor goes to the new base.
+     - G1 to G4
+   * - ``write_stall``
+     - Each write channel is held off for 1 to 20 cycles from its valid while new faults keep F2 writing the
+       descriptor queue, with 3 % error responses. The run fails on fewer than 100 queue writes during a
+       held write (figure ``queue_writes_in_write_stall``).
+     - plan, *Memories*
+   * - ``walk_stall``
+     - Ten walks of 12 slots, with ``sch_ready`` and ``rsp_ready`` low for 20 to 80 cycles at a time while up
+       to 48 new slots join three other pages, so the walk's word must hold while joins write the QP-state
+       memory. The run fails on fewer than 100 such cycles (figure ``walk_loads_held_over_joins``).
+     - plan, *Memories*
+   * - ``reset_access``
+     - ``rst_core_n`` falls in each of 26 core cycles of one register access (request seen, detection,
+       perform, acknowledge on its way back), for writes and reads of ``CREDIT`` and ``STALE_ACKS`` and a
+       read of ``STATUS``, with core resets of 4, 5, 7 and 11 cycles. Each access is acknowledged once and
+       never hangs, a read returns the value before the reset or its reset value, and ``CREDIT`` afterwards
+       holds only credits written after the reset.
+     - G7 to G10
 
 The plusargs of each run are in ``tools/sim.mk`` (``RUN_`` variables). ``reset_phase`` adds
 ``+verilator+rand+reset+2 +verilator+seed+8`` for a random start state in Verilator, and the simulator takes
@@ -278,8 +307,12 @@ the command ends with a line for each run giving its result and figures. It fail
 with ``BENCH PASS``. A run that needs debugging can be repeated with the same seed: every run is fixed by its
 plusargs.
 
-The twelve runs took 10.4 s together in Verilator 5.046 (the workload 2.97 s of it), in the run of
-``make bench`` on the current RTL, on a machine shared with other jobs. Your own runs use behavioural models
+The sixteen tests run as twelve runs, the most that sign-off takes: four runs join two tests each
+(``+test=join_burst+walk_stall``, ``ack_race+stale_ack``, ``reg_reset+reset_access`` and
+``bad_response+write_stall``), each test starting from the agents' start settings. In sign-off's build the
+twelve runs took 51 to 53 s together (run 48), over the 40 s that keeps its gate simulations and mutants fast. Building the bench in
+Verilator with the flags of ``tools/sim.mk`` took 31 minutes on that machine, almost all of it one generated
+function into which Verilator expands every test. Your own runs use behavioural models
 of the kit cells that the RTL instantiates (the clock gate and a few logic cells), written by
 ``tools/sim.mk`` into ``build/bench/cells.sv``, and the memory models in ``tb/macros``. A kit cell without a
 model there stops the build.
@@ -288,7 +321,13 @@ What is not covered
 -------------------
 
 The bench holds ``scan_en`` at 0, sets ``scan_mode`` only in the short phase of ``reg_reset``, and does not
-compare ``scan_out``. It never drives a ``tkeep`` pattern that the interface leaves unsupported, and it checks
+compare ``scan_out``. No run asserts a core reset between a write's address and data transfers. Where a
+register access and the fall of ``rst_core_n`` meet, ``reset_access`` accepts either outcome (the old value
+or zero, ``CREDIT`` at 0 or 3), and only the model decides the cycle. The register port takes a second
+acknowledge toggle while it is idle without a second ``reg_ack``, so an access performed twice would show
+only in its doubled effect. The stall runs count their cases from the model's state, not from the ports.
+A zero-delay simulation cannot show the old fault of the core reset's asynchronous assertion; ``make
+reset-cone`` checks the structure that prevents it. It never drives a ``tkeep`` pattern that the interface leaves unsupported, and it checks
 the exact cycle of an effect only through the model. Where the interface allows two outcomes, as for a
 register access in flight when ``rst_reg_n`` is asserted, or a record that meets a marker's replay step, the
 bench's own checks accept both and the model decides. The epoch limit is run up to fifteen resumes while a
@@ -305,8 +344,27 @@ for all runs. A fault on the upper bits of a counter, such as the surviving muta
 Known misses
 ------------
 
-None of the twelve runs fails on the current RTL, in Verilator or in the simulator (the run of ``make
-bench`` quoted under *Running the bench*). Before the RTL compared a record's epoch with its slot's
+None of the twelve runs fails on the current RTL in sign-off's bench build, in the bench's own Verilator build
+or in the simulator (run 48). In sign-off's coverage build (Verilator with ``--coverage-line``),
+``reg_reset+reset_access`` fails at 909 ps: a write of ``rst_core_n`` by the bench reached no process until the
+next clock sample, so a ready output was still high in reset. ``signoff/pending`` holds this as a ``tool:`` row. Release 2 repaired three faults of the RTL before it. With the memory models' read port
+(plan, *Memories*), 13 runs failed on that RTL in Verilator, each first on these ports:
+
+====================== ====================================================================================
+Run                    First failure on the RTL before release 2
+====================== ====================================================================================
+``bad_response``       ``axi_awvalid`` of the retry (cycle 171), then a retried write to the wrong address
+``write_stall``        ``axi_wdata`` (cycle 168), then write data changed before ``axi_wready``
+``walk_stall``         ``sch_valid`` (cycle 220), then a resume request naming a fault never described
+``reset_access``       ``reg_ack`` (cycle 35), 156 mismatches
+``join_burst``,        ``sch_valid`` or ``rsp_data``, then a resume request naming a fault never described
+``full_table``
+``workload`` and five  ``axi_wdata``, then write data changed before ``axi_wready`` (``qp_order``,
+others                 ``pair_conflict``, ``reset_phase``, ``late_packet``, ``overlap_hold``)
+``reg_reset``          ``reg_ack`` at the start of the handshake after its reset (cycle 21)
+====================== ====================================================================================
+
+The other three (``coalesce``, ``ack_race``, ``stale_ack``) passed there. Before the RTL compared a record's epoch with its slot's
 (the rule for late records under *Joins and the QP lists*), a late record listed its slot again and the slot
 was resumed a second time for one diversion. Three runs make late records and failed on that RTL in both
 simulators, with these port mismatches:
