@@ -22,7 +22,8 @@ Status
 
 Release 2 is not signed off. Run 48 made record runs of every part and one whole sign-off run each of 2.1
 and 2.2; the 1.1 GHz block's ended SIGNOFF FAIL on gatesim and record, with coverage open, and the grade's
-failed gatesim in the same bench run. Both failures of the bench runs stand as ``tool:`` rows in
+SIGNOFF FAIL on gatesim in the same bench run and on its goal of one fault record per cycle (0.996 at 833
+ps). Both failures of the bench runs stand as ``tool:`` rows in
 ``signoff/pending`` (a simulator fault seen in sign-off's Verilator builds; the RTL passes the run in the
 bench builds and the four-state simulator), and the record now holds the bench figures that were missing.
 No part had a release run, and the compact parts had no whole run (``runs/run48.rst``).

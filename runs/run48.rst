@@ -91,9 +91,20 @@ The gate simulations of the synthesized and final netlists failed the same run w
 coverage build, the final netlist at the same 23,116.324 ns from every start; ``signoff/pending`` now carries
 ``tool:`` rows for them too, with the mechanism traced in the coverage build only. The record check failed on
 the stall runs' two new figures, which the record runs had not written, since those ran no bench; a run of
-the bench check with ``--record`` for each part followed. The grade's whole run passed its coverage check at
-833 ps and failed gatesim in the same run (21,480.987 ns); its other results are in its report under
-``build/grade1200/signoff/full``. No whole run was made after these rows and records.
+the bench check with ``--record`` for each part followed. The grade's whole run passed 29 checks, among them coverage at
+833 ps, frozen 7 of 7 (7,783 resized, none moved), ir (VDD 1.68 %, VSS 2.96 %), drc on its sample and record
+22 of 22, and ended::
+
+   FAIL  gatesim      22 of 24 items passed, 2234 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail bench_fault_records_per_cycle: 0.996 (at least 1)
+   SIGNOFF FAIL pollux_pfe_1200 (not signed off): 29 passed; failed: gatesim, goals
+
+gatesim failed the same run (21,480.987 ns). The goal is the specification's intake of one record per cycle
+offered: at 833 ps the workload's 3 % of error responses, each now written again, keep faults open longer,
+and the table's rule of two free entries holds intake back now and then; it is a miss of release 2.2, not
+analysed further. Its mutants check passed with a survivor in the replay's round-robin search
+(``u_replay.u_wrap_choice.node_found[126]`` stuck at 0). No whole run was made after these rows and records.
 
 Not run or not read in run 48: release runs of any part; whole runs of the two compact parts; DRC beyond each
 run's sample of windows; the full CI script on a clean clone.

@@ -3,7 +3,9 @@ pollux_pfe,bench_cycles,25571
 pollux_pfe,bench_fault_records_per_cycle,1
 pollux_pfe,bench_intake_beats_per_cycle,1
 pollux_pfe,bench_port_mismatches,0
+pollux_pfe,bench_queue_writes_in_write_stall,359
 pollux_pfe,bench_replay_latency_cycles,2
+pollux_pfe,bench_walk_loads_held_over_joins,230
 pollux_pfe,cell_area_um2,10641.4
 pollux_pfe,core_area_um2,45591.7
 pollux_pfe,die_area_um2,47428.2
@@ -17,11 +19,13 @@ pollux_pfe,setup_slack_ns,0.041999
 pollux_pfe,synth_cells,49122
 pollux_pfe,timed_endpoints,70717
 pollux_pfe,wire_length_um,673333
-pollux_pfe_1200,bench_cycles,25562
-pollux_pfe_1200,bench_fault_records_per_cycle,1
+pollux_pfe_1200,bench_cycles,25630
+pollux_pfe_1200,bench_fault_records_per_cycle,0.996
 pollux_pfe_1200,bench_intake_beats_per_cycle,1
 pollux_pfe_1200,bench_port_mismatches,0
+pollux_pfe_1200,bench_queue_writes_in_write_stall,364
 pollux_pfe_1200,bench_replay_latency_cycles,2
+pollux_pfe_1200,bench_walk_loads_held_over_joins,197
 pollux_pfe_1200,cell_area_um2,10768.1
 pollux_pfe_1200,core_area_um2,45591.7
 pollux_pfe_1200,die_area_um2,47428.2
@@ -39,7 +43,9 @@ pollux_pfe_compact,bench_cycles,25571
 pollux_pfe_compact,bench_fault_records_per_cycle,1
 pollux_pfe_compact,bench_intake_beats_per_cycle,1
 pollux_pfe_compact,bench_port_mismatches,0
+pollux_pfe_compact,bench_queue_writes_in_write_stall,359
 pollux_pfe_compact,bench_replay_latency_cycles,2
+pollux_pfe_compact,bench_walk_loads_held_over_joins,230
 pollux_pfe_compact,cell_area_um2,10736.7
 pollux_pfe_compact,core_area_um2,36231.3
 pollux_pfe_compact,die_area_um2,37867
@@ -53,11 +59,13 @@ pollux_pfe_compact,setup_slack_ns,0.045432
 pollux_pfe_compact,synth_cells,49122
 pollux_pfe_compact,timed_endpoints,70717
 pollux_pfe_compact,wire_length_um,733002
-pollux_pfe_compact_1200,bench_cycles,25562
-pollux_pfe_compact_1200,bench_fault_records_per_cycle,1
+pollux_pfe_compact_1200,bench_cycles,25630
+pollux_pfe_compact_1200,bench_fault_records_per_cycle,0.996
 pollux_pfe_compact_1200,bench_intake_beats_per_cycle,1
 pollux_pfe_compact_1200,bench_port_mismatches,0
+pollux_pfe_compact_1200,bench_queue_writes_in_write_stall,364
 pollux_pfe_compact_1200,bench_replay_latency_cycles,2
+pollux_pfe_compact_1200,bench_walk_loads_held_over_joins,197
 pollux_pfe_compact_1200,cell_area_um2,10997.5
 pollux_pfe_compact_1200,core_area_um2,36231.3
 pollux_pfe_compact_1200,die_area_um2,37867
