@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=coalesce +seed=2",
-      "+test=qp_order +seed=3",
+      "+test=qp_order+wrap_choice +seed=3",
       "+test=join_burst+walk_stall +seed=4",
       "+test=ack_race+stale_ack +seed=5",
       "+test=reg_reset+reset_access +seed=6",

@@ -47,6 +47,10 @@ module pollux_pfe_tb;
   // Walk phase of the model that loads a resume request
   localparam int MODEL_WALK_LOAD = 3;
 
+  // Fault-table entry states of the model
+  localparam int MODEL_ENTRY_OPEN = 1;
+  localparam int MODEL_ENTRY_CLOSED = 2;
+
   // Grant policies
   localparam int GNT_RANDOM = 0;
   localparam int GNT_DELAY = 1;
@@ -284,6 +288,11 @@ module pollux_pfe_tb;
   bit          stats_on = 1'b0;
   longint      flt_offered_cycles = 0;
   longint      flt_taken_cycles = 0;
+  longint      flt_held_few_entries = 0;
+  longint      flt_held_queue_full = 0;
+  longint      flt_held_open_entries = 0;
+  longint      flt_held_closed_entries = 0;
+  longint      flt_held_no_credit = 0;
   longint      rx_allowed_cycles = 0;
   longint      rx_taken_cycles = 0;
   longint      rx_stall_cycles = 0;
@@ -684,10 +693,28 @@ module pollux_pfe_tb;
 
   function automatic void observe_flt();
     if (flt_valid && stats_on) flt_offered_cycles++;
+    if (flt_valid && stats_on && d_flt_ready !== 1'b1) count_flt_hold();
     if (flt_valid && d_flt_ready === 1'b1 && flt_queue.size() > 0) begin
       accept_record(flt_queue.pop_front());
       if (stats_on) flt_taken_cycles++;
     end
+  endfunction
+
+  // Sort a held record by the reason that the interface allows
+  function automatic void count_flt_hold();
+    int open_entries = 0;
+    int closed_entries = 0;
+    for (int e = 0; e < entries; e++) begin
+      if (int'(model.entry_state[e]) == MODEL_ENTRY_OPEN) open_entries++;
+      if (int'(model.entry_state[e]) == MODEL_ENTRY_CLOSED) closed_entries++;
+    end
+    if (model.free_entry_count < 2) begin
+      flt_held_few_entries++;
+      flt_held_open_entries += open_entries;
+      flt_held_closed_entries += closed_entries;
+    end
+    if (model.queue_count > 61) flt_held_queue_full++;
+    if (model.queue_count > 0 && model.credits == '0) flt_held_no_credit++;
   endfunction
 
   // Receive stream
@@ -2171,6 +2198,14 @@ module pollux_pfe_tb;
              rx_allowed_cycles == 0 ? 0.0 : real'(rx_taken_cycles) / real'(rx_allowed_cycles));
     $display("FIGURE fault_records_per_cycle %.3f",
              flt_offered_cycles == 0 ? 0.0 : real'(flt_taken_cycles) / real'(flt_offered_cycles));
+    $display("FIGURE intake_held_cycles_few_entries %0d", flt_held_few_entries);
+    $display("FIGURE intake_held_cycles_queue_full %0d", flt_held_queue_full);
+    $display("FIGURE intake_held_cycles_no_credit %0d", flt_held_no_credit);
+    if (flt_held_few_entries > 0) begin
+      $display("FIGURE intake_held_open_entries %.1f", real'(flt_held_open_entries) / real'(flt_held_few_entries));
+      $display("FIGURE intake_held_closed_entries %.1f",
+               real'(flt_held_closed_entries) / real'(flt_held_few_entries));
+    end
     $display("FIGURE cycles %0d", core_cycle - start);
   endtask
 
@@ -3568,6 +3603,28 @@ module pollux_pfe_tb;
     end
   endtask
 
+  // Replays in falling slot order, so that the search after the last served slot finds nothing each time
+  // and every slot comes from the search that wraps to slot 0
+  task automatic test_wrap_choice();
+    int slot;
+    logic [63:0] tag;
+    reset_all();
+    setup_ring(64'h0000_0000_0090_0000, 8, 4000);
+    note("one fault a slot from slot 255 down, one slot in each group of four");
+    for (int group = 63; group >= 0; group--) begin
+      slot = 4 * group + group % 4;
+      tag = new_tag();
+      void'(push_record(slot, tag));
+      push_packet(slot, pick(1, 3));
+      wait_rx_taken();
+      ack_tag(tag);
+      wait_replayed(slot, 400);
+      send_marker(slot);
+    end
+    wait_rx_taken();
+    drain_and_check();
+  endtask
+
   // Tests by name
   task automatic run_test(string name);
     case (name)
@@ -3587,6 +3644,7 @@ module pollux_pfe_tb;
       "write_stall":   test_write_stall();
       "walk_stall":    test_walk_stall();
       "reset_access":  test_reset_access();
+      "wrap_choice":   test_wrap_choice();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
