@@ -11,11 +11,11 @@ SIM_MACROS  := $(wildcard tb/macros/*.sv)
 SIM_CELLS   := $(SIM_BUILD)/cells.sv
 
 # Runs, one name each, with their plusargs
-RUNS ?= workload coalesce qp_order join_burst-walk_stall ack_race-stale_ack reg_reset-reset_access \
+RUNS ?= workload coalesce qp_order-wrap_choice join_burst-walk_stall ack_race-stale_ack reg_reset-reset_access \
         pair_conflict reset_phase bad_response-write_stall late_packet full_table overlap_hold
 RUN_workload                 := +test=workload +seed=1
 RUN_coalesce                 := +test=coalesce +seed=2
-RUN_qp_order                 := +test=qp_order +seed=3
+RUN_qp_order-wrap_choice     := +test=qp_order+wrap_choice +seed=3
 RUN_join_burst-walk_stall    := +test=join_burst+walk_stall +seed=4
 RUN_ack_race-stale_ack       := +test=ack_race+stale_ack +seed=5
 RUN_reg_reset-reset_access   := +test=reg_reset+reset_access +seed=6
