@@ -457,8 +457,11 @@ module pollux_pfe_tb;
     return real'(ps) / 1000.0;
   endfunction
 
+  // Copy the time into a variable before scaling it. Verilator 5.046 multiplies $realtime as whole
+  // nanoseconds, which put resets up to 999 ps away from where the bench meant them.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0 + 0.5);
   endfunction
 
   function automatic int unsigned pick(int unsigned low, int unsigned high);
@@ -2201,11 +2204,10 @@ module pollux_pfe_tb;
     $display("FIGURE intake_held_cycles_few_entries %0d", flt_held_few_entries);
     $display("FIGURE intake_held_cycles_queue_full %0d", flt_held_queue_full);
     $display("FIGURE intake_held_cycles_no_credit %0d", flt_held_no_credit);
-    if (flt_held_few_entries > 0) begin
-      $display("FIGURE intake_held_open_entries %.1f", real'(flt_held_open_entries) / real'(flt_held_few_entries));
-      $display("FIGURE intake_held_closed_entries %.1f",
-               real'(flt_held_closed_entries) / real'(flt_held_few_entries));
-    end
+    $display("FIGURE intake_held_open_entries %.1f",
+             flt_held_few_entries == 0 ? 0.0 : real'(flt_held_open_entries) / real'(flt_held_few_entries));
+    $display("FIGURE intake_held_closed_entries %.1f",
+             flt_held_few_entries == 0 ? 0.0 : real'(flt_held_closed_entries) / real'(flt_held_few_entries));
     $display("FIGURE cycles %0d", core_cycle - start);
   endtask
 
