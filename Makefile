@@ -52,6 +52,7 @@ help:
 	@echo "               ahead of the hold ECO"
 	@echo "make ci        everything that CI runs"
 	@echo "make signoff   the flow to GDS, the hold ECO on it and the full sign-off run of the ECO layout"
+	@echo "make signoff-release the release run of sign-off on the layout of the last signoff target"
 	@echo "make record    the layout's figures into runs/signoff.csv (after a passing sign-off run)"
 	@echo "make eco-report what the ECO changed, and the hold ends under the margin by path class"
 	@echo "make power-classes power by cell class at TT from the last full sign-off run, and leakage at SS"

@@ -143,11 +143,11 @@ FINAL_BUILD   := $(ECO_BUILD)
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_STAMP   := $(ECO_STAMP)
 
-.PHONY: synth size floorplan place cts tree grt route gds views record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
-        release-check grade-check compact-check compact-check-1200 release-layout grade-layout-1200 signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
-        compact-layout signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
+.PHONY: synth size floorplan place cts tree grt route gds views signoff-release record risk-paths final-checks scan-shift reset-x signoff final-image early equiv checks ci-flow flow-image layout-pictures eco-report \
+        release-check grade-check compact-check compact-check-1200 release-layout grade-layout-1200 signoff-1200 signoff-release-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 \
+        compact-layout signoff-compact signoff-release-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
         early-compact checks-compact ci-compact regions risk-paths-place \
-        signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
+        signoff-compact-1200 signoff-release-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
         layout-pictures-compact-1200 risk-paths-place-compact-1200 regions-compact-1200 compact-layout-1200 \
         early-compact-1200 checks-compact-1200 ci-compact-1200 \
         power-classes power-classes-1200 power-classes-compact power-classes-compact-1200 \
@@ -327,7 +327,7 @@ signoff: $(FINAL_STAMP) $(RELEASED_CHECKS_$(PAIR))
 
 # The 1.2 GHz grade: the 1.1 GHz block's layout and the grade's are built side by side, four threads each, then the
 # target runs on the grade
-signoff-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 power-classes-1200 \
+signoff-1200 signoff-release-1200 record-1200 handoff-1200 handoff-readings-1200 eco-report-1200 layout-pictures-1200 power-classes-1200 \
 drc-samples-1200 drc-windows-1200:
 	$(MAKE) --no-print-directory -j 2 release-layout grade-layout-1200
 	$(MAKE) --no-print-directory SPEED_GRADE=1200 PART=full $(@:-1200=)
@@ -340,7 +340,7 @@ grade-layout-1200:
 
 # The compact derivative: the 1.1 GHz block's layout (its frozen start) and the derivative's are built side by side, four
 # threads each, then the target runs on the derivative in build/compact
-signoff-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
+signoff-compact signoff-release-compact record-compact handoff-compact handoff-readings-compact eco-report-compact layout-pictures-compact \
 power-classes-compact drc-samples-compact drc-windows-compact:
 	$(MAKE) --no-print-directory -j 2 release-layout compact-layout
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1100 $(@:-compact=)
@@ -358,7 +358,7 @@ ci-compact:
 # The compact derivative at 1.2 GHz: the compact derivative's layout, rebuilt and checked against its manifest (its frozen
 # start), and the part's own layout are built side by side, four threads each, then the target runs on the part in
 # build/compact1200
-signoff-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
+signoff-compact-1200 signoff-release-compact-1200 record-compact-1200 handoff-compact-1200 handoff-readings-compact-1200 eco-report-compact-1200 \
 layout-pictures-compact-1200 power-classes-compact-1200 drc-samples-compact-1200 drc-windows-compact-1200:
 	$(MAKE) --no-print-directory -j 2 compact-check compact-layout-1200
 	$(MAKE) --no-print-directory PART=compact SPEED_GRADE=1200 $(@:-compact-1200=)
@@ -378,6 +378,14 @@ ci-compact-1200:
 REGION_DEF ?= $(FLOW_BUILD)/place.def
 regions: place
 	$(PYTHON) scripts/region_density.py --def $(REGION_DEF) --lef-dir $(PLATFORM_COPY)/lef
+
+# The release run: every check with the release bars, on the layout of the last signoff target, which must have
+# passed with no open row
+RELEASE_OUT := $(GRADE_BUILD)/signoff/release
+signoff-release: $(FINAL_STAMP)
+	rm -rf $(RELEASE_OUT) && mkdir -p $(dir $(RELEASE_OUT))
+	signoff run $(CONFIG) --release --out $(RELEASE_OUT) -j 8 > $(RELEASE_OUT).log 2>&1; status=$$?; \
+	  tail -40 $(RELEASE_OUT).log; exit $$status
 
 # Figures of the layout into runs/signoff.csv, once the release's sign-off run has passed; commit the file. A part
 # whose rows hold the testbench's figures renews only those of timing and layout; a part's first record is a whole
