@@ -228,11 +228,11 @@ must deliver the supply to the M9 straps at least that densely, and its own drop
 ============== =========== ================================================ ==========
 Rail           Limit       Block's static drop                              Run
 ============== =========== ================================================ ==========
-VDD            3 %         1.85 % (12.9 mV)                                 run 48
-VSS            3 %         2.42 % (16.9 mV)                                 run 48
+VDD            3 %         1.87 % (13.1 mV)                                 run 49
+VSS            3 %         2.44 % (17.1 mV)                                 run 49
 ============== =========== ================================================ ==========
 
-The drop is at the typical corner on the testbench's workload, 89.9 mW in all in run 48 (67.9 mW of it in the
+The drop is at the typical corner on the testbench's workload, 89.9 mW in all in run 49 (67.9 mW of it in the
 SRAMs, an estimate).
 
 Power
@@ -347,7 +347,7 @@ Item                                 1.1 GHz block           1.2 GHz grade
 ``clk_reg`` mean arrival, slow       69.9 ps                 68.2 ps
 ``clk_reg`` mean arrival, fast       45.8 ps                 44.7 ps
 Power (workload, TT)                 89.9 mW                 98.5 mW
-Static drop, VDD / VSS               1.85 / 2.42 %           1.68 / 2.96 %
+Static drop, VDD / VSS (run 49)      1.87 / 2.44 %           1.68 / 2.95 %
 ==================================== ======================= =======================
 
 Each interface keeps its share of the core period, rounded up to the next picosecond. The arrivals are read
@@ -424,13 +424,12 @@ south-west corner, rails alternating), each bump a 16 um pad feeding the straps 
 ============== =========== ============================================= ==========
 Rail           Limit       Block's static drop                           Run
 ============== =========== ============================================= ==========
-VDD            3 %         not judged on release 2.3                     run 48
-VSS            3 %         not judged on release 2.3                     run 48
+VDD            3 %         1.69 % (11.8 mV)                              run 49
+VSS            3 %         2.13 % (14.9 mV)                              run 49
 ============== =========== ============================================= ==========
 
-Release 2.3's drop has not been judged: run 48 ran no full sign-off of this part (see the README). Release
-1.3's layout on the same grid and feed points read 1.59 % (VDD) and 2.51 % (VSS), the worst VSS point in the
-south-west corner, about 41 um from the nearest VSS bump, so feed the M9 straps at that pitch or closer.
+The worst VSS point lies in the south-west corner, at (10.1, 2.7) um, so feed the M9 straps at the bumps'
+pitch or closer.
 
 The timing models, read as in *Clocks* at a 20 ps transition:
 
@@ -497,12 +496,11 @@ Item                                 Compact, 1.1 GHz        Compact, 1.2 GHz
 ``clk_reg`` mean arrival, slow       82.3 ps                 78.5 ps
 ``clk_reg`` mean arrival, fast       55.8 ps                 53.0 ps
 Power (workload, TT)                 90.5 mW                 98.3 mW
-Static drop, VDD / VSS               not judged              1.63 / 2.81 %
+Static drop, VDD / VSS (run 49)      1.69 / 2.13 %           1.63 / 2.80 %
 ==================================== ======================= =======================
 
-The static drop of this part was read by run 48's check of the timing and layout groups on release 2.4's
-layout, with the compact die's 5 by 7 bumps and the SRAMs at 4.4 mW and 2.2 mW: VSS 2.81 %, 0.19 points
-under the limit. The models per corner, read at a 20 ps transition:
+The static drop of this part was judged with the compact die's 5 by 7 bumps and the SRAMs at 4.4 mW and
+2.2 mW: VSS 2.80 %, 0.20 points under the limit (run 49). The models per corner, read at a 20 ps transition:
 
 =========== ======== ======================= ======================= =============
 Clock       Corner   Mean register arrival   Tree path in the model  Clock pin

@@ -192,6 +192,11 @@ review*), including the cases M1 to M3 that the protocol models found (*Protocol
        slot's packets, and markers for free slots. Last, twice, a marker that waits while its slot is resumed
        fifteen more times.
      - M1, M2
+   * - ``wrap_choice``
+     - One fault at a time on one slot of each group of four, from slot 255 down to slot 0, each replayed
+       before the next. Every choice then comes from the round-robin search that wraps to slot 0, and each
+       branch of that search's tree must find its slot.
+     - none
 
 The sequences for the allocation candidates, the late-record rule and the epoch limit are these. Each is a
 task of the bench, named here, and its run must end with ``BENCH PASS``.
@@ -282,11 +287,23 @@ Figure                              Meaning
 ``intake_beats_per_cycle``          Beats taken per cycle in which a beat was offered and the model's
                                     ``rx_tready`` was high (``workload``)
 ``fault_records_per_cycle``         Records taken per cycle in which a record was offered (``workload``)
+``intake_held_cycles_few_entries``  Cycles with a record offered and not taken while the model had fewer than
+                                    two free entries (``workload``)
+``intake_held_cycles_queue_full``   The same with more than 61 queued descriptors (``workload``)
+``intake_held_cycles_no_credit``    Held cycles in which queued descriptors waited for a credit (``workload``)
+``intake_held_open_entries``        Mean number of open entries in the cycles of the first figure, and
+``intake_held_closed_entries``      of acknowledged entries whose walk had not ended (``workload``)
 ``cycles``                          ``clk_core`` cycles of the run from the end of reset (``workload``)
 =================================== ============================================================================
 
-Both intake figures are 1.0 when the design keeps up with the load that its rules allow. The host keeps the
-fault table below 24 pages in use, so ``flt_ready`` never falls for a full table.
+``intake_beats_per_cycle`` is 1.0 when the design takes every beat that its rules allow.
+``fault_records_per_cycle`` counts every offered record, so it also falls in cycles where the interface lets
+the block hold a record back. The workload's host keeps at most 24 faults outstanding, but an entry stays in
+use from its record until its walk ends, which can leave fewer than two free entries. The held-cycle figures
+tell these cycles apart, and the model and the design agree on every one of them. In sign-off's runs at 909
+and 833 ps none was held (run 49). The simulator's run of the same workload at 833 ps holds 73 records for
+few entries (20.0 open and 3.0 acknowledged entries on average, 53 of the cycles with descriptors waiting
+for a credit) and reads 0.984.
 
 Running the bench
 -----------------
@@ -307,10 +324,10 @@ the command ends with a line for each run giving its result and figures. It fail
 with ``BENCH PASS``. A run that needs debugging can be repeated with the same seed: every run is fixed by its
 plusargs.
 
-The sixteen tests run as twelve runs, the most that sign-off takes: four runs join two tests each
-(``+test=join_burst+walk_stall``, ``ack_race+stale_ack``, ``reg_reset+reset_access`` and
-``bad_response+write_stall``), each test starting from the agents' start settings. In sign-off's build the
-twelve runs took 51 to 53 s together (run 48), over the 40 s that keeps its gate simulations and mutants fast. Building the bench in
+The seventeen tests run as twelve runs, the most that sign-off takes: five runs join two tests each
+(``+test=qp_order+wrap_choice``, ``join_burst+walk_stall``, ``ack_race+stale_ack``, ``reg_reset+reset_access``
+and ``bad_response+write_stall``), each test starting from the agents' start settings. In sign-off's build the
+twelve runs took 52 to 53 s together (run 49), over the 40 s that keeps its gate simulations and mutants fast. Building the bench in
 Verilator with the flags of ``tools/sim.mk`` took 31 minutes on that machine, almost all of it one generated
 function into which Verilator expands every test. Your own runs use behavioural models
 of the kit cells that the RTL instantiates (the clock gate and a few logic cells), written by
@@ -344,10 +361,9 @@ for all runs. A fault on the upper bits of a counter, such as the surviving muta
 Known misses
 ------------
 
-None of the twelve runs fails on the current RTL in sign-off's bench build, in the bench's own Verilator build
-or in the simulator (run 48). In sign-off's coverage build (Verilator with ``--coverage-line``),
-``reg_reset+reset_access`` fails at 909 ps: a write of ``rst_core_n`` by the bench reached no process until the
-next clock sample, so a ready output was still high in reset. ``signoff/pending`` holds this as a ``tool:`` row. Release 2 repaired three faults of the RTL before it. With the memory models' read port
+None of the twelve runs fails on the current RTL in sign-off's bench and coverage builds, in its gate
+simulations of the synthesized and final netlists of each part, or in the simulator (run 49). Release 2
+repaired three faults of the RTL before it. With the memory models' read port
 (plan, *Memories*), 13 runs failed on that RTL in Verilator, each first on these ports:
 
 ====================== ====================================================================================
@@ -385,7 +401,9 @@ RTL keeps the position and passes it in both. The same change in the fault table
 (see ``full_table_release``).
 
 The counters' upper bits are not reached (see above), so one mutant survives. In the sign-off's mutants
-check on the current RTL, the runs caught 30 of the 30 mutants drawn over all modules and 19 of the 20 in
-control logic. The survivor holds bit 27 of the ``JOINS_SKIPPED`` register at 0, and no test within the run
+check on the current RTL (run 49), the runs caught 30 of the 30 mutants drawn over all modules and 19 of the 20
+in control logic. ``wrap_choice`` catches the mutant that holds node 126 of the replay's wrapping search at 0
+(slots 252 to 255), which every other run let through: in a copy of the RTL with that node held at 0 it fails
+in the simulator with 35 port mismatches, while ``qp_order``, ``late_packet`` and ``workload`` pass. The survivor holds bit 27 of the ``JOINS_SKIPPED`` register at 0, and no test within the run
 budget can reach it. The mutant that lets a record hit an entry that is not open (the ``entry_open_q`` term
 of the hit vector) is caught.
