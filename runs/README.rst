@@ -72,9 +72,14 @@ Run Date       Commit  Stage reached           WNS (ps) TNS (ps)   Hold (ps) Ove
 48  2026-12-26 795c9fb sign-off, grade, FAIL   +32.4    0          +11.5     run 47's layout             -      24,517
 48  2026-12-26 4f02f4a record only, compact    +45.4    0          +12.0     run 47's layout             -      24,455
 48  2026-12-26 4f02f4a record, probe, c-1200   +30.6    0          +11.0     run 47's layout             -      24,715
+49  2026-12-26 c51df56 sign-off, PASS          +42.0    0          +11.8     run 47's layout             0 (0)  24,390
+49  2026-12-26 c51df56 sign-off, grade, PASS   +32.4    0          +11.5     run 47's layout             0 (0)  24,517
+49  2026-12-26 c51df56 sign-off, compact, PASS +45.4    0          +12.0     run 47's layout             0 (0)  24,455
+49  2026-12-26 c51df56 sign-off, c-1200, PASS  +30.6    0          +11.0     run 47's layout             0 (0)  24,715
 === ========== ======= ======================= ======== ========== ========= =========================== ====== ==========
 
-DRC counts the router's violations, with sign-off's deck markers in parentheses where it ran.
+DRC counts the router's violations, with sign-off's deck markers in classes beyond a stock block's in
+parentheses where it ran.
 
 Records: run 1 (reset constraint, hold margin), run 2 (scan paths and hold buffers, with runs 3 and
 4), run 5 (shorts between the hold-buffer halves), run 6 (hold after routing), run 8 (the first
@@ -156,4 +161,8 @@ clock step, and the rows after those two give the flow's own extraction of the f
 judgement of those layouts (record runs of every part, whole runs of the 1.1 GHz block and the grade). The
 pictures ``layout_release21.png`` to ``layout_release24.png``, with ``_routed`` and, for the two 1.2 GHz parts,
 ``_vt`` versions, show release 2's layouts.
+
+Run 49 found the cause of run 48's failing gate simulations in the bench's reading of the time, answered the
+grade's surviving mutant with a new test, and gave each of release 2's four layouts a whole sign-off run and a
+release run; the layouts are run 47's, so their pictures are those above.
 

@@ -20,13 +20,11 @@ placement, the compact derivative maps release 1.1's pin order, and the compact 
 Status
 ------
 
-Release 2 is not signed off. Run 48 made record runs of every part and one whole sign-off run each of 2.1
-and 2.2; the 1.1 GHz block's ended SIGNOFF FAIL on gatesim and record, with coverage open, and the grade's
-SIGNOFF FAIL on gatesim in the same bench run and on its goal of one fault record per cycle (0.996 at 833
-ps). Both failures of the bench runs stand as ``tool:`` rows in
-``signoff/pending`` (a simulator fault seen in sign-off's Verilator builds; the RTL passes the run in the
-bench builds and the four-state simulator), and the record now holds the bench figures that were missing.
-No part had a release run, and the compact parts had no whole run (``runs/run48.rst``).
+Release 2 is signed off. In run 49 each of the four parts had a whole sign-off run (its ``make signoff``
+target, at commit c51df56) and a release run (``make signoff-release``, at commit aa41427), and all eight
+ended SIGNOFF PASS with no pending row; the project's checks passed on every layout. The gate simulations and
+coverage build that failed in run 48 had met a fault of the bench's time arithmetic in Verilator, not of the
+netlists (``runs/run49.rst``).
 
 Targets
 -------
@@ -36,16 +34,17 @@ Target                                        2.1           2.2           2.3   
 ============================================= ============= ============= ============= =============
 Setup at SS (909 or 833 ps), slack >= 0       +42.0 ps      +32.4 ps      +45.4 ps      +30.6 ps
 Hold at FF, goal +10 ps                       +11.76 ps     +11.46 ps     +12.04 ps     +10.99 ps
-Static drop VDD / VSS, < 3 %                  1.85 / 2.42 % 1.68 / 2.96 % not judged    1.63 / 2.81 %
+Static drop VDD / VSS, < 3 %                  1.87 / 2.44 % 1.68 / 2.95 % 1.69 / 2.13 % 1.63 / 2.80 %
 SLVT share, <= 35 %                           3.2 %         2.6 %         4.1 %         3.0 %
 Cells' leakage at SS, no SRAMs                1.03 mW       1.06 mW       1.11 mW       1.14 mW
 Clock-tree buffers, workload at TT            5.50 mW       6.22 mW       5.71 mW       5.78 mW
-Power, workload at TT (estimate)              89.85 mW      98.52 mW      90.46 mW      98.32 mW
+Power, workload at TT (estimate)              89.89 mW      98.53 mW      90.50 mW      98.33 mW
 Pins and pin order against release 1          equal         equal         equal         equal
 M7 tracks free, kept tracks all free          1,031         1,084         936           922
 ============================================= ============= ============= ============= =============
 
-Setup, hold and power are the record runs of run 48; the drops of 2.2 and 2.4 their probes; leakage and tree
-power ``make power-classes`` on the record runs; SLVT and M7 the project's checks of the final layouts. The
+Setup, hold, drop and power are the whole sign-off runs of run 49, which the release runs repeated value for
+value; leakage and tree power ``make power-classes`` on those runs; SLVT and M7 the project's checks of the
+final layouts. The
 grade's leakage target of release 1.6 (at most 1.15 mW) and the compact part's at 1.2 GHz (tree at most
 5.84 mW, leakage at most 1.41 mW) are met on these readings.
