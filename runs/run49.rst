@@ -4,7 +4,8 @@ Run 49: the core-reset failure, the grade's intake, and sign-off of release 2
 Run 49 traced the failure that run 48's gate simulations and coverage build shared, read the grade's
 intake figure, answered the mutant that survived in the grade's run, and then gave each of the four parts a
 whole sign-off run and a release run on release 2's layouts (run 47), in the working build at commit
-c51df56 and later.
+c51df56 and later. No layout changed, so the pictures of run 47 (``layout_release21.png`` to
+``layout_release24.png``) show the layouts that were signed off.
 
 The core reset in the gate simulations
 --------------------------------------

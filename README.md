@@ -13,31 +13,32 @@ ASAP7 block with ten SRAMs and a 1.1 GHz core clock, released as four parts that
 Release 2 repairs three faults of the RTL that the four parts of release 1 shared: a descriptor write answered
 with an error lost its fault for good, the descriptor and walk registers loaded SRAM read data in cycles
 without a read, and the core reset's asynchronous assertion reached the register handshake. Every part was
-laid out anew on the repaired RTL with its release 1 pins, pin order, outline and supply pins (run 47).
+laid out anew on the repaired RTL with its release 1 pins, pin order, outline and supply pins (run 47), and
+all four are signed off: whole and release runs of sign-off ended SIGNOFF PASS for each (run 49).
 
 ## Targets of the 1.1 GHz block
 
-Figures are from run 48's sign-off run of release 2.1 (rows `pollux_pfe` of `runs/signoff.csv`, commit
-795c9fb) and the project's checks on that layout. Power and drop are estimates, because the SRAM views are
+Figures are from run 49's whole sign-off run of release 2.1 (commit c51df56, SIGNOFF PASS) and the project's
+checks on that layout; the input margin and the size are run 48's readings of the same layout. Power and drop are estimates, because the SRAM views are
 typical only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5 % OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +42.0 ps | 48 |
-| Hold, 8 ps uncertainty, every corner and mode | slack >= 0, goal +10 ps | +11.8 ps (FF) | 48 |
-| Register port, scan shift | 4.0 ns, 100 MHz | met; shift setup +4.5 ns | 48 |
+| Setup at SS 0.63 V 100 C, 5 % OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +42.0 ps | 49 |
+| Hold, 8 ps uncertainty, every corner and mode | slack >= 0, goal +10 ps | +11.8 ps (FF) | 49 |
+| Register port, scan shift | 4.0 ns, 100 MHz | met; shift setup +4.5 ns | 49 |
 | Port budgets (flt 320, rx/rpl 365, sch/rsp 410, axi/db 455 ps, reg 2.0 ns) | met | met; least input margin 85.8 ps (`sch_`) | 48 |
-| Static IR drop per rail | < 3 % | VDD 1.85 %, VSS 2.42 % | 48 |
-| SLVT share of instances | <= 35 % | 3.2 % | 48 |
-| Floorplan | 1.6:1, 48 % start | 1.599, 48.31 % | 48 |
-| Outline, frozen with the RTL | die <= 47,429 um2 | 47,428 um2 (172.922 x 274.275 um) | 48 |
-| Signal layers, M7 for the top | M1 to M7, a third of M7 free | M2 to M7; 1,031 of 2,702 M7 tracks free | 48 |
-| Replay latency | <= 5 cycles | 2 | bench, 48 |
-| Coalescing | table hit in one cycle | one cycle, back-to-back hits coalesce | bench `coalesce`, 48 |
-| Intake, records and beats per cycle | 1.0 | 1.000, 1.000 | bench `workload`, 48 |
-| Port mismatches against the model | 0 | 0 | bench, 48 |
+| Static IR drop per rail | < 3 % | VDD 1.87 %, VSS 2.44 % | 49 |
+| SLVT share of instances | <= 35 % | 3.2 % | 49 |
+| Floorplan | 1.6:1, 48 % start | 1.599, 48.31 % | 49 |
+| Outline, frozen with the RTL | die <= 47,429 um2 | 47,428 um2 (172.922 x 274.275 um) | 49 |
+| Signal layers, M7 for the top | M1 to M7, a third of M7 free | M2 to M7; 1,031 of 2,702 M7 tracks free | 49 |
+| Replay latency | <= 5 cycles | 2 | bench, 49 |
+| Coalescing | table hit in one cycle | one cycle, back-to-back hits coalesce | bench `coalesce`, 49 |
+| Intake, records and beats per cycle | 1.0 | 1.000, 1.000 | bench `workload`, 49 |
+| Port mismatches against the model | 0 | 0 | bench, 49 |
 | Size | about 50,000 instances | 58,033 placed, 49,584 synthesized (FT_ENTRIES = 24) | 48 |
-| Withdrawn `fakeram7_256x256` | in no netlist, DEF, LEF list or GDS | none | 48 |
+| Withdrawn `fakeram7_256x256` | in no netlist, DEF, LEF list or GDS | none | 49 |
 
 The block is about 16 % over the planned 50,000 instances at the smallest table that the specification
 allows; it is neither padded nor cut ([runs/sizing.rst](runs/sizing.rst)).
@@ -46,20 +47,18 @@ allows; it is neither padded nor cut ([runs/sizing.rst](runs/sizing.rst)).
 
 | Part | Clock | Die, um | Setup, SS | Hold, FF | Drop VDD / VSS | SLVT | Power | Release | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|
-| `pollux_pfe` | 909 ps | 172.922 x 274.275 | +42.0 ps | +11.8 ps | 1.85 / 2.42 % | 3.2 % | 89.9 mW | [2.1](runs/release-2.rst) | FAIL, run 48 |
-| `pollux_pfe_1200` | 833 ps | 172.922 x 274.275 | +32.4 ps | +11.5 ps | 1.68 / 2.96 % | 2.6 % | 98.5 mW | [2.2](runs/release-2.rst) | FAIL, run 48 |
-| `pollux_pfe_compact` | 909 ps | 154.66 x 244.84 | +45.4 ps | +12.0 ps | not judged | 4.1 % | 90.5 mW | [2.3](runs/release-2.rst) | not run |
-| `pollux_pfe_compact_1200` | 833 ps | 154.66 x 244.84 | +30.6 ps | +11.0 ps | 1.63 / 2.81 % | 3.0 % | 98.3 mW | [2.4](runs/release-2.rst) | partial |
+| `pollux_pfe` | 909 ps | 172.922 x 274.275 | +42.0 ps | +11.8 ps | 1.87 / 2.44 % | 3.2 % | 89.9 mW | [2.1](runs/release-2.rst) | PASS, whole and release runs, run 49 |
+| `pollux_pfe_1200` | 833 ps | 172.922 x 274.275 | +32.4 ps | +11.5 ps | 1.68 / 2.95 % | 2.6 % | 98.5 mW | [2.2](runs/release-2.rst) | PASS, whole and release runs, run 49 |
+| `pollux_pfe_compact` | 909 ps | 154.66 x 244.84 | +45.4 ps | +12.0 ps | 1.69 / 2.13 % | 4.1 % | 90.5 mW | [2.3](runs/release-2.rst) | PASS, whole and release runs, run 49 |
+| `pollux_pfe_compact_1200` | 833 ps | 154.66 x 244.84 | +30.6 ps | +11.0 ps | 1.63 / 2.80 % | 3.0 % | 98.3 mW | [2.4](runs/release-2.rst) | PASS, whole and release runs, run 49 |
 
-Setup, hold and power are run 48's record runs (the 1.1 GHz block's and the grade's also their full sign-off
-runs); the drop of the compact part at 1.2 GHz is its check of the timing and layout groups in run 48. Run 48
-made one whole sign-off run of the 1.1 GHz block and one of the grade; the two compact parts got only the
-record runs of their placement, routing, parasitics, timing and power checks (and the compact part at 1.2 GHz
-a run of every timing and layout check but DRC); their whole runs were not made. No part
-had a release run (`--release`): sign-off's coverage check and gate simulations of the 1.1 GHz block, and the grade's gate simulations, stand
-on `tool:` rows of `signoff/pending` (see *Open*), and a release takes no open row. The layouts of
-releases 1.1 to 1.6 are rebuilt from commit 280a859, the last before the repairs (`make signoff`,
-`signoff-1200`, `signoff-compact`, `signoff-compact-1200` there); their records stay in `runs/`.
+Release 2 is signed off. Every figure is from run 49's whole sign-off run of the part at commit c51df56
+(SLVT from the project's check of the same layout), and each part's release run (`make signoff-release`,
+suffixed as below, commit aa41427) ran every check again with the release bars and repeated them value for
+value. All eight runs ended SIGNOFF PASS with `signoff/pending` empty, and the project's checks passed on every
+layout ([runs/run49.rst](runs/run49.rst)). The layouts of releases 1.1 to
+1.6 are rebuilt from commit 280a859, the last before the repairs (`make signoff`, `signoff-1200`,
+`signoff-compact`, `signoff-compact-1200` there); their records stay in `runs/`.
 
 ## Building
 
@@ -75,21 +74,19 @@ the `signoff` command, which is the project's sign-off. `build/` is scratch; lin
 | `make bench` | Every testbench run in the simulator and in Verilator |
 | `make signoff` | The 1.1 GHz block from the sources to GDS, the hold ECO, the manifest check (release 2.1), the views, the full sign-off run and the project's checks |
 | `make signoff-1200`, `signoff-compact`, `signoff-compact-1200` | The same for each other part, with the layout that its frozen check starts from; two sign-off runs take up to about 40 GB, so run no third beside them |
+| `make signoff-release` (and `-1200`, `-compact`, `-compact-1200`) | Sign-off's release run of the part's layout, after its `signoff` target has passed |
 | `make handoff`, `handoff-1200`, `handoff-compact`, `handoff-compact-1200` | The views for the top (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order, scan chains) |
 | `make record`, `power-classes`, `drc-samples`, `drc-windows` | Figures into `runs/signoff.csv`, power by class, two more DRC samples and the windows read (suffixes as above) |
 | `PART=compact`, `SPEED_GRADE=1200` | Any other target (`synth`, `place`, `tree`, `grt`, `swap`, `eco`, `equiv`, ...) for one part; any other pair stops |
 | `make model` | The Murphi models of the protocol (outside CI; needs `rumur`) |
 
 The four layouts of release 2, with both Vt swaps and every ECO, took 25 to 27 minutes each side by side at four
-threads each in the working build (run 47); sign-off's whole run of one part takes about an hour beside
-another. CI (`.ci/run`) runs `make test`, `make reset-cone` (no register kept through a core reset takes logic
+threads each in the working build (run 47); sign-off's whole run of one part took 38 to 46 minutes beside
+another (run 49). CI (`.ci/run`) runs `make test`, `make reset-cone` (no register kept through a core reset takes logic
 from its asynchronous assertion), `make test-1200`, the flow of three parts through placement with early
 sign-off and the project's checks, and the equivalence of the 1.1 GHz block's placed netlist with the RTL
-(`make ci-flow ci-compact ci-compact-1200`). Its parts were run one by one on the final sources in run 48
-(`make reset-cone`, `make ci-flow`, `make ci-compact ci-compact-1200` and sign-off's design and bench checks at
-both periods passed; `make test` passed its bench, coverage and mutants checks on a clean clone before the runs
-were joined into twelve, and its coverage check now stands on the `tool:` row below); the whole script was not
-run on a clean clone of the final commit.
+(`make ci-flow ci-compact ci-compact-1200`). The whole script passed on a clean clone of commit 95e1ca1 with an
+empty home folder in 19 minutes 11 seconds (run 49); the commits after it change documents only.
 
 The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 [the integration notes](doc/integration.rst), [verification](doc/verification.rst),
@@ -98,41 +95,26 @@ The documents: [the plan](doc/plan.rst), [the interface](doc/interface.rst),
 
 ## Open
 
-- Not signed off. No part has had a release run on release 2's layouts. The 1.1 GHz block and the grade had
-  one whole sign-off run each in run 48, which failed on gatesim (both), record (the block, since written) and
-  goals (the grade, below), with coverage open for the block; the compact derivative and the compact part at
-  1.2 GHz had record runs of their placement, routing, parasitics, timing and power checks only, and the
-  compact derivative's drop, DRC, LVS, bench, coverage, mutants, gate simulations and equivalence were not
-  run on its release 2.3 layout. Run each part's `make signoff-*` and a release run next.
-- `tool:` rows in `signoff/pending` for the coverage and gatesim checks of `pollux_pfe` and the gatesim check
-  of `pollux_pfe_1200`: in sign-off's coverage build of the
-  bench (Verilator with `--coverage-line`), a write of `rst_core_n` by the bench in run
-  `test=reg_reset+reset_access,seed=6` reached no process until the next clock sample, so the run failed on a
-  ready output high in reset. Sign-off's own bench build, the bench's Verilator build and the four-state
-  simulator pass the run and stand in. The gate simulations of the synthesized and final netlists fail the same
-  run with the same message (the final netlist at the same time), not traced further. The compact derivative
-  shares the period and bench and is expected to need the same rows; its checks were not run.
-- The grade's workload takes 0.996 fault records per cycle offered at 833 ps (run 48), under the
-  specification's goal of 1.0, which its sign-off's goals check failed; the 1.1 GHz block reads 1.000. The
-  workload answers 3 % of the descriptor writes with errors, and each is now written again before the next
-  descriptor, so faults stay open longer and the table's two-free-entries rule holds intake back now and then.
-  Not yet analysed further.
+- The grade's intake goal of one record per cycle is met in sign-off's workload run (1.000 at 833 ps, run
+  49), but the workload's host can leave fewer than two free fault entries, and the block then holds records
+  back as the interface allows. The simulator's run of the same workload at 833 ps holds 73 records for that
+  reason and reads 0.984 ([runs/run49.rst](runs/run49.rst)).
 - The grade's goal of power below release 1.2's 97.48 mW is gone with release 1.2's layout, which it
   compared against; release 2.2 reads 98.52 mW, about 0.9 mW of it from the SRAM models' idle outputs
   ([runs/run48.rst](runs/run48.rst)).
-- The bench's runs take 51 to 53 s together in sign-off's build, over the 40 s that it notes keeps gatesim and
-  mutants fast.
+- The bench's runs take 52 to 55 s together in sign-off's build (run 49), over the 40 s that it notes keeps
+  gatesim and mutants fast.
 - The derivatives' rows run over the plan's budget of about 55 % (release 1 figures, runs 25 and 32; not read
   again on release 2's layouts).
 - The SRAM clock rules do not bound the depth of the net that they pick: release 2's SRAMs are clocked 8.8 to
   168.8 ps ahead of the registers around them on the trees' estimates; the compact part at 1.2 GHz needed a
   reach of 100 um for its rule (run 47).
-- The grade reads VSS 2.96 % (run 48's check of its timing and layout groups), 0.04 points under the limit.
+- The grade reads VSS 2.95 % and the compact part at 1.2 GHz 2.80 % (run 49), 0.05 and 0.20 points under the
+  limit.
 - Hold margins are readings of each layout on sign-off's extraction, not bounds (thinnest +11.0 ps).
 - SRAM figures are estimates: typical-only views, empty cells in the GDS, and sign-off adds the configured
   SRAM power on top of the views' own.
 - DRC reads a sample of windows in each run; no further draws were made on release 2's layouts.
-- One mutant survives in each run (bit 27 of a counter, about 134 million cycles away; in the grade's run 48 a
-  bit of the replay's round-robin search, `u_replay.u_wrap_choice.node_found[126]` stuck at 0, not answered yet).
+- One mutant survives in each part's run: bit 27 of a counter, about 134 million cycles away (run 49).
 - Noticed and left: `flow/eco.mk` still says that the ECO works on release 1.0's database for release 1.1;
   changing it would rebuild every ECO.
