@@ -397,7 +397,7 @@ slot, for a NIC that carries two of these blocks: die 154.66 x 244.84 um (37,867
 block's), with the same ports and the same pin order on each edge. Its outline, pin places and supply pins are
 its own, so it needs its own place in your floorplan. ``make handoff-compact`` builds its views into
 ``build/compact/eco/handoff`` under the same file names, and ``make handoff-readings-compact`` reads them back.
-Figures in this section are from run 48 on release 2.3's layout (run 47).
+Figures in this section are from run 48 on release 2.3's layout (run 47), the static drop from run 49.
 
 Pins keep release 1.1's edge, layer and order on each edge (the readings compare the order with release 1.1's
 committed pin order: equal on every edge, 1,511 pins); their places follow the logic on the smaller die:
