@@ -21,7 +21,8 @@ seed 1::
    MON 23116.324 rst=0 clk=0 n_so25=0 st0=0 st1=0 out_n=0 | flt=0 rx=0 db=0 rq=0 rv=0 sch=0 rsp=0 aw=0 w=0 b=0
    MON 23116.325 rst=0 clk=1 n_so25=0 st0=0 st1=0 out_n=0 | flt=0 rx=0 db=0 rq=0 rv=0 sch=0 rsp=0 aw=0 w=0 b=0
 
-The netlist behaves as the interface states: in the time step in which ``rst_core_n`` falls, both flip-flops
+The synthesized netlist's build was not traced the same way; it failed the same run and passes it after the
+bench's fix, as below. The final netlist behaves as the interface states: in the time step in which ``rst_core_n`` falls, both flip-flops
 clear, the synchronizer's output falls and every gated output goes low, before the next ``clk_core`` edge.
 The reset did not fall at 23,116.001 ns, as run 48 had read from the bench's own clock, but at 23,116.324 ns,
 1 ps before the edge and in the time step of the bench's output sample, which ran first and saw the reset low
